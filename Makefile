@@ -1,0 +1,19 @@
+SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
+DOCS := $(wildcard doc/*.rst)
+
+.PHONY: ci lock docs clean
+
+ci: lock
+
+lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
+
+# every document must parse without a warning
+docs:
+	mkdir -p build/docs
+	for document in $(DOCS); do \
+	    python3 -m docutils --halt=warning $$document build/docs/$$(basename $$document .rst).html || exit 1; \
+	done
+
+clean:
+	rm -rf build/signoff build/docs

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases through it: traffic patterns through the
+scheduler and the FIFO, resets and mode changes, and the area, clock and timing budgets recomputed from the floorplan.
+Each fault that could be shown with a failing case is listed below with the fix now in the design and the test or run
+that covers it. A second pass over the revised plan found five more cases (R1 to R5), which are listed the same way.
+
+Runs named "routed flow" need a placed or routed layout and have not been run yet. Test names without a prefix are
+runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - O1
+     - A run is queued to the lane that holds its context, and that lane then swaps the context out over the save bus.
+       The lane reaches the run with the context in neither slot, or decodes it from stale state.
+     - serious
+     - A run goes to the holding lane only when it continues that lane's last queued run. Otherwise the context is
+       sent over the save bus at once with lookup priority, and the forward also selects the save bus.
+     - rotation, protocol models
+   * - O2
+     - Two contexts alternating every four packets both stay bound to lane 0, which then gets more packets than it
+       can decode. The parser stalls and the FIFO drops about a quarter of the words while three lanes idle.
+     - serious
+     - The rule of O1.
+     - alternate (throughput at least 100 Gb/s, no drops)
+   * - O3
+     - A burst whose packet count is not a multiple of four stops, and its last beat waits for sequence numbers that
+       are never issued. L5, a limit case, is the same fault.
+     - serious
+     - After 16 idle core cycles the parser closes the open run, pads the sequence number to a multiple of four and
+       the last beat carries ``m_axis_tlast``.
+     - bursts
+   * - O4
+     - Holding a run's first word until its lane is chosen costs two cycles a run, which limits the parser to
+       72 Gb/s.
+     - moderate
+     - An assignment queue releases a run's packets only once its lane is known, while the parser goes on reading a
+       word every cycle (see R3).
+     - workload, short_runs
+   * - L1
+     - With ``scan_en`` synchronised into ``scan_clk``, a tester that stops ``scan_clk`` before lowering ``scan_en``
+       leaves the scan leg selected and capture gets no pulse. The controller's own flops would also shift pattern
+       data.
+     - serious
+     - The scan leg is gated by ``scan_en`` directly and ``scan_en`` is synchronised into the functional domain only.
+       One ICG carries the select and the count. The controller's synchroniser and counter are not scanned.
+     - OCC testbench
+   * - L2
+     - The test-mode constraints could not be written as planned. False paths between domains in capture drop the
+       bound on every crossing, case analysis on ``test_mode`` does not pass the select flops, and the controllers'
+       own flops have no clock in shift.
+     - serious
+     - Case analysis on each controller's leg-select pins, every running clock created in every mode, and the same
+       bounded max delay on crossings in all three modes.
+     - ``signoff run --early`` in func, shift and capture
+   * - L3
+     - A reset of one FIFO side alone moves one pointer, so the other side sees a wrong fill level and decodes stale
+       or repeated words.
+     - serious
+     - Either reset resets both sides. Words are dropped and counted until both sides are out of reset.
+     - rx_reset, core_reset
+   * - L4
+     - An AHB read of an rx register with ``clk_rx`` stopped and ``rx_rst_n`` low starts a handshake that never ends,
+       and ``hreadyout`` stays low.
+     - serious
+     - The raw resets are synchronised into ``hclk``. An access to a domain in reset gets ERROR without a handshake,
+       and a handshake ends with ERROR after 64 ``hclk`` cycles or when its far side resets.
+     - ahb, rx_reset, core_reset
+   * - B1
+     - The twelve bank and history macros have 523 um of pin edge, but a two-sided spine offers 336 um.
+     - serious
+     - A spine of four macro columns with a central channel of at least 20 um.
+     - routed flow: global route overflow in the spine (not yet run)
+   * - B2
+     - Three controller gates in series, a clock gate, 294 um of wire and two fan-out levels exceed 350 ps of
+       insertion delay before derate.
+     - serious
+     - A two-cell controller (ICG and OR2), SLVT clock cells, the ``clk_core`` pin at the middle of the south edge,
+       and the trunk on M6 and M7.
+     - routed flow: insertion and skew scripts on the clock tree, func and shift (not yet run)
+   * - B3
+     - Lookup, lane choice and the address fan-out to twelve macros in series do not fit in cycle 1.
+     - serious
+     - The macros' address and enable come from the header register alone, with the lookup in parallel (speculative
+       read).
+     - routed flow: placed and routed timing to the macro address pins (not yet run)
+   * - B4
+     - The cell ceiling lets a synthesis half again above the estimate pass, and no count by unit was given, although
+       the macro inputs alone need thousands of hold buffers.
+     - moderate
+     - Cells are counted by unit from the first synthesis, and NUM_LANES is set from that count.
+     - routed flow: placed cell count after hold repair (not yet run)
+   * - N1
+     - The history store is 69% busy at full rate, not 35%, because every fetch and save uses all eight macros.
+     - not a fault
+     - None needed. The plan states the figure.
+     - workload
+   * - R1
+     - With a backlog and a new context every two packets, every header reads the history store, so the save
+       register never writes. The four shadows fill with unsaved contexts and the repeated speculative read blocks
+       the save that would free one.
+     - serious
+     - A waiting header issues no read, so saves drain. A lane is chosen only if its shadow is empty. Excess traffic
+       backs up into the FIFO.
+     - short_runs, protocol models
+   * - R2
+     - Words dropped after a core reset or an overflow can hold a new full address for a context that is still
+       marked synced. The next short address is joined to stale upper bits and the record looks valid.
+     - serious
+     - Every FIFO word written after a drop carries a loss mark. The parser keeps a table of contexts seen since the
+       last loss and clears synced on the first packet of each context after it.
+     - overflow, core_reset, rx_reset
+   * - R3
+     - A fixed three-cycle packet delay line does not match a scheduler that takes one header a cycle. Two one-packet
+       runs in one word send the second packet to a lane that is not yet chosen.
+     - serious
+     - The delay line is replaced by the assignment queue of O4, which releases a run only after its lane is chosen.
+       The parser stalls when the header or packet queue is full.
+     - short_runs, random
+   * - R4
+     - With SYNC in the upper half of a PHY word, the last packet of a burst has no partner and stays in the aligner,
+       where the parser's idle flush cannot reach it.
+     - serious
+     - After 32 idle ``clk_rx`` cycles the aligner writes the held packet with a PAD packet in the high half.
+     - realign, bursts
+   * - R5
+     - Case analysis makes the functional ICG's enable constant in every mode, so the setup path from the pulse
+       counter to the gate is never checked. The delay of ``scan_en`` to the scan flops after it falls is also
+       unbounded.
+     - serious
+     - In capture the functional ICG's enable is left free, so its check runs at the functional period. ``scan_en``
+       to the scan flops has a max delay shorter than the earliest launch pulse.
+     - routed flow: setup from the pulse counter to its gate and the ``scan_en`` max delay in capture (not yet run),
+       OCC testbench

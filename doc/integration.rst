@@ -1,0 +1,83 @@
+Integration notes
+=================
+
+Flagtail-TSD is delivered as one hard macro, ``flagtail_tsd``, in ASAP7. It has four clock inputs, three asynchronous
+resets, full scan with an on-chip clock controller in each fast domain and in ``hclk``, and supply pins on M7. The
+ports and registers are specified in the interface document.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None of them has been built yet.
+
+=======================  =========================================================  ===============
+view                     contents                                                   state
+=======================  =========================================================  ===============
+GDS                      routed layout of ``flagtail_tsd``                          not yet built
+abstract LEF             outline, pins, blockages on M1 to M7                       not yet built
+Liberty                  timing model, one file per corner (SS and FF)              not yet built
+netlist                  scan-stitched, post-route Verilog                          not yet built
+SPEF                     extracted parasitics, one file per corner                  not yet built
+SDC                      one file per mode: func, shift, capture                    not yet built
+scan-chain description   16 chains with their clock domain, length and order        not yet built
+=======================  =========================================================  ===============
+
+Timing, area, power and IR-drop figures come from the sign-off run and are given in the README's table of targets
+and results. No run has produced them yet.
+
+Clocks and pins
+---------------
+
+Ingress pins are on the west edge, egress pins on the east edge, and the AHB, clock, reset and test pins on the south
+edge. The ``clk_core`` pin is at the middle of the south edge. Each clock controller is placed beside its own clock pin,
+so the pin is the root of its tree.
+
+==========  ===========  ================  ==================  ==============================================
+clock       frequency    source            pin edge            domain
+==========  ===========  ================  ==================  ==============================================
+clk_core    1.125 GHz    probe PLL         south, middle       parser, scheduler, lanes, reorder buffer, egress
+clk_rx      781.25 MHz   PHY deserializer  west                aligner, FIFO write side
+hclk        250 MHz      fabric            south               AHB-Lite register file
+scan_clk    100 MHz      test pin          south               every scan flop, in shift only
+==========  ===========  ================  ==================  ==============================================
+
+``clk_core``, ``clk_rx`` and ``hclk`` are asynchronous to each other. Every path between them is a synchronised
+crossing with a bounded max delay, so no timing relation between them is needed at the top level.
+
+Resets
+------
+
+``rx_rst_n``, ``core_rst_n`` and ``hresetn`` are active low and can be asserted and released asynchronously. Each is
+synchronised into its own domain and drives only synchronous resets inside, so each clock must run while its reset is
+low and for four cycles after it rises. A reset of one domain alone is allowed at any time. Its effect on the other
+domains is given in the interface document, section Resets.
+
+Test protocol
+-------------
+
+``test_mode`` must be high in shift and capture and low in functional use. ``scan_clk`` must be held low while
+``scan_en`` changes, because the scan leg of each controller is gated by ``scan_en`` directly.
+
+#. Shift: ``scan_en`` high, ``scan_clk`` pulses and loads the chains, including each controller's count register.
+#. Capture: with ``scan_clk`` low, ``scan_en`` falls. Each controller then gives two pulses of its functional clock
+   (launch and capture), so the functional clocks must be running.
+#. ``scan_en`` rises again, still with ``scan_clk`` low, and shift resumes.
+
+Chains 0 to 11 are on ``clk_core``, 12 and 13 on ``clk_rx``, and 14 and 15 on ``hclk``. No chain mixes domains, and
+paths between domains are not captured at speed.
+
+Power
+-----
+
+The supply pins are the M7 straps of the block's grid. The macro power figures used for IR analysis are estimates:
+
+==================================  ========  =====  ===============
+macro                               mW each   count  mW total
+==================================  ========  =====  ===============
+fakeram7_64x256, fakeram_256x64     2.0       12     24.0
+fakeram_256x128                     3.0       2      6.0
+fakeregfile_128x64                  1.5       2      3.0
+==================================  ========  =====  ===============
+
+The static IR-drop limit inside the block is 3% of the supply on each rail. This drop adds to the drop in the chip
+grid above the block, so the chip's budget for its own grid must leave this 3% free.

@@ -1,0 +1,342 @@
+module parser #(
+  parameter int NUM_LANES  = 4,
+  parameter int LANE_BITS  = 2,
+  parameter int ENTRY_BITS = 78
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                init_done,
+
+  input  logic                                fifo_valid,
+  output logic                                fifo_ready,
+  input  logic [127:0]                        fifo_data,
+  input  logic                                fifo_loss,
+
+  output logic                                header_valid,
+  output logic [7:0]                          header_ctx,
+  input  logic                                header_pop,
+
+  input  logic                                assign_valid,
+  input  logic [LANE_BITS-1:0]                assign_lane,
+  input  logic                                assign_swap,
+  output logic                                assign_space,
+
+  output logic [1:0]                          release_valid,
+  output logic [1:0][LANE_BITS-1:0]           release_lane,
+  output logic [1:0][ENTRY_BITS-1:0]          release_entry,
+  input  logic [NUM_LANES-1:0]                lane_space_one,
+  input  logic [NUM_LANES-1:0]                lane_space_two,
+
+  output logic [8:0]                          issue_beat,
+  input  logic [8:0]                          release_beat,
+  output logic                                tlast_set,
+  output logic [7:0]                          tlast_beat,
+
+  output logic [1:0]                          packets_taken
+);
+
+  localparam int PACKET_DEPTH = 16;
+  localparam int HEADER_DEPTH = 8;
+  localparam int ASSIGN_DEPTH = 8;
+
+  localparam int FIRST   = 74;
+  localparam int FILL    = 75;
+  localparam int PAD     = 76;
+  localparam int EPOCH   = 77;
+
+  logic [10:0]           issue_seq;
+  logic                  run_valid;
+  logic [7:0]            run_ctx;
+  logic                  held_valid;
+  logic [ENTRY_BITS-1:0] held;
+  logic                  burst_open;
+  logic [4:0]            idle_count;
+  logic [255:0]          seen;
+  logic                  room;
+
+  logic [4:0] packet_count;
+  logic [3:0] header_count;
+  logic [3:0] assign_count;
+
+  logic flush_due;
+  logic flush;
+
+  assign flush_due = burst_open && idle_count == 5'd16;
+  assign fifo_ready = init_done
+                   && room
+                   && !flush_due
+                   && header_count <= 4'(HEADER_DEPTH - 2)
+                   && packet_count <= 5'(PACKET_DEPTH - 2);
+  assign flush = flush_due && room && packet_count <= 5'(PACKET_DEPTH - 1);
+
+  // packets of the word, low half first
+  logic        take;
+  logic [63:0] packet_0;
+  logic [63:0] packet_1;
+  logic        valid_0;
+  logic        valid_1;
+  logic        epoch_0;
+  logic        epoch_1;
+  logic        new_run_0;
+  logic        new_run_1;
+  logic        fill_0;
+  logic        fill_1;
+  logic [10:0] seq_0;
+  logic [10:0] seq_1;
+  logic [10:0] seq_after_0;
+  logic [10:0] seq_after_1;
+  logic        run_valid_after_0;
+  logic [7:0]  run_ctx_after_0;
+  logic        held_valid_after_0;
+  logic [ENTRY_BITS-1:0] entry_0;
+  logic [ENTRY_BITS-1:0] entry_1;
+  logic [ENTRY_BITS-1:0] held_after_0;
+
+  assign take = fifo_valid && fifo_ready;
+  assign packet_0 = fifo_data[63:0];
+  assign packet_1 = fifo_data[127:64];
+  assign valid_0 = take && packet_0[55:52] >= 4'd2 && packet_0[55:52] <= 4'd6;
+  assign valid_1 = take && packet_1[55:52] >= 4'd2 && packet_1[55:52] <= 4'd6;
+  assign epoch_0 = fifo_loss || !seen[packet_0[63:56]];
+  assign epoch_1 = (fifo_loss || !seen[packet_1[63:56]]) && !(valid_0 && packet_0[63:56] == packet_1[63:56]);
+
+  // A run that ends after an even sequence number gets a fill, so the
+  // previous packet is held until the next one shows whether its run goes on.
+  assign new_run_0 = valid_0 && (!run_valid || run_ctx != packet_0[63:56]);
+  assign fill_0 = new_run_0 && held_valid && issue_seq[0];
+  assign seq_0 = issue_seq + {10'd0, fill_0};
+  assign seq_after_0 = valid_0 ? seq_0 + 11'd1 : issue_seq;
+  assign run_valid_after_0 = run_valid || valid_0;
+  assign run_ctx_after_0 = valid_0 ? packet_0[63:56] : run_ctx;
+  assign held_valid_after_0 = held_valid || valid_0;
+  assign entry_0 = {epoch_0, 1'b0, 1'b0, new_run_0, seq_0[9:0], packet_0};
+  assign held_after_0 = valid_0 ? entry_0 : held;
+
+  assign new_run_1 = valid_1 && (!run_valid_after_0 || run_ctx_after_0 != packet_1[63:56]);
+  assign fill_1 = new_run_1 && held_valid_after_0 && seq_after_0[0];
+  assign seq_1 = seq_after_0 + {10'd0, fill_1};
+  assign seq_after_1 = valid_1 ? seq_1 + 11'd1 : seq_after_0;
+  assign entry_1 = {epoch_1, 1'b0, 1'b0, new_run_1, seq_1[9:0], packet_1};
+
+  // burst flush
+  logic        flush_fill;
+  logic [10:0] flush_seq;
+  logic        flush_pad;
+  logic [10:0] flush_end;
+
+  assign flush_fill = issue_seq[0];
+  assign flush_seq = issue_seq + {10'd0, flush_fill};
+  assign flush_pad = flush_seq[1];
+  assign flush_end = flush_seq + {9'd0, flush_pad, 1'b0};
+  assign tlast_set = flush;
+  assign tlast_beat = 8'(flush_end[9:2] - 8'd1);
+
+  // packet queue pushes
+  logic                  push_a;
+  logic                  push_b;
+  logic [ENTRY_BITS-1:0] entry_a;
+  logic [ENTRY_BITS-1:0] entry_b;
+  logic [ENTRY_BITS-1:0] flush_entry;
+  logic [1:0]            push_count;
+  logic [ENTRY_BITS-1:0] push_slot_0;
+  logic [ENTRY_BITS-1:0] push_slot_1;
+
+  assign push_a = valid_0 && held_valid;
+  assign push_b = valid_1 && held_valid_after_0;
+  assign entry_a = held | (ENTRY_BITS'(fill_0) << FILL);
+  assign entry_b = held_after_0 | (ENTRY_BITS'(fill_1) << FILL);
+  assign flush_entry = held | (ENTRY_BITS'(flush_fill) << FILL) | (ENTRY_BITS'(flush_pad) << PAD);
+  assign push_count = flush ? 2'd1 : {1'b0, push_a} + {1'b0, push_b};
+  assign push_slot_0 = flush ? flush_entry : push_a ? entry_a : entry_b;
+  assign push_slot_1 = entry_b;
+
+  // headers
+  logic [1:0] header_push_count;
+  logic [7:0] header_slot_0;
+
+  assign header_push_count = {1'b0, new_run_0} + {1'b0, new_run_1};
+  assign header_slot_0 = new_run_0 ? packet_0[63:56] : packet_1[63:56];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_seq <= 11'd0;
+      run_valid <= 1'b0;
+      held_valid <= 1'b0;
+      burst_open <= 1'b0;
+      idle_count <= 5'd0;
+      room <= 1'b0;
+      seen <= '0;
+    end else begin
+      room <= (11'(issue_seq - {release_beat, 2'b00}) <= 11'd1012);
+      if (fifo_valid)
+        idle_count <= 5'd0;
+      else if (idle_count != 5'd16)
+        idle_count <= idle_count + 5'd1;
+      if (flush) begin
+        issue_seq <= flush_end;
+        run_valid <= 1'b0;
+        held_valid <= 1'b0;
+        burst_open <= 1'b0;
+      end else begin
+        issue_seq <= seq_after_1;
+        run_valid <= run_valid_after_0 || valid_1;
+        held_valid <= held_valid_after_0 || valid_1;
+        if (valid_0 || valid_1)
+          burst_open <= 1'b1;
+      end
+      if (take) begin
+        if (fifo_loss)
+          seen <= (valid_0 ? 256'd1 << packet_0[63:56] : 256'd0) | (valid_1 ? 256'd1 << packet_1[63:56] : 256'd0);
+        else
+          seen <= seen | (valid_0 ? 256'd1 << packet_0[63:56] : 256'd0) | (valid_1 ? 256'd1 << packet_1[63:56] : 256'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      held <= entry_1;
+      run_ctx <= packet_1[63:56];
+    end else if (valid_0) begin
+      held <= entry_0;
+      run_ctx <= packet_0[63:56];
+    end
+  end
+
+  assign issue_beat = issue_seq[10:2];
+  assign packets_taken = {1'b0, valid_0} + {1'b0, valid_1};
+
+  // header queue
+  logic [HEADER_DEPTH-1:0][7:0] header_queue;
+  logic [2:0]                   header_write;
+  logic [2:0]                   header_read;
+
+  always_ff @(posedge clk) begin
+    if (header_push_count != 2'd0)
+      header_queue[header_write] <= header_slot_0;
+    if (header_push_count == 2'd2)
+      header_queue[header_write + 3'd1] <= packet_1[63:56];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_write <= 3'd0;
+      header_read <= 3'd0;
+      header_count <= 4'd0;
+    end else begin
+      header_write <= header_write + {1'b0, header_push_count};
+      header_read <= header_read + {2'd0, header_pop};
+      header_count <= header_count + {2'd0, header_push_count} - {3'd0, header_pop};
+    end
+  end
+
+  assign header_valid = header_count != 4'd0;
+  assign header_ctx = header_queue[header_read];
+
+  // packet queue
+  logic [PACKET_DEPTH-1:0][ENTRY_BITS-1:0] packet_queue;
+  logic [3:0]                              packet_write;
+  logic [3:0]                              packet_read;
+  logic [1:0]                              packet_pop;
+
+  always_ff @(posedge clk) begin
+    if (push_count != 2'd0)
+      packet_queue[packet_write] <= push_slot_0;
+    if (push_count == 2'd2)
+      packet_queue[packet_write + 4'd1] <= push_slot_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_write <= 4'd0;
+      packet_read <= 4'd0;
+      packet_count <= 5'd0;
+    end else begin
+      packet_write <= packet_write + {2'd0, push_count};
+      packet_read <= packet_read + {2'd0, packet_pop};
+      packet_count <= packet_count + {3'd0, push_count} - {3'd0, packet_pop};
+    end
+  end
+
+  // assignment queue
+  logic [ASSIGN_DEPTH-1:0][LANE_BITS:0] assign_queue;
+  logic [2:0]                           assign_write;
+  logic [2:0]                           assign_read;
+  logic [1:0]                           assign_pop;
+
+  always_ff @(posedge clk) begin
+    if (assign_valid)
+      assign_queue[assign_write] <= {assign_swap, assign_lane};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assign_write <= 3'd0;
+      assign_read <= 3'd0;
+      assign_count <= 4'd0;
+    end else begin
+      assign_write <= assign_write + {2'd0, assign_valid};
+      assign_read <= assign_read + {1'b0, assign_pop};
+      assign_count <= assign_count + {3'd0, assign_valid} - {2'd0, assign_pop};
+    end
+  end
+
+  assign assign_space = assign_count <= 4'(ASSIGN_DEPTH - 1);
+
+  // release to the lane queues, at most two entries a cycle in run order
+  logic [ENTRY_BITS-1:0] head_0;
+  logic [ENTRY_BITS-1:0] head_1;
+  logic [LANE_BITS:0]    assign_0;
+  logic [LANE_BITS:0]    assign_1;
+  logic [LANE_BITS-1:0]  current_lane;
+  logic [LANE_BITS-1:0]  lane_0;
+  logic [LANE_BITS-1:0]  lane_1;
+  logic                  swap_0;
+  logic                  swap_1;
+  logic                  release_0;
+  logic                  release_1;
+  logic [1:0]            assign_needed;
+
+  assign head_0 = packet_queue[packet_read];
+  assign head_1 = packet_queue[packet_read + 4'd1];
+  assign assign_0 = assign_queue[assign_read];
+  assign assign_1 = assign_queue[assign_read + 3'd1];
+
+  assign lane_0 = head_0[FIRST] ? assign_0[LANE_BITS-1:0] : current_lane;
+  assign swap_0 = head_0[FIRST] && assign_0[LANE_BITS];
+  assign lane_1 = !head_1[FIRST] ? lane_0 : head_0[FIRST] ? assign_1[LANE_BITS-1:0] : assign_0[LANE_BITS-1:0];
+  assign swap_1 = head_1[FIRST] && (head_0[FIRST] ? assign_1[LANE_BITS] : assign_0[LANE_BITS]);
+  assign assign_needed = {1'b0, head_0[FIRST]} + {1'b0, head_1[FIRST]};
+
+  assign release_0 = packet_count != 5'd0
+                  && (!head_0[FIRST] || assign_count != 4'd0)
+                  && lane_space_one[lane_0];
+  assign release_1 = release_0
+                  && packet_count >= 5'd2
+                  && assign_count >= {2'd0, assign_needed}
+                  && (lane_1 == lane_0 ? lane_space_two[lane_0] : lane_space_one[lane_1]);
+
+  assign packet_pop = {1'b0, release_0} + {1'b0, release_1};
+  assign assign_pop = {1'b0, release_0 && head_0[FIRST]} + {1'b0, release_1 && head_1[FIRST]};
+
+  always_ff @(posedge clk) begin
+    if (release_1)
+      current_lane <= lane_1;
+    else if (release_0)
+      current_lane <= lane_0;
+  end
+
+  assign release_valid = {release_1, release_0};
+  assign release_lane = {lane_1, lane_0};
+  assign release_entry[0] = {head_0[EPOCH:FILL], swap_0, head_0[FIRST-1:0]};
+  assign release_entry[1] = {head_1[EPOCH:FILL], swap_1, head_1[FIRST-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(header_pop && !header_valid));
+      assert (!(assign_valid && !assign_space));
+      assert (!(take && flush_due));
+    end
+  end
+
+endmodule

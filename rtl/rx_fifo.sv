@@ -1,0 +1,200 @@
+module rx_fifo (
+  input  logic         clk_rx,
+  input  logic         rx_rst_n,
+  input  logic         core_rst_n_rx,
+  input  logic         write_valid,
+  input  logic [127:0] write_data,
+  output logic         drop,
+  input  logic         clk_core,
+  input  logic         core_rst_n,
+  input  logic         rx_rst_n_core,
+  input  logic         test_mode,
+  output logic         fifo_valid,
+  input  logic         fifo_ready,
+  output logic [127:0] fifo_data,
+  output logic         fifo_loss
+);
+
+  logic       write_reset;
+  logic       read_reset;
+  logic       write_reset_seen;
+  logic       read_reset_seen;
+  logic       write_reset_core;
+  logic       read_reset_rx;
+  logic [7:0] write_pointer;
+  logic [7:0] write_gray;
+  logic [7:0] read_pointer;
+  logic [7:0] read_gray;
+  logic [7:0] read_gray_rx;
+  logic [7:0] write_gray_core;
+
+  // both sides reset together: each side waits for the other to leave reset
+  assign write_reset = ~rx_rst_n | ~core_rst_n_rx;
+  assign read_reset = ~core_rst_n | ~rx_rst_n_core | write_reset_core;
+
+  sync_2ff u_write_reset_sync (
+    .clk (clk_core),
+    .d   (write_reset),
+    .q   (write_reset_seen)
+  );
+
+  sync_2ff u_read_reset_sync (
+    .clk (clk_rx),
+    .d   (read_reset),
+    .q   (read_reset_seen)
+  );
+
+  assign write_reset_core = write_reset_seen & ~test_mode;
+  assign read_reset_rx = read_reset_seen & ~test_mode;
+
+  // write side
+  logic         blocked;
+  logic         full;
+  logic         write_enable;
+  logic         loss_pending;
+  logic [127:0] loss_marks;
+  logic [7:0]   write_pointer_next;
+
+  sync_2ff #(.WIDTH(8)) u_read_gray_sync (
+    .clk (clk_rx),
+    .d   (read_gray),
+    .q   (read_gray_rx)
+  );
+
+  assign blocked = write_reset | read_reset_rx;
+  assign full = write_gray == {~read_gray_rx[7:6], read_gray_rx[5:0]};
+  assign write_enable = write_valid & ~blocked & ~full;
+  assign drop = write_valid & (blocked | full);
+  assign write_pointer_next = write_pointer + 8'd1;
+
+  always_ff @(posedge clk_rx) begin
+    if (write_reset) begin
+      write_pointer <= 8'd0;
+      write_gray    <= 8'd0;
+    end else if (write_enable) begin
+      write_pointer <= write_pointer_next;
+      write_gray    <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // the mark survives a core reset, so the first word after it is marked
+  always_ff @(posedge clk_rx) begin
+    if (!rx_rst_n)
+      loss_pending <= 1'b0;
+    else if (drop)
+      loss_pending <= 1'b1;
+    else if (write_enable)
+      loss_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (write_enable)
+      loss_marks[write_pointer[6:0]] <= loss_pending;
+  end
+
+  // storage
+  logic        read_enable;
+  logic [63:0] read_low;
+  logic [63:0] read_high;
+
+  fifo_ram_128x64 u_ram_lo (
+    .wclk  (clk_rx),
+    .wen   (write_enable),
+    .waddr (write_pointer[6:0]),
+    .wdata (write_data[63:0]),
+    .rclk  (clk_core),
+    .ren   (read_enable),
+    .raddr (read_pointer[6:0]),
+    .rdata (read_low)
+  );
+
+  fifo_ram_128x64 u_ram_hi (
+    .wclk  (clk_rx),
+    .wen   (write_enable),
+    .waddr (write_pointer[6:0]),
+    .wdata (write_data[127:64]),
+    .rclk  (clk_core),
+    .ren   (read_enable),
+    .raddr (read_pointer[6:0]),
+    .rdata (read_high)
+  );
+
+  // read side
+  logic       empty;
+  logic       read_pending;
+  logic       read_loss;
+  logic [1:0] queue_count;
+  logic [7:0] read_pointer_next;
+
+  sync_2ff #(.WIDTH(8)) u_write_gray_sync (
+    .clk (clk_core),
+    .d   (write_gray),
+    .q   (write_gray_core)
+  );
+
+  // reads are issued from registered state only: the queue holds three words
+  // so that one read in flight keeps a word a cycle flowing
+  assign empty = read_gray == write_gray_core;
+  assign read_enable = ~read_reset & ~empty & ({1'b0, queue_count} + {2'b00, read_pending} <= 3'd2);
+  assign read_pointer_next = read_pointer + 8'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (read_reset) begin
+      read_pointer <= 8'd0;
+      read_gray    <= 8'd0;
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable;
+      if (read_enable) begin
+        read_pointer <= read_pointer_next;
+        read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_enable)
+      read_loss <= loss_marks[read_pointer[6:0]];
+  end
+
+  // prefetch queue, head in entry 0
+  logic [128:0] queue [3];
+  logic [128:0] arriving;
+  logic         pop;
+  logic [1:0]   fill;
+
+  assign arriving = {read_loss, read_high, read_low};
+  assign pop = fifo_valid & fifo_ready;
+  assign fill = queue_count - {1'b0, pop};
+
+  always_ff @(posedge clk_core) begin
+    if (read_reset)
+      queue_count <= 2'd0;
+    else
+      queue_count <= fill + {1'b0, read_pending};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_pending && fill == 2'd0)
+      queue[0] <= arriving;
+    else if (pop)
+      queue[0] <= queue[1];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_pending && fill == 2'd1)
+      queue[1] <= arriving;
+    else if (pop)
+      queue[1] <= queue[2];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_pending && fill == 2'd2)
+      queue[2] <= arriving;
+  end
+
+  assign fifo_valid = queue_count != 2'd0;
+  assign fifo_data = queue[0][127:0];
+  assign fifo_loss = queue[0][128];
+
+endmodule
