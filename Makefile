@@ -1,12 +1,15 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci lock docs clean
+.PHONY: ci lock bench docs clean
 
-ci: lock
+ci: lock bench docs
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
 
 # every document must parse without a warning
 docs:
@@ -14,6 +17,8 @@ docs:
 	for document in $(DOCS); do \
 	    python3 -m docutils --halt=warning $$document build/docs/$$(basename $$document .rst).html || exit 1; \
 	done
+
+include tests/cases.mk
 
 clean:
 	rm -rf build/signoff build/docs

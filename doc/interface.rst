@@ -171,7 +171,7 @@ Rates
 Each lane decodes one packet a cycle. Four lanes and the parser's two packets a cycle sustain the full ingress rate of
 one word every ``clk_rx`` cycle (100 Gb/s of 8-byte packets) with a new context every four packets. A single context
 that sends more than one packet a ``clk_core`` cycle for long is not sustained, and its excess is dropped at the FIFO.
-The throughput figure counts non-pad records times 64 bits over the time from the first to the last delivered beat.
+The throughput figure counts non-pad records times 64 bits over the time from the first to the last delivered beat of a sustained stream. The beat that ends the stream waits for the burst end, so it is left out of the window.
 
 Resets
 ------
@@ -187,6 +187,10 @@ core_rst_n   lanes, scheduler, reorder buffer and egress cleared (m_axis_tvalid 
 hresetn      every hclk register to its reset value; a handshake in flight is abandoned. The rx and core
              domains keep running with their own registers.
 ===========  ============================================================================================
+
+The slave takes AHB transfers from the third rising edge of ``hclk`` after ``hresetn`` rises, because the pin is
+synchronised first. A transfer whose address phase comes earlier is not taken: it completes with OKAY, read data zero
+and no effect. The system's bus master is expected to leave reset through its own synchroniser, so it starts none.
 
 Either side of the FIFO in reset makes both sides reset, and the rx side drops and counts words until both sides
 are out of reset. No port accepts a transfer while the logic behind it is in reset: rx words are ignored while

@@ -344,7 +344,7 @@ def case_rx_reset(seed):
         build.pending += SYNC.to_bytes(8, "little")
         build.packet(build.unique_full(100 + index))
     build.words()
-    build.region = "lossy"
+    build.region = "required"
     build.runs(list(range(110, 150)), 50, lossy=True)
     build.close_word()
     build.words()
@@ -441,6 +441,14 @@ def case_realign(seed):
     build.pending += SYNC.to_bytes(8, "little")
     build.since_lock = 1
     build.runs(contexts, 10)
+
+    # more losses at both halves, with the pattern 0 to 12 bytes behind
+    for _ in range(8):
+        bad_packet(build, rng.choice([0x21, 0x7E, 0xA5]), rng.choice([model.SYNC_TYPE, 7, 8, 12, 15]), rng.randrange(2))
+        build.filler(rng.randrange(13))
+        build.pending += SYNC.to_bytes(8, "little")
+        build.since_lock = 1
+        build.runs(contexts, 3)
     build.words()
 
     # rx_sync alone after an idle gap, pattern at the start of the next word

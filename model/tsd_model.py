@@ -343,7 +343,7 @@ class Parser:
             if region == "lossy":
                 if kind != FULL_ADDR:
                     raise Ambiguous(f"packet type {kind} in a lossy region at line {word.line}")
-                group = 3 if word.region == "lossy" else (1 if word.region == "before_reset" else 2)
+                group = {"before_reset": 1, "lossy": 2, "optional": 2, "required": 3}[word.region]
                 self.candidates.append((record(context, KIND_ADDRESS, 0, value & MASK48), group))
                 self.touched_in_lossy.add(context)
                 continue

@@ -131,7 +131,7 @@ module ahb_regs (
     end
   end
 
-  // handshake, four phase: the request stays high until the acknowledge is seen
+  // four-phase handshake, the request stays high until the acknowledge
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       rx_request   <= 1'b0;

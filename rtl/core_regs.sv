@@ -5,6 +5,7 @@ module core_regs (
   input  logic         reg_valid,
   input  logic         reg_write,
   input  logic [7:0]   reg_addr,
+  // CORE_CTRL defines bit 0 only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  reg_wdata,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -17,7 +17,9 @@ module ctx_sched #(
   input  logic                               assign_space,
 
   input  logic [NUM_LANES-1:0]               lane_active_valid,
+  input  logic [NUM_LANES-1:0]               lane_active_idle,
   input  logic [NUM_LANES-1:0][7:0]          lane_active_ctx,
+  input  logic [NUM_LANES-1:0][CTX_BITS-1:0] lane_active_data,
   input  logic [NUM_LANES-1:0][1:0]          lane_shadow_state,
   input  logic [NUM_LANES-1:0][7:0]          lane_shadow_ctx,
   input  logic [NUM_LANES-1:0][CTX_BITS-1:0] lane_shadow_data,
@@ -26,6 +28,7 @@ module ctx_sched #(
   output logic [NUM_LANES-1:0]               lane_fetch_load,
   output logic [CTX_BITS-1:0]                fetch_data,
   output logic [NUM_LANES-1:0]               lane_save_take,
+  output logic [NUM_LANES-1:0]               lane_active_take,
 
   output logic                               init_done,
   output logic                               fetch_done
@@ -88,6 +91,7 @@ module ctx_sched #(
   // save bus and save register
   logic [NUM_LANES-1:0] grant;
   logic                 grant_forward;
+  logic                 grant_active;
   logic [NUM_LANES-1:0] lane_out;
   logic                 bus_valid;
   logic [7:0]           bus_ctx;
@@ -111,7 +115,7 @@ module ctx_sched #(
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (grant[lane]) begin
         bus_ctx = bus_ctx | lane_shadow_ctx[lane];
-        bus_data = bus_data | lane_shadow_data[lane];
+        bus_data = bus_data | (grant_active ? lane_active_data[lane] : lane_shadow_data[lane]);
       end
     end
   end
@@ -120,7 +124,8 @@ module ctx_sched #(
   assign read_issue = init_done && header_held && !waiting;
   assign save_write = save_valid && !save_cancel && !read_issue;
   assign save_accept = bus_valid && !grant_forward && (!save_valid || save_write || save_cancel);
-  assign lane_save_take = (grant & lane_out) & {NUM_LANES{grant_forward || save_accept}};
+  assign lane_save_take = (grant & lane_out) & {NUM_LANES{(grant_forward && !grant_active) || save_accept}};
+  assign lane_active_take = grant & {NUM_LANES{grant_forward && grant_active}};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -144,6 +149,7 @@ module ctx_sched #(
   logic [NUM_LANES-1:0]      continue_hit;
   logic [NUM_LANES-1:0]      busy_hit;
   logic [NUM_LANES-1:0]      out_hit;
+  logic [NUM_LANES-1:0]      idle_hit;
   logic [NUM_LANES-1:0]      lane_free;
   logic [NUM_LANES-1:0]      choice;
   logic [LANE_BITS-1:0]      choice_index;
@@ -162,7 +168,9 @@ module ctx_sched #(
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       continue_hit[lane] = last_valid[lane] && last_ctx[lane] == ctx;
-      busy_hit[lane] = (lane_active_valid[lane] && lane_active_ctx[lane] == ctx)
+      idle_hit[lane] = lane_active_valid[lane] && lane_active_ctx[lane] == ctx
+                    && lane_active_idle[lane] && lane_shadow_state[lane] == SHADOW_LOADING;
+      busy_hit[lane] = (lane_active_valid[lane] && lane_active_ctx[lane] == ctx && !idle_hit[lane])
                     || ((lane_shadow_state[lane] == SHADOW_LOADING || lane_shadow_state[lane] == SHADOW_READY)
                         && lane_shadow_ctx[lane] == ctx);
       out_hit[lane] = lane_out[lane] && !lane_save_take[lane] && lane_shadow_ctx[lane] == ctx;
@@ -196,7 +204,7 @@ module ctx_sched #(
   end
 
   assign lookup = init_done && header_held && assign_space;
-  assign from_bus = !bus_hit && |out_hit;
+  assign from_bus = !bus_hit && (|out_hit || |idle_hit);
   assign from_save = bus_hit || (!from_bus && save_hit && !save_write);
   assign from_bank = !bus_hit && !from_bus && !save_hit && read_issue;
   assign resolved = from_bus || from_save || from_bank;
@@ -257,13 +265,16 @@ module ctx_sched #(
     if (!rst_n) begin
       grant <= '0;
       grant_forward <= 1'b0;
+      grant_active <= 1'b0;
       saved_last <= LANE_BITS'(NUM_LANES - 1);
     end else if (take_fetch && from_bus) begin
-      grant <= out_hit;
+      grant <= out_hit | idle_hit;
       grant_forward <= 1'b1;
+      grant_active <= |idle_hit;
     end else begin
       grant <= save_pick;
       grant_forward <= 1'b0;
+      grant_active <= 1'b0;
       if (|save_pick)
         saved_last <= save_pick_index;
     end

@@ -48,6 +48,9 @@ module decode_core #(
   logic                           fetch_done;
 
   logic [NUM_LANES-1:0]               lane_active_valid;
+  logic [NUM_LANES-1:0]               lane_active_idle;
+  logic [NUM_LANES-1:0][CTX_BITS-1:0] lane_active_data;
+  logic [NUM_LANES-1:0]               lane_active_take;
   logic [NUM_LANES-1:0][7:0]          lane_active_ctx;
   logic [NUM_LANES-1:0][1:0]          lane_shadow_state;
   logic [NUM_LANES-1:0][7:0]          lane_shadow_ctx;
@@ -114,7 +117,9 @@ module decode_core #(
     .assign_swap       (assign_swap),
     .assign_space      (assign_space),
     .lane_active_valid (lane_active_valid),
+    .lane_active_idle  (lane_active_idle),
     .lane_active_ctx   (lane_active_ctx),
+    .lane_active_data  (lane_active_data),
     .lane_shadow_state (lane_shadow_state),
     .lane_shadow_ctx   (lane_shadow_ctx),
     .lane_shadow_data  (lane_shadow_data),
@@ -123,6 +128,7 @@ module decode_core #(
     .lane_fetch_load   (lane_fetch_load),
     .fetch_data        (fetch_data),
     .lane_save_take    (lane_save_take),
+    .lane_active_take  (lane_active_take),
     .init_done         (init_done),
     .fetch_done        (fetch_done)
   );
@@ -152,8 +158,11 @@ module decode_core #(
       .fetch_load        (lane_fetch_load[index]),
       .fetch_data        (fetch_data),
       .save_take         (lane_save_take[index]),
+      .active_take       (lane_active_take[index]),
       .active_valid      (lane_active_valid[index]),
+      .active_idle       (lane_active_idle[index]),
       .active_ctx        (lane_active_ctx[index]),
+      .active_data       (lane_active_data[index]),
       .shadow_state      (lane_shadow_state[index]),
       .shadow_ctx        (lane_shadow_ctx[index]),
       .shadow_data       (lane_shadow_data[index]),

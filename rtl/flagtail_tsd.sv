@@ -177,8 +177,8 @@ module flagtail_tsd #(
     .fifo_loss     (fifo_loss)
   );
 
-  // register handshakes; the command fields are held by hclk from before
-  // the request until the acknowledge, so both far blocks take them directly
+  // register handshakes. the command fields are held by hclk from before the
+  // request until the acknowledge, so both far blocks take them directly.
   logic        far_write;
   logic [7:0]  far_addr;
   logic [31:0] far_wdata;

@@ -18,8 +18,11 @@ module lane #(
   input  logic                  fetch_load,
   input  logic [CTX_BITS-1:0]   fetch_data,
   input  logic                  save_take,
+  input  logic                  active_take,
   output logic                  active_valid,
+  output logic                  active_idle,
   output logic [7:0]            active_ctx,
+  output logic [CTX_BITS-1:0]   active_data,
   output logic [1:0]            shadow_state,
   output logic [7:0]            shadow_ctx,
   output logic [CTX_BITS-1:0]   shadow_data,
@@ -80,9 +83,9 @@ module lane #(
   // lane clock gate
   assign clock_enable = !rst_n
                      || push_first
-                     || reserve
                      || fetch_load
                      || save_take
+                     || active_take
                      || queue_count != 4'd0
                      || record_valid
                      || pair_valid
@@ -102,7 +105,9 @@ module lane #(
   assign space_two = queue_count <= 4'd6;
   assign needs_swap = queue_has_entry && head_entry[74] && !head_swapped;
   assign swap = needs_swap && shadow_state == SHADOW_READY;
-  assign pair_free = !pair_valid && !pad_pending;
+  assign active_idle = needs_swap;
+  assign active_data = active;
+  assign pair_free = !pad_pending && (!pair_valid || write_ack);
   assign record_move = record_valid && (record_seq[0] || record_fill ? pair_free : 1'b1);
   assign decode = queue_has_entry && !needs_swap && (!record_valid || record_move);
 
@@ -142,6 +147,7 @@ module lane #(
   logic        from_history;
   logic        short_address;
   logic [2:0]  history_slot;
+  logic [7:0][47:0] history;
   logic [5:0]  atom_count;
   logic [31:0] atom_vector;
   logic [9:0]  e_total_next;
@@ -152,6 +158,7 @@ module lane #(
   assign packet_type = packet[55:52];
   assign synced_now = active[SYNCED] && !head_entry[77];
   assign history_slot = active[HEAD +: 3] - 3'd1 - packet[2:0];
+  assign history = active[HISTORY +: 384];
   assign atom_count = packet[37:32] > 6'd32 ? 6'd32 : packet[37:32];
   assign atom_vector = packet[31:0] & ~(32'hFFFF_FFFF << atom_count);
 
@@ -176,7 +183,9 @@ module lane #(
         kind = 4'd1;
         active_next[LAST_ADDR +: 48] = value;
         active_next[SYNCED] = 1'b1;
-        active_next[HISTORY + 48 * active[HEAD +: 3] +: 48] = value;
+        for (int k = 0; k < 8; k++)
+          if (active[HEAD +: 3] == 3'(k))
+            active_next[HISTORY + 48 * k +: 48] = value;
         active_next[HEAD +: 3] = active[HEAD +: 3] + 3'd1;
       end
       4'd3: begin
@@ -189,11 +198,13 @@ module lane #(
         kind = 4'd1;
         short_address = 1'b1;
         active_next[LAST_ADDR +: 48] = value;
-        active_next[HISTORY + 48 * active[HEAD +: 3] +: 48] = value;
+        for (int k = 0; k < 8; k++)
+          if (active[HEAD +: 3] == 3'(k))
+            active_next[HISTORY + 48 * k +: 48] = value;
         active_next[HEAD +: 3] = active[HEAD +: 3] + 3'd1;
       end
       4'd4: begin
-        value = active[HISTORY + 48 * history_slot +: 48];
+        value = history[history_slot];
         kind = 4'd1;
         from_history = 1'b1;
         active_next[LAST_ADDR +: 48] = value;
@@ -229,12 +240,20 @@ module lane #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       active_valid <= 1'b0;
+    else if (swap)
+      active_valid <= 1'b1;
+    else if (active_take)
+      active_valid <= 1'b0;
+  end
+
+  // The shadow tag and state run on the free clock, so a reservation from the
+  // scheduler's lookup does not have to open the lane clock gate.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       shadow_state <= SHADOW_EMPTY;
     end else begin
-      if (swap)
-        active_valid <= 1'b1;
       case (shadow_state)
         SHADOW_EMPTY:
           if (reserve)
@@ -244,7 +263,7 @@ module lane #(
             shadow_state <= SHADOW_READY;
         SHADOW_READY:
           if (swap)
-            shadow_state <= active_valid ? SHADOW_OUT : SHADOW_EMPTY;
+            shadow_state <= active_valid && !active_take ? SHADOW_OUT : SHADOW_EMPTY;
         default:
           if (save_take)
             shadow_state <= SHADOW_EMPTY;
@@ -252,7 +271,7 @@ module lane #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (reserve)
       shadow_ctx <= reserve_ctx;
     else if (swap)
@@ -293,7 +312,7 @@ module lane #(
     end else begin
       if (pair_load)
         pair_valid <= 1'b1;
-      else if (write_ack && pair_valid)
+      else if (write_ack)
         pair_valid <= 1'b0;
       if (pair_load && record_pad_pair)
         pad_pending <= 1'b1;
@@ -323,6 +342,7 @@ module lane #(
       assert (!fetch_load || shadow_state == SHADOW_LOADING);
       assert (!save_take || shadow_state == SHADOW_OUT);
       assert (!swap || shadow_state == SHADOW_READY);
+      assert (!active_take || (active_valid && needs_swap && shadow_state inside {SHADOW_LOADING, SHADOW_READY}));
       assert (!(push_second && !push_first));
       assert (!(push_first && !space_one) && !(push_second && !space_two));
     end

@@ -17,22 +17,22 @@ module occ (
   logic       func_gated;
   logic       scan_gated;
 
-  // capture pulse count, loaded through its scan chain; the reload keeps the
-  // reset value for simulation when scan_clk runs outside test mode
-  always_ff @(posedge scan_clk) begin
-    if (!test_mode)
-      pulse_count <= 2'd2;
-    else
-      pulse_count <= pulse_count;
-  end
-
-  // capture pulse counter on the free-running functional clock
   sync_2ff u_scan_en_sync (
     .clk (func_clk),
     .d   (scan_en),
     .q   (scan_en_sync)
   );
 
+  // capture pulse count, loaded through its scan chain. outside test mode it
+  // takes 2 from this controller's own scan_en synchroniser, which is low
+  // there. a constant would let synthesis fold the register away, and a
+  // shared input would merge the three controllers' counts.
+  always_ff @(posedge scan_clk) begin
+    if (!test_mode)
+      pulse_count <= {~scan_en_sync, scan_en_sync};
+  end
+
+  // capture pulse counter on the free-running functional clock
   always_ff @(posedge func_clk) begin
     scan_en_last <= scan_en_sync;
   end

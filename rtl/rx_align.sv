@@ -26,8 +26,8 @@ module rx_align (
     sync_in  <= rx_sync;
   end
 
-  // window of the last two words: start i is stream byte 9+i of the pair,
-  // so the 16 starts are the packets that end in the newest word
+  // start i of the window is byte 9+i of the last two words, so the 16
+  // starts are the packets that end in the newest word
   logic         taken;
   logic [55:0]  previous_tail;
   logic [183:0] window;
@@ -129,8 +129,8 @@ module rx_align (
     end
   end
 
-  // a sync in the low half has its partner in this word; a bad partner
-  // means a second loss and a second hunt from the byte after the sync
+  // a sync in the low half has its partner in this word. a bad partner
+  // means a second loss and a second hunt from the byte after the sync.
   logic [63:0] partner;
   logic        partner_bad;
   logic        partner_loss;

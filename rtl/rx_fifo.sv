@@ -16,55 +16,56 @@ module rx_fifo (
 );
 
   logic       write_reset;
+  logic       write_reset_held;
   logic       read_reset;
   logic       write_reset_seen;
-  logic       read_reset_seen;
   logic       write_reset_core;
-  logic       read_reset_rx;
   logic [7:0] write_pointer;
   logic [7:0] write_gray;
   logic [7:0] read_pointer;
   logic [7:0] read_gray;
-  logic [7:0] read_gray_rx;
+  logic [7:0] release_pointer;
+  logic [7:0] release_gray;
+  logic [7:0] release_gray_rx;
   logic [7:0] write_gray_core;
 
-  // both sides reset together: each side waits for the other to leave reset
+  // either reset holds both sides, and the read side also waits for the
+  // write side to leave reset so that its pointers never start ahead of the
+  // writer. words written while the read side is still in reset start at
+  // address 0 and are kept.
   assign write_reset = ~rx_rst_n | ~core_rst_n_rx;
   assign read_reset = ~core_rst_n | ~rx_rst_n_core | write_reset_core;
 
+  always_ff @(posedge clk_rx) begin
+    write_reset_held <= write_reset;
+  end
+
   sync_2ff u_write_reset_sync (
     .clk (clk_core),
-    .d   (write_reset),
+    .d   (write_reset_held),
     .q   (write_reset_seen)
   );
 
-  sync_2ff u_read_reset_sync (
-    .clk (clk_rx),
-    .d   (read_reset),
-    .q   (read_reset_seen)
-  );
-
   assign write_reset_core = write_reset_seen & ~test_mode;
-  assign read_reset_rx = read_reset_seen & ~test_mode;
 
   // write side
-  logic         blocked;
   logic         full;
   logic         write_enable;
   logic         loss_pending;
   logic [127:0] loss_marks;
   logic [7:0]   write_pointer_next;
 
-  sync_2ff #(.WIDTH(8)) u_read_gray_sync (
+  // a slot is free only once its word has left the prefetch queue, so the
+  // fifo holds exactly 128 words
+  sync_2ff #(.WIDTH(8)) u_release_gray_sync (
     .clk (clk_rx),
-    .d   (read_gray),
-    .q   (read_gray_rx)
+    .d   (release_gray),
+    .q   (release_gray_rx)
   );
 
-  assign blocked = write_reset | read_reset_rx;
-  assign full = write_gray == {~read_gray_rx[7:6], read_gray_rx[5:0]};
-  assign write_enable = write_valid & ~blocked & ~full;
-  assign drop = write_valid & (blocked | full);
+  assign full = write_gray == {~release_gray_rx[7:6], release_gray_rx[5:0]};
+  assign write_enable = write_valid & ~write_reset & ~full;
+  assign drop = write_valid & (write_reset | full);
   assign write_pointer_next = write_pointer + 8'd1;
 
   always_ff @(posedge clk_rx) begin
@@ -132,8 +133,8 @@ module rx_fifo (
     .q   (write_gray_core)
   );
 
-  // reads are issued from registered state only: the queue holds three words
-  // so that one read in flight keeps a word a cycle flowing
+  // reads are issued from registered state only, so the queue holds three
+  // words to keep one word a cycle flowing with a read in flight
   assign empty = read_gray == write_gray_core;
   assign read_enable = ~read_reset & ~empty & ({1'b0, queue_count} + {2'b00, read_pending} <= 3'd2);
   assign read_pointer_next = read_pointer + 8'd1;
@@ -162,10 +163,23 @@ module rx_fifo (
   logic [128:0] arriving;
   logic         pop;
   logic [1:0]   fill;
+  logic [7:0]   release_pointer_next;
 
   assign arriving = {read_loss, read_high, read_low};
   assign pop = fifo_valid & fifo_ready;
   assign fill = queue_count - {1'b0, pop};
+
+  assign release_pointer_next = release_pointer + 8'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (read_reset) begin
+      release_pointer <= 8'd0;
+      release_gray    <= 8'd0;
+    end else if (pop) begin
+      release_pointer <= release_pointer_next;
+      release_gray    <= release_pointer_next ^ (release_pointer_next >> 1);
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (read_reset)

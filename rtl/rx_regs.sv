@@ -64,8 +64,8 @@ module rx_regs (
     endcase
   end
 
-  // interrupt events: each burst of events gives a high of 8 cycles and a
-  // low of at least 8, so hclk samples every edge
+  // each burst of interrupt events gives a high of 8 cycles and then a low
+  // of at least 8, so hclk samples every edge
   logic       drop_pending;
   logic       loss_pending;
   logic [3:0] drop_timer;
