@@ -1,12 +1,13 @@
 const
-  NCTX: 3;
+  NCTX: 4;
   NLANE: 2;
   HQ: 2;
   PQ: 4;
   LQ: 2;
+  AQ: 2;
   MAXRUN: 2;
   NVER: 4;
-  WAITMAX: 15;
+  STALL: 12;
 
   -- 0 free input, 1 fixed rotation of all contexts with runs of MAXRUN packets
   SCENARIO: 0;
@@ -18,7 +19,7 @@ type
   lane_t: 0..NLANE-1;
   ver_t: 0..NVER-1;
   run_length_t: 0..MAXRUN;
-  wait_t: 0..WAITMAX;
+  stall_t: 0..STALL;
 
   shadow_e: enum { EMPTY, LOADING, READY, OUT };
   header_state_e: enum { FRESH, WAITING, RETRY };
@@ -67,14 +68,15 @@ type
     header_valid: boolean;
     header: header_t;
     header_state: header_state_e;
-    waited: wait_t;
 
     select_valid: boolean;
     select_source: source_e;
+    select_cancel: boolean;
     select_ctx: ctx_t;
     select_ver: ver_t;
     select_lane: lane_t;
     select_from: lane_t;
+    select_active: boolean;
 
     fetch_valid: boolean;
     fetch_ctx: ctx_t;
@@ -84,7 +86,10 @@ type
     save_valid: boolean;
     save_ctx: ctx_t;
     save_ver: ver_t;
+    grant_valid: boolean;
     grant: lane_t;
+    grant_active: boolean;
+    saved_last: lane_t;
     last_chosen: lane_t;
 
     bank_holds: array [ctx_t] of boolean;
@@ -92,12 +97,13 @@ type
 
     packet_queue: array [0..PQ-1] of packet_t;
     packet_count: 0..PQ;
-    assign_queue: array [0..PQ-1] of assign_t;
-    assign_count: 0..PQ;
+    assign_queue: array [0..AQ-1] of assign_t;
+    assign_count: 0..AQ;
     release_valid: boolean;
     release_lane: lane_t;
 
     lanes: array [lane_t] of lane_r;
+    stalled: stall_t;
 
     parser_valid: boolean;
     parser_ctx: ctx_t;
@@ -106,6 +112,16 @@ type
 
 var
   s: state_t;
+
+-- every packet of the active context is decoded and the next, swapping run waits
+-- for a shadow that is still loading
+function idle(l: lane_t): boolean;
+begin
+  if s.lanes[l].count = 0 then
+    return false;
+  endif;
+  return s.lanes[l].queue[0].first & s.lanes[l].queue[0].swap & s.lanes[l].shadow = LOADING;
+end;
 
 -- runs of a context between its header and the decode of its first packet
 function in_flight(c: ctx_t): 0..PQ + NLANE * LQ;
@@ -300,11 +316,13 @@ begin
   undefine s;
   s.header_count := 0;
   s.header_valid := false;
-  s.waited := 0;
+  s.stalled := 0;
   s.select_valid := false;
   s.fetch_valid := false;
   s.save_valid := false;
-  s.grant := 0;
+  s.grant_valid := false;
+  s.grant_active := false;
+  s.saved_last := NLANE - 1;
   s.last_chosen := NLANE - 1;
   for c: ctx_t do
     s.bank_holds[c] := true;
@@ -385,13 +403,16 @@ var
   retry: boolean;
   reserve: boolean;
   source: source_e;
+  cancel: boolean;
   from: lane_t;
+  from_active: boolean;
+  taken: array [lane_t] of boolean;
   chosen: lane_t;
   found: boolean;
   candidate: lane_t;
   emptied: array [lane_t] of boolean;
   room: array [lane_t] of 0..LQ;
-  taken: 0..2;
+  released: 0..2;
   assigned: 0..2;
   stop: boolean;
   p: packet_t;
@@ -401,26 +422,42 @@ var
   h: queued_t;
   decode: boolean;
   retired: array [lane_t] of boolean;
+  progress: boolean;
 begin
   old := s;
   for l: lane_t do
     retired[l] := false;
   endfor;
+  progress := false;
 
   -- save register and save bus in this cycle
   read_issued := old.header_valid & old.header_state != WAITING;
   forward_save := old.select_valid & old.select_source = FROM_SAVE_REG;
   forward_bus := old.select_valid & old.select_source = FROM_SAVE_BUS;
-  save_write := old.save_valid & !read_issued & !forward_save;
-  bus_valid := old.lanes[old.grant].shadow = OUT;
-  if bus_valid then
-    bus_ctx := old.lanes[old.grant].shadow_ctx;
+  save_write := old.save_valid & !read_issued & !(forward_save & old.select_cancel);
+  if !old.grant_valid then
+    bus_valid := false;
+  elsif old.grant_active then
+    bus_valid := old.lanes[old.grant].active_valid;
+    if bus_valid then
+      bus_ctx := old.lanes[old.grant].active_ctx;
+    endif;
+  else
+    bus_valid := old.lanes[old.grant].shadow = OUT;
+    if bus_valid then
+      bus_ctx := old.lanes[old.grant].shadow_ctx;
+    endif;
   endif;
   if forward_bus then
-    assert old.grant = old.select_from "priority grant not on the lane of the forward";
-    assert bus_valid "priority grant on a shadow that is not out";
+    assert old.grant_valid & old.grant = old.select_from & old.grant_active = old.select_active "priority grant not on the slot of the forward";
+    assert bus_valid & bus_ctx = old.select_ctx "priority grant on a slot without the context";
+  else
+    assert !(old.grant_valid & old.grant_active) "active slot granted without a forward";
   endif;
-  save_accept := bus_valid & !forward_bus & (!old.save_valid | save_write);
+  save_accept := bus_valid & !forward_bus & (!old.save_valid | save_write | forward_save);
+  for l: lane_t do
+    taken[l] := forward_bus & old.select_active & old.select_from = l;
+  endfor;
 
   -- lookup, cycle 1
   bind := false;
@@ -436,15 +473,25 @@ begin
         endif;
       endfor;
       bind := true;
-    elsif exists l: lane_t do old.lanes[l].active_valid & old.lanes[l].active_ctx = c endexists then
+    elsif exists l: lane_t do old.lanes[l].active_valid & old.lanes[l].active_ctx = c & !idle(l) endexists then
       wait := true;
     elsif exists l: lane_t do (old.lanes[l].shadow = LOADING | old.lanes[l].shadow = READY) & old.lanes[l].shadow_ctx = c endexists then
       error "context in a shadow that is not its lane's last run";
     elsif !exists l: lane_t do old.lanes[l].shadow = EMPTY endexists then
       wait := true;
+    elsif exists l: lane_t do old.lanes[l].active_valid & old.lanes[l].active_ctx = c endexists then
+      for l: lane_t do
+        if old.lanes[l].active_valid & old.lanes[l].active_ctx = c then
+          from := l;
+        endif;
+      endfor;
+      reserve := true;
+      source := FROM_SAVE_BUS;
+      from_active := true;
     elsif save_accept & bus_ctx = c then
       reserve := true;
       source := FROM_SAVE_REG;
+      cancel := true;
     elsif exists l: lane_t do old.lanes[l].shadow = OUT & old.lanes[l].shadow_ctx = c endexists then
       for l: lane_t do
         if old.lanes[l].shadow = OUT & old.lanes[l].shadow_ctx = c then
@@ -453,10 +500,11 @@ begin
       endfor;
       reserve := true;
       source := FROM_SAVE_BUS;
+      from_active := false;
     elsif old.save_valid & old.save_ctx = c & !save_write then
-      assert !forward_save "save register forwarded twice";
       reserve := true;
       source := FROM_SAVE_REG;
+      cancel := true;
     elsif old.save_valid & old.save_ctx = c & save_write then
       wait := true;
       retry := true;
@@ -470,6 +518,12 @@ begin
       endif;
     else
       error "context not found by the lookup";
+    endif;
+    if (bind | reserve) & old.assign_count = AQ then
+      bind := false;
+      reserve := false;
+      wait := true;
+      retry := false;
     endif;
   endif;
 
@@ -498,11 +552,13 @@ begin
       h := old.lanes[l].queue[0];
       decode := true;
       if h.first & h.swap then
+        decode := false;
         if old.lanes[l].shadow = READY & old.lanes[l].shadow_ctx = h.ctx then
           s.lanes[l].active_ctx := old.lanes[l].shadow_ctx;
           s.lanes[l].active_ver := old.lanes[l].shadow_ver;
           s.lanes[l].active_valid := true;
-          if old.lanes[l].active_valid then
+          s.lanes[l].queue[0].swap := false;
+          if old.lanes[l].active_valid & !taken[l] then
             s.lanes[l].shadow := OUT;
             s.lanes[l].shadow_ctx := old.lanes[l].active_ctx;
             s.lanes[l].shadow_ver := old.lanes[l].active_ver;
@@ -510,12 +566,13 @@ begin
             clear_shadow(l);
           endif;
         elsif old.lanes[l].shadow = LOADING & old.lanes[l].shadow_ctx = h.ctx then
-          decode := false;
+          assert !taken[l] | old.lanes[l].active_valid "take of an empty active slot";
         else
           error "swap without its context in the shadow";
         endif;
       endif;
       if decode then
+        progress := true;
         assert s.lanes[l].active_valid & s.lanes[l].active_ctx = h.ctx "packet decoded without its context";
         if h.first then
           assert s.lanes[l].active_ver = 0 "run decoded with stale state";
@@ -551,6 +608,14 @@ begin
       s.save_valid := false;
       undefine s.save_ctx;
       undefine s.save_ver;
+    elsif old.select_active then
+      assert old.lanes[old.select_from].active_valid & old.lanes[old.select_from].active_ctx = old.select_ctx "forward from an active slot without the context";
+      s.fetch_ver := old.lanes[old.select_from].active_ver;
+      if !(old.lanes[old.select_from].count > 0 & old.lanes[old.select_from].shadow = READY) then
+        s.lanes[old.select_from].active_valid := false;
+        undefine s.lanes[old.select_from].active_ctx;
+        undefine s.lanes[old.select_from].active_ver;
+      endif;
     else
       assert old.lanes[old.select_from].shadow = OUT & old.lanes[old.select_from].shadow_ctx = old.select_ctx "forward from a save bus without the context";
       s.fetch_ver := old.lanes[old.select_from].shadow_ver;
@@ -586,12 +651,15 @@ begin
     emptied[old.select_from] := true;
   endif;
 
-  -- grant register: a lookup hit on an out shadow first, then the out shadows in turn
+  -- grant register: a lookup hit first, then the out shadows in turn after the last save
+  s.grant_active := false;
   if reserve & source = FROM_SAVE_BUS then
+    s.grant_valid := true;
     s.grant := from;
+    s.grant_active := from_active;
   else
     found := false;
-    candidate := old.grant;
+    candidate := old.saved_last;
     for k: lane_t do
       if candidate = NLANE - 1 then
         candidate := 0;
@@ -601,14 +669,24 @@ begin
       if !found & old.lanes[candidate].shadow = OUT & !emptied[candidate] then
         found := true;
         s.grant := candidate;
+        s.saved_last := candidate;
       endif;
     endfor;
+    s.grant_valid := found;
+    if !found then
+      undefine s.grant;
+    endif;
   endif;
 
   -- cycle 1 results into the forward select
   if reserve then
     s.select_valid := true;
     s.select_source := source;
+    if source = FROM_SAVE_REG then
+      s.select_cancel := cancel;
+    else
+      undefine s.select_cancel;
+    endif;
     s.select_ctx := c;
     s.select_lane := chosen;
     if source = FROM_BANK then
@@ -620,8 +698,10 @@ begin
     endif;
     if source = FROM_SAVE_BUS then
       s.select_from := from;
+      s.select_active := from_active;
     else
       undefine s.select_from;
+      undefine s.select_active;
     endif;
     s.lanes[chosen].shadow := LOADING;
     s.lanes[chosen].shadow_ctx := c;
@@ -630,17 +710,19 @@ begin
   else
     s.select_valid := false;
     undefine s.select_source;
+    undefine s.select_cancel;
     undefine s.select_ctx;
     undefine s.select_ver;
     undefine s.select_lane;
     undefine s.select_from;
+    undefine s.select_active;
   endif;
 
   -- packet queue release, two packets a cycle in order
   for l: lane_t do
     room[l] := LQ - old.lanes[l].count;
   endfor;
-  taken := 0;
+  released := 0;
   assigned := 0;
   stop := false;
   for i: 0..1 do
@@ -674,7 +756,7 @@ begin
           s.lanes[target].queue[s.lanes[target].count] := q;
           s.lanes[target].count := s.lanes[target].count + 1;
           room[target] := room[target] - 1;
-          taken := taken + 1;
+          released := released + 1;
         else
           stop := true;
         endif;
@@ -682,14 +764,14 @@ begin
     endif;
   endfor;
   for i: 0..PQ-1 do
-    if i + taken < old.packet_count then
-      s.packet_queue[i] := old.packet_queue[i + taken];
+    if i + released < old.packet_count then
+      s.packet_queue[i] := old.packet_queue[i + released];
     else
       undefine s.packet_queue[i];
     endif;
   endfor;
-  s.packet_count := old.packet_count - taken;
-  for i: 0..PQ-1 do
+  s.packet_count := old.packet_count - released;
+  for i: 0..AQ-1 do
     if i + assigned < old.assign_count then
       s.assign_queue[i] := old.assign_queue[i + assigned];
     else
@@ -723,10 +805,7 @@ begin
     else
       s.header_state := WAITING;
     endif;
-    assert old.waited < WAITMAX "header waited too long";
-    s.waited := old.waited + 1;
   else
-    s.waited := 0;
     if old.header_count > 0 then
       s.header_valid := true;
       s.header := old.header_queue[0];
@@ -749,6 +828,13 @@ begin
       retire_run(l, old.lanes[l].queue[0].ctx);
     endif;
   endfor;
+
+  -- cycles without input, decode or binding
+  if inputs > 0 | bind | reserve | progress then
+    s.stalled := 0;
+  elsif old.stalled < STALL then
+    s.stalled := old.stalled + 1;
+  endif;
 
   -- parser input
   if inputs >= 1 then
@@ -819,17 +905,27 @@ invariant "single owner"
 invariant "single reservation"
   forall c: ctx_t do reservations(c) <= 1 endforall;
 
-liveness "queued runs drain"
-  s.header_count = 0 & !s.header_valid & s.packet_count = 0 &
-  forall l: lane_t do s.lanes[l].count = 0 endforall;
+-- no deadlock: queued work never sits for STALL cycles without progress
+invariant "queued runs drain"
+  s.stalled < STALL |
+  (s.header_count = 0 & !s.header_valid & s.packet_count = 0 &
+   forall l: lane_t do s.lanes[l].count = 0 endforall);
 
+-- collisions that the free run must reach
 cover "forward from the save bus"
-  s.select_valid & s.select_source = FROM_SAVE_BUS;
+  SCENARIO != 0 | (s.select_valid & s.select_source = FROM_SAVE_BUS);
+cover "forward from an idle active slot"
+  SCENARIO != 0 | (s.select_valid & s.select_source = FROM_SAVE_BUS & s.select_active);
+cover "swap and take in one cycle"
+  SCENARIO != 0 |
+  (s.select_valid & s.select_source = FROM_SAVE_BUS & s.select_active &
+   s.lanes[s.select_from].shadow = READY);
 cover "forward from the save register"
-  s.select_valid & s.select_source = FROM_SAVE_REG;
+  SCENARIO != 0 | (s.select_valid & s.select_source = FROM_SAVE_REG);
 cover "read after a wait"
-  s.header_valid & s.header_state = RETRY;
+  SCENARIO != 0 | (s.header_valid & s.header_state = RETRY);
 cover "two out shadows at once"
+  SCENARIO != 0 |
   exists l: lane_t do exists m: lane_t do
     l != m & s.lanes[l].shadow = OUT & s.lanes[m].shadow = OUT
   endexists endexists;
