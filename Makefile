@@ -3,7 +3,7 @@ DOCS := $(wildcard doc/*.rst)
 
 .PHONY: ci lock bench docs clean
 
-ci: lock bench docs
+ci: lock bench docs occ-test
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
@@ -20,5 +20,12 @@ docs:
 
 include tests/cases.mk
 
+# clock controller testbench
+include tb/occ.mk
+
+# protocol models, outside CI
+include model/protocol/model.mk
+
 clean:
 	rm -rf build/signoff build/docs
+

@@ -63,6 +63,11 @@ Test protocol
    (launch and capture), so the functional clocks must be running.
 #. ``scan_en`` rises again, still with ``scan_clk`` low, and shift resumes.
 
+``scan_en`` must stay low for at least 25 ns in capture, since the last pulse can come up to five and a half
+functional periods after the fall (22 ns on ``hclk``). After ``test_mode`` rises, the first ``scan_clk`` pulse must
+wait 20 ns, so that the functional leg of the ``hclk`` controller has closed. These are the times that the controller
+testbench uses.
+
 Chains 0 to 11 are on ``clk_core``, 12 and 13 on ``clk_rx``, and 14 and 15 on ``hclk``. No chain mixes domains, and
 paths between domains are not captured at speed.
 
