@@ -23,6 +23,8 @@ module core_regs (
   logic [31:0] beats_out;
   logic        clear;
   logic [2:0]  records_in_beat;
+  logic        beat_counted;
+  logic [2:0]  records_counted;
 
   assign clear = reg_valid && reg_write && reg_addr == 8'h00 && reg_wdata[0];
 
@@ -32,6 +34,18 @@ module core_regs (
     for (int k = 0; k < 4; k++) begin
       if (beat_data[64*k+52 +: 4] != 4'd0)
         records_in_beat = records_in_beat + 3'd1;
+    end
+  end
+
+  // The egress handshake arrives late from the port, so a beat is counted a cycle after
+  // it is sent, which keeps the 32-bit adders off the tready input path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_counted <= 1'b0;
+      records_counted <= 3'd0;
+    end else begin
+      beat_counted <= beat_sent;
+      records_counted <= records_in_beat;
     end
   end
 
@@ -45,8 +59,8 @@ module core_regs (
       packets_in <= packets_in + {30'd0, packets_taken};
       if (fetch_done)
         fetches <= fetches + 32'd1;
-      if (beat_sent) begin
-        records_out <= records_out + {29'd0, records_in_beat};
+      if (beat_counted) begin
+        records_out <= records_out + {29'd0, records_counted};
         beats_out <= beats_out + 32'd1;
       end
     end

@@ -55,6 +55,8 @@ module lane #(
   logic [2:0]                             queue_read;
   logic [3:0]                             queue_count;
   logic [ENTRY_BITS-1:0]                  head_entry;
+  logic [ENTRY_BITS-1:0]                  head_stay;
+  logic [ENTRY_BITS-1:0]                  head_advance;
   logic                                   head_swapped;
 
   logic [CTX_BITS-1:0] active;
@@ -99,7 +101,6 @@ module lane #(
   );
 
   // lane queue
-  assign head_entry = queue[queue_read];
   assign queue_has_entry = queue_count != 4'd0;
   assign space_one = queue_count <= 4'd7;
   assign space_two = queue_count <= 4'd6;
@@ -116,6 +117,24 @@ module lane #(
       queue[queue_write] <= push_first_entry;
     if (push_second)
       queue[queue_write + 3'd1] <= push_second_entry;
+  end
+
+  // The head register holds a copy of queue[queue_read], so the queue's read mux is
+  // not in the decode loop. Both possible next heads are formed from registers and the
+  // pushes of this cycle, and the late decode only selects between them.
+  always_comb begin
+    head_stay = queue[queue_read];
+    if (push_first && queue_write == queue_read)
+      head_stay = push_first_entry;
+    head_advance = queue[queue_read + 3'd1];
+    if (push_first && queue_write == queue_read + 3'd1)
+      head_advance = push_first_entry;
+    else if (push_second && queue_write + 3'd1 == queue_read + 3'd1)
+      head_advance = push_second_entry;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    head_entry <= decode ? head_advance : head_stay;
   end
 
   always_ff @(posedge gated_clk) begin

@@ -308,13 +308,37 @@ module parser #(
   assign swap_1 = head_1[FIRST] && (head_0[FIRST] ? assign_1[LANE_BITS] : assign_0[LANE_BITS]);
   assign assign_needed = {1'b0, head_0[FIRST]} + {1'b0, head_1[FIRST]};
 
-  assign release_0 = packet_count != 5'd0
-                  && (!head_0[FIRST] || assign_count != 4'd0)
-                  && lane_space_one[lane_0];
+  // The space of every lane that the two heads can go to is looked up from registers
+  // alone, and the heads' first-of-run bits only select among them at the end.
+  logic current_one;
+  logic current_two;
+  logic assigned_one;
+  logic assigned_two;
+  logic next_one;
+  logic space_0;
+  logic space_1;
+
+  assign current_one = lane_space_one[current_lane];
+  assign current_two = lane_space_two[current_lane];
+  assign assigned_one = lane_space_one[assign_0[LANE_BITS-1:0]];
+  assign assigned_two = lane_space_two[assign_0[LANE_BITS-1:0]];
+  assign next_one = assign_1[LANE_BITS-1:0] == assign_0[LANE_BITS-1:0] ? assigned_two : lane_space_one[assign_1[LANE_BITS-1:0]];
+
+  always_comb begin
+    case ({head_1[FIRST], head_0[FIRST]})
+      2'b00: space_1 = current_two;
+      2'b01: space_1 = assigned_two;
+      2'b10: space_1 = assign_0[LANE_BITS-1:0] == current_lane ? current_two : assigned_one;
+      default: space_1 = next_one;
+    endcase
+  end
+
+  assign space_0 = head_0[FIRST] ? assign_count != 4'd0 && assigned_one : current_one;
+  assign release_0 = packet_count != 5'd0 && space_0;
   assign release_1 = release_0
                   && packet_count >= 5'd2
                   && assign_count >= {2'd0, assign_needed}
-                  && (lane_1 == lane_0 ? lane_space_two[lane_0] : lane_space_one[lane_1]);
+                  && space_1;
 
   assign packet_pop = {1'b0, release_0} + {1'b0, release_1};
   assign assign_pop = {1'b0, release_0 && head_0[FIRST]} + {1'b0, release_1 && head_1[FIRST]};
