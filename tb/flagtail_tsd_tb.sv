@@ -4,7 +4,7 @@ module flagtail_tsd_tb;
 
   localparam int MAX_LINES = 8192;
   localparam int MAX_BEATS = 4096;
-  localparam int MAX_CANDIDATES = 4096;
+  localparam int MAX_CANDIDATES = 8192;
   localparam int MAX_RECEIVED = 8192;
 
   localparam logic [3:0] OP_WORD = 4'd0;
@@ -407,16 +407,14 @@ module flagtail_tsd_tb;
   // must follow the run and burst rules for the packets that did reach the parser.
   int group_count [4];
 
-  task automatic check_lossy(input int first, input int last, input bit require_closed);
+  task automatic check_lossy(input int first, input int last, input bit require_closed, input int total);
     int candidate;
-    int total;
     int run_context;
     int run_length;
     int closed_context;
     bit closing;
     bit reported;
     logic [63:0] value;
-    total = int'(meta[2]);
     candidate = 0;
     run_context = -1;
     run_length = 0;
@@ -439,13 +437,16 @@ module flagtail_tsd_tb;
           continue;
         end
 
-        while (candidate < total && candidates[candidate][63:0] != value) begin
+        while (!reported && candidate < total && candidates[candidate][63:0] != value) begin
           if (candidates[candidate][71:64] == 8'd3) begin
-            fail($sformatf("record %016h lost before egress beat %0d", candidates[candidate][63:0], b));
+            fail($sformatf("record %016h lost before egress beat %0d, which holds %016h", candidates[candidate][63:0],
+                           b, value));
             reported = 1'b1;
           end
           candidate++;
         end
+        if (reported)
+          break;
         if (candidate >= total) begin
           fail($sformatf("egress beat %0d slot %0d holds %016h, not an in-order surviving record", b, k, value));
           reported = 1'b1;
@@ -523,7 +524,7 @@ module flagtail_tsd_tb;
     end
     compare_beats(0, 0, head, "head", deadlines);
     compare_beats(received - tail, head, tail, "tail", deadlines);
-    check_lossy(head, received - tail, require_closed);
+    check_lossy(head, received - tail, require_closed, int'(meta[2]));
   endtask
 
   task automatic wait_output();
@@ -587,6 +588,200 @@ module flagtail_tsd_tb;
     return 64.0 * nonpad / (received_time[last] - received_time[0]);
   endfunction
 
+  // directed traffic, with the expected records kept by the bench's own copy of the decode rules
+  localparam logic [63:0] SYNC_PACKET = 64'h7E10_0000_0000_00A5;
+  localparam logic [7:0] NEVER = 8'd0;
+  localparam logic [7:0] OPTIONAL = 8'd2;
+  localparam logic [7:0] REQUIRED = 8'd3;
+
+  logic [47:0] state_last [256];
+  logic [47:0] state_timestamp [256];
+  logic [2:0] state_head [256];
+  bit state_synced [256];
+  logic [9:0] state_e_total [256];
+  logic [47:0] state_history [256][8];
+
+  int expected_total = 0;
+  int packets_sent = 0;
+  int word_gap = 0;
+  logic [63:0] low_packet;
+  bit low_waiting = 1'b0;
+  bit sync_next = 1'b0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic [63:0] make_packet(input int context_id, input logic [3:0] kind, input logic [51:0] payload);
+    return {8'(context_id), kind, payload};
+  endfunction
+
+  function automatic void states_clear();
+    for (int c = 0; c < 256; c++) begin
+      state_last[c] = '0;
+      state_timestamp[c] = '0;
+      state_head[c] = '0;
+      state_synced[c] = 1'b0;
+      state_e_total[c] = '0;
+      for (int k = 0; k < 8; k++)
+        state_history[c][k] = '0;
+    end
+  endfunction
+
+  // a loss mark clears synced before the next packet of every context
+  function automatic void states_unsync();
+    for (int c = 0; c < 256; c++)
+      state_synced[c] = 1'b0;
+  endfunction
+
+  function automatic logic [63:0] decode(input logic [63:0] packet);
+    int c;
+    int width;
+    int count;
+    logic [3:0] kind;
+    logic [3:0] flags;
+    logic [47:0] value;
+    logic [31:0] vector;
+    c = int'(packet[63:56]);
+    flags = {3'b000, !state_synced[c]};
+    value = '0;
+    kind = 4'd0;
+    case (packet[55:52])
+      4'd2: begin
+        value = packet[47:0];
+        kind = 4'd1;
+        flags = 4'd0;
+        state_last[c] = value;
+        state_synced[c] = 1'b1;
+        state_history[c][state_head[c]] = value;
+        state_head[c] = state_head[c] + 3'd1;
+      end
+      4'd3: begin
+        width = 16 + 8 * int'(packet[49:48]);
+        value = state_last[c];
+        for (int b = 0; b < width; b++)
+          value[b] = packet[b];
+        kind = 4'd1;
+        flags[2] = 1'b1;
+        state_last[c] = value;
+        state_history[c][state_head[c]] = value;
+        state_head[c] = state_head[c] + 3'd1;
+      end
+      4'd4: begin
+        value = state_history[c][state_head[c] - 3'd1 - packet[2:0]];
+        kind = 4'd1;
+        flags[1] = 1'b1;
+        state_last[c] = value;
+      end
+      4'd5: begin
+        count = (packet[37:32] > 6'd32) ? 32 : int'(packet[37:32]);
+        vector = (count == 32) ? packet[31:0] : packet[31:0] & ((32'd1 << count) - 32'd1);
+        state_e_total[c] = state_e_total[c] + 10'($countones(vector));
+        value = {state_e_total[c], 6'(count), vector};
+        kind = 4'd2;
+      end
+      4'd6: begin
+        value = state_timestamp[c] + {16'd0, packet[31:0]};
+        kind = 4'd3;
+        state_timestamp[c] = value;
+      end
+      default: ;
+    endcase
+    return {packet[63:56], kind, flags, value};
+  endfunction
+
+  task automatic send_idle(input int cycles);
+    repeat (cycles) begin
+      @(posedge clk_rx);
+      rx_valid <= 1'b0;
+      rx_sync <= 1'b0;
+    end
+  endtask
+
+  task automatic send_word(input logic [127:0] data);
+    @(posedge clk_rx);
+    rx_data <= data;
+    rx_valid <= 1'b1;
+    rx_sync <= sync_next;
+    sync_next = 1'b0;
+    if (word_gap > 0)
+      send_idle(word_gap);
+  endtask
+
+  // packets are paired into PHY words, low half first. a NEVER packet must be dropped, so it is not decoded here
+  // and its record must not appear
+  task automatic put(input logic [63:0] packet, input logic [7:0] group = REQUIRED);
+    if (packet[55:52] >= 4'd2 && packet[55:52] <= 4'd6) begin
+      packets_sent++;
+      if (group != NEVER) begin
+        candidates[expected_total] = {8'd0, group, decode(packet)};
+        expected_total++;
+      end
+    end
+    if (low_waiting) begin
+      low_waiting = 1'b0;
+      send_word({packet, low_packet});
+    end
+    else begin
+      low_packet = packet;
+      low_waiting = 1'b1;
+    end
+  endtask
+
+  // new hunt with the pattern at byte 0 of the next word
+  task automatic start_stream();
+    sync_next = 1'b1;
+    put(SYNC_PACKET);
+  endtask
+
+  task automatic end_stream(input int idle);
+    if (low_waiting)
+      put(64'h0);
+    send_idle(idle);
+  endtask
+
+  task automatic clear_received();
+    received = 0;
+    expected_total = 0;
+    packets_sent = 0;
+  endtask
+
+  function automatic int find_record(input int context_id, input logic [3:0] kind);
+    for (int b = received - 1; b >= 0; b--)
+      for (int k = 3; k >= 0; k--)
+        if (record_of(received_data[b], k) != 64'h0 && int'(record_of(received_data[b], k)[63:56]) == context_id
+            && record_of(received_data[b], k)[55:52] == kind)
+          return 4 * b + k;
+    return -1;
+  endfunction
+
+  // the last address record of the context must be the short address, unsynced, on the upper bits of full_address
+  task automatic check_unsynced_short(input int context_id, input logic [47:0] full_address, input logic [15:0] low,
+                                      input string after);
+    int slot;
+    logic [63:0] value;
+    slot = find_record(context_id, 4'd1);
+    if (slot < 0) begin
+      fail($sformatf("no address record of context %0d after %s", context_id, after));
+      return;
+    end
+    value = record_of(received_data[slot / 4], slot % 4);
+    if (value != {8'(context_id), 4'd1, 4'b0101, full_address[47:16], low})
+      fail($sformatf("short address of context %0d after %s gave %016h, expected flags 0101 and value %012h",
+                     context_id, after, value, {full_address[47:16], low}));
+  endtask
+
+  // records a core cycle, the last beat left out
+  function automatic real record_rate(input int first, input int last);
+    if (last - 1 <= first)
+      return 0.0;
+    return real'(nonpad_in(first, last - 1)) * core_period / (received_time[last - 1] - received_time[first]);
+  endfunction
+
   // runs
   task automatic play_all();
     int marker;
@@ -618,6 +813,7 @@ module flagtail_tsd_tb;
     check_output();
     check_drop_balance(1'b0);
     check_counters(1'b0);
+    contexts_check();
   endtask
 
   task automatic run_overflow();
@@ -638,6 +834,7 @@ module flagtail_tsd_tb;
     check_output();
     check_drop_balance(1'b1);
     check_counters(1'b0);
+    overflow_loss_check();
   endtask
 
   task automatic run_rx_reset();
@@ -673,6 +870,7 @@ module flagtail_tsd_tb;
     reg_check(PKTS_IN, nonpad_in(0, received));
     reg_check(RECORDS_OUT, nonpad_in(0, received));
     reg_check(BEATS_OUT, received);
+    rx_reset_loss_check();
   endtask
 
   task automatic run_core_reset();
@@ -709,6 +907,7 @@ module flagtail_tsd_tb;
     reg_check(PKTS_IN, tail_records);
     reg_check(RECORDS_OUT, tail_records);
     reg_check(BEATS_OUT, meta[1]);
+    core_reset_loss_check();
   endtask
 
   task automatic run_realign();
@@ -721,6 +920,291 @@ module flagtail_tsd_tb;
     reg_check(IRQ_STATUS, 32'h2, 32'h3);
     reg_write(IRQ_STATUS, 32'h2);
     reg_check(IRQ_STATUS, 32'h0, 32'h3);
+  endtask
+
+  function automatic logic [63:0] random_packet(input int context_id);
+    logic [51:0] payload;
+    payload = {next_random()[19:0], next_random()};
+    return make_packet(context_id, 4'(2 + next_random() % 5), payload);
+  endfunction
+
+  // packets whose records do not depend on which earlier packets of the context were dropped
+  function automatic logic [63:0] keeping_packet(input int context_id);
+    case (next_random() % 3)
+      0: return make_packet(context_id, 4'd4, 52'(next_random() % 2));
+      1: return make_packet(context_id, 4'd6, {next_random()[19:0], 32'd0});
+      default: return make_packet(context_id, 4'd5, {14'd0, 6'(next_random() % 41), 32'd0});
+    endcase
+  endfunction
+
+  // two one-packet runs of different contexts in every word, each a context other than the one before. a long run
+  // now and then fills its lane queue, so that the runs behind it are released two at a time
+  task automatic paired_runs(input int words);
+    int previous;
+    int first;
+    int second;
+    previous = -1;
+    for (int w = 0; w < words; w++) begin
+      word_gap = (w % 40 < 8) ? 0 : 3;
+      if (w % 40 == 0) begin
+        do
+          first = 200 + int'(next_random() % 8);
+        while (first == previous);
+        for (int p = 0; p < 16; p++)
+          put(random_packet(first));
+        previous = first;
+      end
+      do
+        first = 200 + int'(next_random() % 8);
+      while (first == previous);
+      do
+        second = 200 + int'(next_random() % 8);
+      while (second == first);
+      put(random_packet(first));
+      put(random_packet(second));
+      previous = second;
+    end
+  endtask
+
+  // every run of a backlog is fetched and saved once, so the rate is counted in runs a core cycle
+  task automatic backlog(input int runs, input int length, input int contexts, input real min_rate, input string name);
+    int order [200];
+    int swap_with;
+    int keep;
+    int first;
+    int drops_before;
+    int drops;
+    real rate;
+    for (int c = 0; c < 200; c++)
+      order[c] = c;
+
+    // a short rotation keeps its natural order, since its rate depends on the order
+    if (contexts == 200)
+      for (int c = contexts - 1; c > 0; c--) begin
+        swap_with = int'(next_random() % 32'(c + 1));
+        keep = order[c];
+        order[c] = order[swap_with];
+        order[swap_with] = keep;
+      end
+
+    read_counter(RX_DROPS, drops_before);
+    first = received;
+    word_gap = 0;
+    for (int r = 0; r < runs; r++)
+      for (int p = 0; p < length; p++)
+        put(keeping_packet(order[r % contexts]), OPTIONAL);
+    end_stream(100);
+    wait_quiet(300);
+    read_counter(RX_DROPS, drops);
+    rate = record_rate(first, received) / length;
+    $display("%s: backlog of %s, %0d words dropped, %.3f runs a core cycle", test_name, name, drops - drops_before,
+             rate);
+    if (rate < min_rate)
+      fail($sformatf("backlog of %s drained at %.3f runs a core cycle, less than %.3f", name, rate, min_rate));
+  endtask
+
+  // directed context traffic from a core reset, so that every context starts at zero
+  task automatic contexts_check();
+    int drops_before;
+    int drops;
+    int nonpad;
+    hold_check_on = 1'b0;
+    core_rst_n <= 1'b0;
+    repeat (20) @(posedge clk_core);
+    core_rst_n <= 1'b1;
+    wait_init();
+    hold_check_on = 1'b1;
+    states_clear();
+    clear_received();
+    read_counter(RX_DROPS, drops_before);
+
+    // two runs in every word
+    start_stream();
+    paired_runs(300);
+    end_stream(100);
+    wait_quiet(200);
+    reg_check(RX_DROPS, drops_before);
+
+    // distinct state in contexts 0 to 199, none of them synced
+    word_gap = 1;
+    for (int c = 0; c < 200; c++) begin
+      for (int k = 0; k < 3; k++)
+        put(make_packet(c, 4'd3, {4'b0011, 8'd0, 8'(c), next_random()}));
+      put(make_packet(c, 4'd6, {20'd0, next_random()}));
+      put(make_packet(c, 4'd5, {14'd0, 6'd32, next_random()}));
+    end
+    end_stream(100);
+    wait_quiet(200);
+    reg_check(RX_DROPS, drops_before);
+
+    // backlogs that overflow the FIFO, every run a context that no lane or save register holds. each run takes a
+    // fetch and a save from the history store, so 0.375 runs a cycle keeps the store three quarters busy
+    backlog(800, 2, 200, 0.375, "two-packet runs over 200 contexts");
+    backlog(800, 1, 200, 0.375, "one-packet runs over 200 contexts");
+
+    // eight contexts over four lanes in a fixed rotation, most of them forwarded from the save register or the save
+    // bus, so the rate is above the history store's limit
+    backlog(300, 1, 8, 0.52, "one-packet runs over 8 contexts");
+
+    // five contexts over four lanes, each run taken from an idle active slot or an out shadow over the save bus, at
+    // close to the ingress rate of 0.69 two-packet runs a cycle
+    backlog(300, 2, 5, 0.6, "two-packet runs over 5 contexts");
+    states_unsync();
+
+    // every context read back after the backlogs
+    word_gap = 1;
+    for (int c = 0; c < 200; c++) begin
+      put(make_packet(c, 4'd4, 52'd2));
+      put(make_packet(c, 4'd6, {20'd0, next_random() | 32'd1}));
+      put(make_packet(c, 4'd5, {14'd0, 6'd32, next_random()}));
+    end
+    end_stream(100);
+    wait_quiet(300);
+
+    check_lossy(0, received, 1'b1, expected_total);
+    read_counter(RX_DROPS, drops);
+    drops = drops - drops_before;
+    nonpad = nonpad_in(0, received);
+    if (drops == 0)
+      fail("no FIFO drop in the backlogs");
+    if (nonpad != packets_sent - 2 * drops)
+      fail($sformatf("%0d records delivered, %0d packets less two for each of %0d dropped words", nonpad,
+                     packets_sent, drops));
+    reg_check(PKTS_IN, nonpad);
+    reg_check(RECORDS_OUT, nonpad);
+    reg_check(BEATS_OUT, received);
+  endtask
+
+  // full addresses of filler contexts, in runs of four
+  int filler_tag = 0;
+
+  task automatic filler_words(input int words, input logic [7:0] group);
+    for (int w = 0; w < 2 * words; w++) begin
+      put(make_packet(150 + (filler_tag / 4) % 80, 4'd2, {12'hA5F, 8'(filler_tag / 4), 32'(filler_tag)}), group);
+      filler_tag++;
+    end
+  endtask
+
+  // fills the reorder buffer and the FIFO behind a held sink, so that every later word is dropped
+  task automatic overflow_fifo();
+    int drops_before;
+    int drops;
+    read_counter(RX_DROPS, drops_before);
+    ready_mode = READY_HOLD;
+    word_gap = 0;
+    filler_words(800, OPTIONAL);
+    send_idle(100);
+    read_counter(RX_DROPS, drops);
+    if (drops == drops_before)
+      fail("FIFO not full after 800 words with the sink held");
+  endtask
+
+  localparam int LOSS_CONTEXT = 240;
+  localparam logic [47:0] KEPT_ADDRESS = 48'h5A17_0000_1111;
+  localparam logic [47:0] LOST_ADDRESS = 48'hC3D9_0000_2222;
+
+  // the short address after the loss, alone in its run
+  task automatic short_after_loss(input string after);
+    ready_mode = READY_ALWAYS;
+    wait_quiet(300);
+    states_unsync();
+    start_stream();
+    put(make_packet(LOSS_CONTEXT, 4'd3, {4'b0000, 32'd0, 16'hBEEF}));
+    end_stream(100);
+    wait_quiet(300);
+    check_lossy(0, received, 1'b1, expected_total);
+    check_unsynced_short(LOSS_CONTEXT, KEPT_ADDRESS, 16'hBEEF, after);
+  endtask
+
+  // a drop during the previous drop pulse must still raise the interrupt. the second word is dropped within the
+  // first pulse, and the bit is cleared as soon as that pulse has set it, two hclk cycles ahead of the second
+  task automatic drop_pulse_check();
+    logic [31:0] unused;
+    bit error;
+    int cycles;
+    int waited;
+    send_idle(60);
+    reg_write(IRQ_ENABLE, 32'h1);
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_check(IRQ_STATUS, 32'h0, 32'h1);
+    filler_words(1, NEVER);
+    send_idle(5);
+    filler_words(1, NEVER);
+    send_idle(1);
+    waited = 0;
+    while (irq !== 1'b1 && waited < 40) begin
+      @(posedge hclk);
+      waited++;
+    end
+    if (irq !== 1'b1)
+      fail("no interrupt from a dropped word");
+    ahb_transfer(1'b1, IRQ_STATUS, 3'd2, 32'h1, unused, error, cycles, 1'b1);
+    send_idle(60);
+    reg_check(IRQ_STATUS, 32'h1, 32'h1);
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // a context synced before an overflow, its next full address dropped
+  task automatic overflow_loss_check();
+    states_clear();
+    clear_received();
+    start_stream();
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, KEPT_ADDRESS}));
+    end_stream(100);
+    wait_quiet(200);
+    overflow_fifo();
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, LOST_ADDRESS}), NEVER);
+    filler_words(4, NEVER);
+    drop_pulse_check();
+    short_after_loss("an overflow");
+  endtask
+
+  // core reset in traffic. the FIFO then fills during the context initialisation (178 clk_rx cycles), so of the
+  // words sent after the release the 41st is kept and the 150th is dropped
+  task automatic core_reset_loss_check();
+    states_clear();
+    clear_received();
+    word_gap = 0;
+    start_stream();
+    filler_words(60, OPTIONAL);
+    hold_check_on = 1'b0;
+    core_rst_n <= 1'b0;
+
+    // the words around the reset are lost or, in the last cycles before the release, may be kept
+    filler_words(4, OPTIONAL);
+    states_clear();
+    clear_received();
+    filler_words(16, OPTIONAL);
+    core_rst_n <= 1'b1;
+    filler_words(40, OPTIONAL);
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, KEPT_ADDRESS}));
+    filler_words(109, OPTIONAL);
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, LOST_ADDRESS}), NEVER);
+    filler_words(10, NEVER);
+    send_idle(40);
+    wait_init();
+    hold_check_on = 1'b1;
+    short_after_loss("a core reset");
+  endtask
+
+  // rx reset alone after a drop, and the next word written must still carry the loss mark
+  task automatic rx_reset_loss_check();
+    states_clear();
+    clear_received();
+    start_stream();
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, KEPT_ADDRESS}));
+    end_stream(100);
+    wait_quiet(200);
+    overflow_fifo();
+    put(make_packet(LOSS_CONTEXT, 4'd2, {4'd0, LOST_ADDRESS}), NEVER);
+    filler_words(4, NEVER);
+    send_idle(20);
+    rx_rst_n <= 1'b0;
+    send_idle(10);
+    rx_rst_n <= 1'b1;
+    send_idle(20);
+    short_after_loss("a drop and an rx reset");
   endtask
 
   task automatic first_access_after_hresetn();
