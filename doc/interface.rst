@@ -140,7 +140,8 @@ Crossing FIFO
 -------------
 
 The FIFO holds 128 words. A word that arrives when the FIFO is full, or while the core side is in reset, is dropped
-and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. The next word written after any drop carries a loss mark. At a
+and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. The next word written after any drop, and the first word written after a reset of the rx side, carries a
+loss mark, because that reset empties the FIFO and the aligner. At a
 loss mark the parser forgets which contexts are synced: the first packet of each context after the mark is decoded with
 synced cleared first. This keeps a short address after a gap from being joined to upper bits that may have changed in
 the lost words.

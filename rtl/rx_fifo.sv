@@ -78,10 +78,11 @@ module rx_fifo (
     end
   end
 
-  // the mark survives a core reset, so the first word after it is marked
+  // An rx reset empties the FIFO and the aligner, so the first word after it is marked
+  // as well. The mark also survives a core reset.
   always_ff @(posedge clk_rx) begin
     if (!rx_rst_n)
-      loss_pending <= 1'b0;
+      loss_pending <= 1'b1;
     else if (drop)
       loss_pending <= 1'b1;
     else if (write_enable)
