@@ -29,3 +29,5 @@ include model/protocol/model.mk
 clean:
 	rm -rf build/signoff build/docs
 
+# implementation flow on ORFS, results in build/flow
+include flow/flow.mk

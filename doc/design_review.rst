@@ -115,8 +115,8 @@ runs of the top-level testbench (``+test=NAME``).
      - Words dropped after a core reset or an overflow can hold a new full address for a context that is still
        marked synced. The next short address is joined to stale upper bits and the record looks valid.
      - serious
-     - Every FIFO word written after a drop carries a loss mark. The parser keeps a table of contexts seen since the
-       last loss and clears synced on the first packet of each context after it.
+     - Every FIFO word written after a drop, and the first after an rx reset, carries a loss mark. The parser keeps a
+       table of contexts seen since the last loss and clears synced on the first packet of each context after it.
      - overflow, core_reset, rx_reset
    * - R3
      - A fixed three-cycle packet delay line does not match a scheduler that takes one header a cycle. Two one-packet

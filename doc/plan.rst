@@ -130,6 +130,12 @@ is still loading in cycle 1. If the shadow becomes ready in cycle 2, the swap an
 the shadow becomes empty. Without this row, five contexts rotating over four lanes wait for every swap in turn and the
 lanes reach about one packet a cycle.
 
+A context in an active slot whose lane's shadow is already ready is not idle. It moves to the shadow as out in that
+cycle, and its header waits and finds it there later. An out shadow that the save register takes in the cycle of the
+lookup is found by the save bus row and not by the out shadow row. Every forward from the save register cancels the
+save, the one from the save bus included, because the cycle after the lookup may have no read and the save register
+would then write the context to its bank while the fetch register also holds it.
+
 A waiting header issues no read, so saves drain while it waits. Cycle 2 loads the fetch register from the forward mux
 (bank and history read data, save register or save bus), whose selects are registered in cycle 1. Cycle 3 drives the
 fetch bus to the reserved lane and loads its shadow, which is ready in cycle 4. This meets the five-cycle limit from the
@@ -143,13 +149,14 @@ slots swap in one cycle without a decode: the new context becomes active and the
 as out.
 
 The save bus is a select of the lanes' out shadows and idle active slots, driven by a grant register. A lookup hit
-has priority, otherwise the out shadows take turns. The save register takes the save bus when it is empty, being
-written or being forwarded this cycle, and writes the bank and all eight history macros in a later cycle without a
-read. A fetch has priority over a save.
+has priority. Otherwise the grant goes to the next out shadow in lane order after the one last granted for a save,
+leaving out a shadow that the save bus takes in this cycle, and a shadow that becomes out is considered from the next
+cycle. The save register takes the save bus when it is empty, being written or being forwarded this cycle, and writes
+the bank and all eight history macros in a later cycle without a read. A fetch has priority over a save.
 
 A context is in exactly one place at a time: a bank (with no copy elsewhere), the save register, on the save bus, the
 fetch register, or one slot of one lane. A loading shadow only names the context that the fetch register or the save
-bus carries to it.
+bus carries to it. These rules are model-checked at small sizes, as described in Context switch protocol models.
 
 After a core reset the scheduler writes zero state and history to all 256 contexts, one a cycle, before it takes the
 first header. The state banks and the history store each have a clock gate that is open only in a cycle with an
@@ -170,3 +177,169 @@ reorder buffer  fakeram_256x128     2      macro seq[1], address seq[9:2], recor
 Instance names: ``u_core/u_sched/u_bank_0`` to ``_3`` (sram_64x256), ``u_core/u_sched/u_hist_0`` to ``_7``
 (sram_256x64), ``u_core/u_rob/u_ram_0`` and ``_1`` (sram_256x128), ``u_fifo/u_ram_lo`` and ``u_ram_hi``
 (fifo_ram_128x64). Inside each wrapper the macro instance is ``u_macro``.
+
+Clocks and modes
+----------------
+
+==========  =========  =====================  ==================  ============================================
+clock       period     setup / hold margin    source pin          flops
+==========  =========  =====================  ==================  ============================================
+clk_core    888.9 ps   26.67 / 8 ps           south, middle       parser, scheduler, lanes, ROB, egress, FIFO
+                                                                  read side
+clk_rx      1280 ps    38.4 / 8 ps            west                aligner, FIFO write side, rx registers
+hclk        4000 ps    120 / 8 ps             south               AHB-Lite slave and its registers
+scan_clk    10000 ps   300 / 8 ps             south               every scan flop, in shift only
+==========  =========  =====================  ==================  ============================================
+
+The three functional clocks are asynchronous. Every crossing between them is a two-stage synchroniser, a Gray-coded
+pointer or a request and acknowledge handshake whose data is held while it is sampled, and its path is bounded by a
+max delay of the faster clock's period with no hold check. The bound is the same in all three modes.
+
+========  =========  =======  ==================================================================================
+mode      test_mode  scan_en  constraints
+========  =========  =======  ==================================================================================
+func      0          0        functional clocks only, scan ports held to the scan clock's period
+shift     1          1        case analysis closes each controller's functional gate, so scan_clk reaches every
+                              chain flop and the functional clocks reach only the controllers' own flops
+capture   1          free     case analysis closes each controller's scan gate; the functional gate's enable is
+                              left free, so the path from the pulse counter to that gate is checked at the
+                              functional period
+========  =========  =======  ==================================================================================
+
+In capture ``scan_en`` must reach every scan flop's SE pin before the first launch pulse. A controller gives its first
+pulse no earlier than the third functional edge after ``scan_en`` falls, so the port to SE delay is bounded at
+1777.8 ps, two core periods. Timing is closed at SS (0.63 V, 100 C) for setup and hold, and at FF for hold, with 5%
+derates on cells and nets and 10% on the macros, whose views are typical only.
+
+Test structure
+--------------
+
+Every flop outside the controllers is replaced by its scan twin (SDFH) after synthesis, and no flop has an
+asynchronous reset. The chains are stitched by location after global placement and never mix domains: 12 chains on
+``clk_core`` of about 1,068 flops, two on ``clk_rx`` of 460 and two on ``hclk`` of 62. The flow writes the chains,
+their ports, lengths and order to ``scan_chains.txt`` beside its results. The controllers' ``scan_en`` synchronisers,
+their pulse counters and the capture count registers stay out of the chains. The clock gates of the lanes and banks
+take ``test_mode`` on their test enable.
+
+Each controller (``occ``) joins two legs with an OR gate. The scan leg is an ICG whose enable is ``scan_en`` and
+``test_mode``, so it opens and closes while ``scan_clk`` is low. The functional leg is an ICG whose enable is high in
+func and, in test mode, opens for ``COUNT`` functional edges once the synchronised ``scan_en`` has fallen. ``COUNT``
+is 2 (launch and capture) and is loaded on ``scan_clk``.
+
+The controller testbench runs the three controllers from free-running clocks of 888.9, 1280 and 4000 ps at unrelated
+phases, with ``scan_clk`` pulsing only in shift, through a functional window, 18 shift and capture cycles and a
+second functional window. It checks that the output follows the functional clock in func, that every shift pulse
+reaches it, that no edge appears while ``scan_en`` is high and ``scan_clk`` is idle, and that each capture gives
+exactly the count held in the register (2, and once each 3 and 1) on consecutive functional edges, no earlier than
+the third edge after ``scan_en`` falls. No high or low phase, the switches included, may be shorter than 45% of its
+clock's period, and ``scan_en`` must have fallen in every eighth of each functional period. The count register is
+written by the testbench at the last shift pulse, because the chains are stitched only in the layout. ``make
+occ-test`` also builds four broken controllers (three pulses, ``scan_en`` unsynchronised, an AND gate in place of the
+functional ICG, a scan leg enabled through the synchroniser) and passes only when the testbench rejects each one.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis. The standard cells take 12,589 um2 with every flop counted as its scan
+twin, and the 16 macros 15,213 um2. At 56% starting utilization the core needs 49,646 um2, which at 3:2 and whole
+rows and sites is 273.402 x 182.25 um (675 rows). The die adds 2.16 um on every side for the pins, 277.722 x
+186.57 um. The floorplan database measures 55.8%.
+
+The macros are placed by ``flow/macros.tcl``, which finds each one by its instance name and master and places it
+from the core's origin. Every fakeram has all its pins on M4 along one edge, so each macro is turned to face the logic
+that uses it.
+
+================  ===================================================================================================
+group             placement
+================  ===================================================================================================
+FIFO              two fakeregfile_128x64 stacked at the middle of the west edge, flush with it, pins facing east
+state banks and   four columns at the middle of the core, 133.9 um wide. The outer columns hold two banks and one
+history store     history macro each (137.8 um tall) with pins facing the lanes on either side. The inner columns
+                  hold three history macros each (128.2 um) with pins facing a 30 um channel between them, which
+                  holds the fetch and save register slices and the macros' hold buffers
+reorder buffer    two fakeram_256x128, one flush with the south edge and one with the north edge, 24 um from the
+                  east edge, pins facing east across the channel that holds the egress register
+================  ===================================================================================================
+
+Every macro has a 2 um halo, and macros in a column are 1.08 um apart. Ingress pins are on the west edge, split
+above and below the FIFO macros, egress pins on the east edge, and the AHB, reset and test pins on the south edge west
+of the reorder buffer. ``clk_core`` is at the middle of the south edge, below the spine's central channel. Signals
+route on M2 to M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps 0.12 um wide at a 5.4 um pitch, M6 straps 0.288 um wide at
+5.4 um, and M7 straps 0.544 um wide at 10.8 um, which carry the block's supply pins. The macros' M4 supply pins meet
+the M5 straps that run over them. The M6 to M7 vias use a cut pitch of 0.078 um, since the default array breaks the
+V6 spacing rule.
+
+Clock tree
+----------
+
+Each functional clock enters its controller beside its pin and is built as one tree per domain, gated branches
+included, with SLVT clock cells, the trunk on M6 and M7 and the lane and bank clock gates at trunk taps. The budget
+of the ``clk_core`` path at SS is below. The limits are 80 ps of skew in each fast domain in every mode and 350 ps of
+insertion delay from the pin to a flop through the controller.
+
+=========================================  =======
+part of the clk_core path at SS            delay
+=========================================  =======
+controller ICG and OR gate                 65 ps
+trunk to the farthest tap, 294 um          118 ps
+clock gate and two leaf levels             60 ps
+leaf wires                                 30 ps
+total, with 5% late derate                 287 ps
+=========================================  =======
+
+Timing budgets
+--------------
+
+================================  ==========================================================================
+path                              budget at SS
+================================  ==========================================================================
+macro address, cycle 1            header register to the 12 context-store macros' address and enable, about
+                                  520 ps with hold buffers, no lookup in series
+bank read and forward, cycle 2    240 ps macro, 60 ps forward mux, 30 ps wire, 30 ps setup, 27 ps margin
+save bus forward, cycle 2         lane shadow, 4:1 select and 300 um to the forward mux, about 600 ps
+fetch bus, cycle 3                50 ps clock to output, 50 ps bank select, about 400 ps over 300 um with
+                                  repeaters, 30 ps setup, about 645 ps
+lane decode loop                  head register, type decode, 8:1 history select and 48-bit add in one cycle
+ingress                           512 ps outside, about 730 ps to the first register at the west edge
+egress                            400 ps outside, 460 ps from the egress register to the east pins
+================================  ==========================================================================
+
+Every macro input needs about 50 ps of hold at FF, two to five buffers on each of 2,212 macro inputs.
+
+Size
+----
+
+The first synthesis (``make synth``, then ``make units`` for the split by unit) gives the cells and areas below at
+NUM_LANES = 4. Flop area is that of the scan twin. Hold buffers and clock buffers come on top. About 2,212 macro
+inputs need two to five hold buffers each (4,400 to 11,000 cells), and the clock trees about 1,000 cells.
+
+===============  ======  ======  ======  ==========
+unit             copies  cells   flops   area (um2)
+===============  ======  ======  ======  ==========
+lane             4       49,200  7,612   6,661.6
+parser           1       14,591  1,733   1,817.0
+ctx_sched        1       12,402  1,080   1,465.7
+rob              1       7,086   1,049   909.8
+rx_align         1       4,240   611     548.2
+axis_out         1       3,112   776     504.8
+rx_fifo          1       2,996   566     440.8
+core_regs        1       761     128     112.0
+ahb_regs         1       716     136     105.3
+rx_regs          1       719     108     98.0
+decode_core      1       750     0       73.1
+other            40      501     153     89.8
+total                    97,074  13,952  12,826.1
+===============  ======  ======  ======  ==========
+
+The flat synthesis that the flow uses gives 96,123 cells and 13,884 flops. With NUM_LANES = 5 it gives 105,175
+cells and 15,812 flops. Four lanes is therefore the count nearest the requirements' figure of about 51,000 placed
+cells, and the block misses that figure by a factor of about 1.9. The lanes are half of the logic. Each holds two
+494-bit context slots, an eight-entry queue of 78-bit packets and the decode and record logic, 12,300 cells in all.
+The parser's 16-entry packet queue and the scheduler's fetch and save registers add another 2,800 flops. These sizes
+were not reduced to reach the cell figure, and smaller queues have not been tried against the throughput cases. The
+row "other" holds the synchronisers, register bridges, clock controllers, clock gates and clock muxes.

@@ -1,0 +1,124 @@
+.PHONY: synth floorplan place early check check-test report image units clean-flow FORCE
+
+BUILD := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results
+STAMPS := $(BUILD)/stamps
+NUM_CORES := 8
+
+# DFFHQx4 has no scan twin; the platform resets this list, so it goes on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) \
+	LOG_DIR=$(BUILD)/logs \
+	REPORTS_DIR=$(BUILD)/reports \
+	OBJECTS_DIR=$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
+SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/config.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
+
+# A stage's stamp holds the hash of its inputs' content and is rewritten only when that
+# changes, so a stage reruns on new content and never on a new date alone.
+define stamp
+@mkdir -p $(STAMPS)
+@cat $(1) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# synthesis
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.inputs: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	python3 scripts/utilization.py --netlist $(RESULTS)/1_synth.v | tee $(BUILD)/reports/synth_area.txt
+	touch $@
+
+# cells by unit from a synthesis that keeps the hierarchy, and the count at five lanes
+UNIT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+units: $(BUILD)/units4/reports/synth_stat.txt $(BUILD)/lanes5/reports/synth_stat.txt
+	python3 scripts/unit_cells.py $^ | tee $(BUILD)/reports/unit_cells.txt
+
+$(BUILD)/units4/reports/synth_stat.txt: $(STAMPS)/synth.inputs
+	$(UNIT_ORFS) WORK_HOME=$(BUILD)/units4 RESULTS_DIR=$(BUILD)/units4/results LOG_DIR=$(BUILD)/units4/logs \
+	    REPORTS_DIR=$(BUILD)/units4/reports OBJECTS_DIR=$(BUILD)/units4/objects \
+	    SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
+
+$(BUILD)/lanes5/reports/synth_stat.txt: $(STAMPS)/synth.inputs
+	$(UNIT_ORFS) WORK_HOME=$(BUILD)/lanes5 RESULTS_DIR=$(BUILD)/lanes5/results LOG_DIR=$(BUILD)/lanes5/logs \
+	    REPORTS_DIR=$(BUILD)/lanes5/reports OBJECTS_DIR=$(BUILD)/lanes5/objects \
+	    VERILOG_TOP_PARAMS="NUM_LANES 5" do-yosys-canonicalize do-yosys
+
+# floorplan, scan flops, macros, taps and power grid
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	$(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ORFS) do-floorplan
+	$(OPENROAD) -python scripts/utilization.py $(RESULTS)/2_1_floorplan.odb | tee $(BUILD)/reports/floorplan_utilization.txt
+	touch $@
+
+# global placement with chains stitched, repair, detailed placement
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+# measurements
+report: $(STAMPS)/place.done
+	$(OPENROAD) scripts/report_timing.tcl | tee $(BUILD)/reports/placed_timing.txt
+
+check: $(STAMPS)/place.done
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# the floorplan check must catch each injected fault and a missing database
+CHECK_FAULTS := layers utilization orientation edge halo pin chain supply
+check-test: $(STAMPS)/place.done
+	@for fault in $(CHECK_FAULTS); do \
+	    if CHECK_BREAK=$$fault $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_$$fault.txt 2>&1; then \
+	        echo "the check missed the $$fault fault"; exit 1; \
+	    fi; \
+	    echo "caught: $$(grep -m1 FAIL $(BUILD)/reports/check_$$fault.txt)"; \
+	done
+	@if CHECK_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_missing.txt 2>&1; then \
+	    echo "the check passed without a database"; exit 1; \
+	fi
+	@echo "caught: $$(grep -m1 FAIL $(BUILD)/reports/check_missing.txt)"
+
+image: $(STAMPS)/place.done
+	$(OPENROAD) -python scripts/write_def.py $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.def
+	$(OPENROAD) -python scripts/write_def.py $(RESULTS)/3_place.odb $(BUILD)/placed.def
+	klayout -zz -rd def=$(BUILD)/floorplan.def -rd png=$(BUILD)/floorplan.png -r scripts/floorplan_image.py
+	klayout -zz -rd def=$(BUILD)/placed.def -rd png=$(BUILD)/placed.png -r scripts/floorplan_image.py
+
+early: $(STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb
+
+clean: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
