@@ -1,15 +1,20 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci lock bench docs clean
+.PHONY: ci lock bench verify docs clean
 
-ci: lock bench docs occ-test
+# the flow runs through placement, whose database the floorplan check and the early
+# sign-off run then read
+ci: lock bench verify docs occ-test place check check-test early
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+verify:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out build/signoff/mutants
 
 # every document must parse without a warning
 docs:

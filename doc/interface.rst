@@ -244,8 +244,8 @@ two lanes write one ROB macro in one cycle      the lower lane number goes first
 AHB access while the far domain resets          ERROR, no effect
 W1C and a new event in one cycle                the bit stays set
 rx_sync with a loss in the same word            one new hunt; ALIGN_LOSS counts the loss
-core counter clear and an egress beat sent in   order is free: the beat is counted one cycle after it is sent, so
-the same or the previous core cycle             the clear may remove it
+core counter clear and a counted event in the   order is free: an event is counted one cycle after it happens,
+same or the previous core cycle                 so the clear may remove it
 ==============================================  ===================================================================
 
 Test

@@ -25,6 +25,8 @@ module core_regs (
   logic [2:0]  records_in_beat;
   logic        beat_counted;
   logic [2:0]  records_counted;
+  logic [1:0]  packets_counted;
+  logic        fetch_counted;
 
   assign clear = reg_valid && reg_write && reg_addr == 8'h00 && reg_wdata[0];
 
@@ -37,15 +39,19 @@ module core_regs (
     end
   end
 
-  // The egress handshake arrives late from the port, so a beat is counted a cycle after
-  // it is sent, which keeps the 32-bit adders off the tready input path.
+  // Events are counted a cycle after they happen, which keeps the 32-bit adders off the
+  // m_axis_tready input path and the scheduler's lookup.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_counted <= 1'b0;
       records_counted <= 3'd0;
+      packets_counted <= 2'd0;
+      fetch_counted <= 1'b0;
     end else begin
       beat_counted <= beat_sent;
       records_counted <= records_in_beat;
+      packets_counted <= packets_taken;
+      fetch_counted <= fetch_done;
     end
   end
 
@@ -56,8 +62,8 @@ module core_regs (
       fetches <= 32'd0;
       beats_out <= 32'd0;
     end else begin
-      packets_in <= packets_in + {30'd0, packets_taken};
-      if (fetch_done)
+      packets_in <= packets_in + {30'd0, packets_counted};
+      if (fetch_counted)
         fetches <= fetches + 32'd1;
       if (beat_counted) begin
         records_out <= records_out + {29'd0, records_counted};

@@ -172,6 +172,11 @@ module lane #(
   logic [9:0]  e_total_next;
   logic [5:0]  ones;
   logic [CTX_BITS-1:0] active_next;
+  logic [47:0] ts_delta;
+  logic [47:0] ts_sum;
+  logic        ts_carry;
+  logic [8:0]  ts_block;
+  logic [8:0]  ts_block_carry;
 
   assign packet = head_entry[63:0];
   assign packet_type = packet[55:52];
@@ -188,6 +193,22 @@ module lane #(
   end
 
   assign e_total_next = active[E_TOTAL +: 10] + {4'd0, ones};
+
+  // The timestamp sum is built from 8-bit blocks, each formed for both carries in, and
+  // the carry only selects between them. Mapped as one adder it became a ripple chain
+  // that did not fit the decode loop.
+  assign ts_delta = {16'd0, packet[31:0]};
+
+  always_comb begin
+    ts_carry = 1'b0;
+    ts_sum = 48'd0;
+    for (int block = 0; block < 6; block++) begin
+      ts_block = {1'b0, active[TS_ACC + 8 * block +: 8]} + {1'b0, ts_delta[8 * block +: 8]};
+      ts_block_carry = {1'b0, active[TS_ACC + 8 * block +: 8]} + {1'b0, ts_delta[8 * block +: 8]} + 9'd1;
+      ts_sum[8 * block +: 8] = ts_carry ? ts_block_carry[7:0] : ts_block[7:0];
+      ts_carry = ts_carry ? ts_block_carry[8] : ts_block[8];
+    end
+  end
 
   always_comb begin
     active_next = active;
@@ -234,7 +255,7 @@ module lane #(
         active_next[E_TOTAL +: 10] = e_total_next;
       end
       4'd6: begin
-        value = active[TS_ACC +: 48] + {16'd0, packet[31:0]};
+        value = ts_sum;
         kind = 4'd3;
         active_next[TS_ACC +: 48] = value;
       end
