@@ -113,6 +113,8 @@ image: $(STAMPS)/place.done
 	$(OPENROAD) -python scripts/write_def.py $(RESULTS)/3_place.odb $(BUILD)/placed.def
 	klayout -zz -rd def=$(BUILD)/floorplan.def -rd png=$(BUILD)/floorplan.png -r scripts/floorplan_image.py
 	klayout -zz -rd def=$(BUILD)/placed.def -rd png=$(BUILD)/placed.png -r scripts/floorplan_image.py
+	$(OPENROAD) -python scripts/write_boxes.py $(RESULTS)/3_place.odb $(BUILD)/placed_boxes.txt
+	klayout -zz -rd boxes=$(BUILD)/placed_boxes.txt -rd png=$(BUILD)/placed_units.png -r scripts/layout_image.py
 
 early: $(STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb
