@@ -36,6 +36,7 @@ Two targets are missed at placement. The block has about twice the asked cell co
 - Four mutants survive: the rx loss timer's bit 1 after reset, the FIFO read during its read reset, the reorder buffer's write enable on read cycles, and a bank clock gate's test enable stuck at 1. Each changes only state that is overwritten before it is used, or keeps a clock running, and no test has been found that shows it.
 - The rotation run prints its throughput but does not check it against 100 Gb/s, and the forward of a context from the save bus is reached only a few times per run.
 - The message model's rotation case leaves out a lane holding two queued runs. The protocol models document lists what each model leaves out.
+- The capture constraints leave each controller's functional gate enable free and bound `scan_en` to every scan flop's SE pin at 1777.8 ps. They pass the early checks in all three modes, but their slack is read only by a full timing run, which needs the clock trees.
 - Clock trees, hold repair, routing, GDS, IR drop and the full sign-off run in all modes and corners have not been run.
 
 ## Test
