@@ -32,4 +32,10 @@ the release fans out across most of the core.
 Next steps, not tried in this run: register the parser's release with the lane's idle detection moved to count the
 packets in that register, and place each lane's register group in a region beside the context store.
 
-Not checked: hold, clock trees, routing congestion, early sign-off (run in CI on this database's flow).
+``make ci`` from a clean checkout of commit 2de2fe7, whose RTL and flow are the same, placed the same 100,234
+cells, and its floorplan check, the check's eight injected faults and the early sign-off run passed. The early run
+judged lock, taps, exceptions, sdc and constrained in all three modes and corners, with 104,290 timed endpoints and
+35 exceptions. It notes that the reset pins and ``scan_en`` are timed by their max delays alone, with no port
+budget.
+
+Not checked: hold, clock trees, routing congestion.
