@@ -8,7 +8,8 @@ ports and registers are specified in the interface document.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them has been built yet.
+The Makefile builds every view from a clean checkout. Only the scan-chain description exists so far: the flow
+writes it as ``scan_chains.txt`` beside its results when it stitches the chains after global placement.
 
 =======================  =========================================================  ===============
 view                     contents                                                   state
@@ -19,7 +20,7 @@ Liberty                  timing model, one file per corner (SS and FF)          
 netlist                  scan-stitched, post-route Verilog                          not yet built
 SPEF                     extracted parasitics, one file per corner                  not yet built
 SDC                      one file per mode: func, shift, capture                    not yet built
-scan-chain description   16 chains with their clock domain, length and order        not yet built
+scan-chain description   16 chains with their clock domain, length and order        placed only
 =======================  =========================================================  ===============
 
 Timing, area, power and IR-drop figures come from the sign-off run and are given in the README's table of targets
