@@ -183,14 +183,10 @@ module lane #(
   assign synced_now = active[SYNCED] && !head_entry[77];
   assign history_slot = active[HEAD +: 3] - 3'd1 - packet[2:0];
   assign history = active[HISTORY +: 384];
-  assign atom_count = packet[37:32] > 6'd32 ? 6'd32 : packet[37:32];
-  assign atom_vector = packet[31:0] & ~(32'hFFFF_FFFF << atom_count);
-
-  always_comb begin
-    ones = 6'd0;
-    for (int i = 0; i < 32; i++)
-      ones = ones + {5'd0, atom_vector[i]};
-  end
+  // the parser has saturated the count, masked the vector and counted the E atoms
+  assign atom_count = packet[37:32];
+  assign atom_vector = packet[31:0];
+  assign ones = packet[43:38];
 
   assign e_total_next = active[E_TOTAL +: 10] + {4'd0, ones};
 

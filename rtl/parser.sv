@@ -69,6 +69,25 @@ module parser #(
                    && packet_count <= 5'(PACKET_DEPTH - 2);
   assign flush = flush_due && room && packet_count <= 5'(PACKET_DEPTH - 1);
 
+  // An atom packet leaves the parser with its count saturated at 32, its vector masked to
+  // the count and its number of E atoms in bits 43:38, which the packet leaves free. The
+  // lane's decode loop then only adds, and the count is formed here from registers.
+  function automatic logic [63:0] count_atoms(input logic [63:0] packet);
+    logic [5:0]  count;
+    logic [31:0] vector;
+    logic [5:0]  ones;
+    count = packet[37:32] > 6'd32 ? 6'd32 : packet[37:32];
+    vector = packet[31:0] & ~(32'hFFFF_FFFF << count);
+    ones = 6'd0;
+    for (int i = 0; i < 32; i++)
+      ones = ones + {5'd0, vector[i]};
+    count_atoms = packet;
+    if (packet[55:52] == 4'd5) begin
+      count_atoms[43:32] = {ones, count};
+      count_atoms[31:0] = vector;
+    end
+  endfunction
+
   // packets of the word, low half first
   logic        take;
   logic [63:0] packet_0;
@@ -109,14 +128,14 @@ module parser #(
   assign run_valid_after_0 = run_valid || valid_0;
   assign run_ctx_after_0 = valid_0 ? packet_0[63:56] : run_ctx;
   assign held_valid_after_0 = held_valid || valid_0;
-  assign entry_0 = {epoch_0, 1'b0, 1'b0, new_run_0, seq_0[9:0], packet_0};
+  assign entry_0 = {epoch_0, 1'b0, 1'b0, new_run_0, seq_0[9:0], count_atoms(packet_0)};
   assign held_after_0 = valid_0 ? entry_0 : held;
 
   assign new_run_1 = valid_1 && (!run_valid_after_0 || run_ctx_after_0 != packet_1[63:56]);
   assign fill_1 = new_run_1 && held_valid_after_0 && seq_after_0[0];
   assign seq_1 = seq_after_0 + {10'd0, fill_1};
   assign seq_after_1 = valid_1 ? seq_1 + 11'd1 : seq_after_0;
-  assign entry_1 = {epoch_1, 1'b0, 1'b0, new_run_1, seq_1[9:0], packet_1};
+  assign entry_1 = {epoch_1, 1'b0, 1'b0, new_run_1, seq_1[9:0], count_atoms(packet_1)};
 
   // burst flush
   logic        flush_fill;
