@@ -59,7 +59,8 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# clock tree and later stages
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Settings of the clock tree and later stages stand in their own files, so that a change
+# there leaves synthesis and placement as they are.
+include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk

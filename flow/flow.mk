@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place early check check-test report image units clean-flow FORCE
+.PHONY: synth floorplan place cts route final early check check-test report image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -25,6 +25,8 @@ CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
 SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts.tcl $(CONSTRAINTS)
+ROUTE_INPUTS := flow/route.mk $(CONSTRAINTS)
 
 # A stage's stamp holds the hash of its inputs' content and is rewritten only when that
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -85,6 +87,36 @@ $(STAMPS)/place.inputs: $(STAMPS)/floorplan.done FORCE
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	touch $@
+
+# clock trees through the controllers, with timing repair once they stand
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(CTS_INPUTS))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	touch $@
+
+# global and detailed routing on M2 to M7, then fill
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS))
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	touch $@
+
+# final report, GDS with the macros' layouts merged
+final: $(STAMPS)/final.done
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # measurements

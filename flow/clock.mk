@@ -1,0 +1,7 @@
+# SLVT buffers from BUFx12 down, built on the placed database
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# timing repair after the tree reads the constraints again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

@@ -1,0 +1,1 @@
+# the platform's clock routing layers start at M4
