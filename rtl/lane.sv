@@ -83,11 +83,11 @@ module lane #(
   logic pair_load;
 
   // lane clock gate
+  // The queue, the head and the slot flags run on the free clock, so the enable is formed
+  // from registers and the fetch, and a push into an idle lane opens the gate only in
+  // the cycle after it. Late pushes on the enable missed the gate's early clock by 0.2 ns.
   assign clock_enable = !rst_n
-                     || push_first
                      || fetch_load
-                     || save_take
-                     || active_take
                      || queue_count != 4'd0
                      || record_valid
                      || pair_valid
@@ -112,7 +112,7 @@ module lane #(
   assign record_move = record_valid && (record_seq[0] || record_fill ? pair_free : 1'b1);
   assign decode = queue_has_entry && !needs_swap && (!record_valid || record_move);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (push_first)
       queue[queue_write] <= push_first_entry;
     if (push_second)
@@ -133,11 +133,11 @@ module lane #(
       head_advance = push_second_entry;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     head_entry <= decode ? head_advance : head_stay;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 3'd0;
       queue_read <= 3'd0;
@@ -275,7 +275,7 @@ module lane #(
       shadow_data <= active;
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       active_valid <= 1'b0;
     else if (swap)
