@@ -160,7 +160,13 @@ bus carries to it. These rules are model-checked at small sizes, as described in
 
 After a core reset the scheduler writes zero state and history to all 256 contexts, one a cycle, before it takes the
 first header. The state banks and the history store each have a clock gate that is open only in a cycle with an
-access, and every lane has one that is open while the lane has work.
+access, and every lane has one that is open while the lane has work. A lane's queue, head register and slot flags
+run on the free clock, so the lane gate's enable is formed from registers (the queue count, the record and pair
+registers and the fetch) and a push into an idle lane opens the gate in the next cycle, when its decode starts.
+
+The parser prepares atom packets for the lanes on their way into the packet queue: it saturates the count at 32,
+masks the vector to the count and writes the number of E atoms into packet bits 43:38, which an atom packet leaves
+free. The lane's decode loop then only adds that number to the context's E total.
 
 Memories
 --------

@@ -47,8 +47,9 @@ proc scan::excluded {inst} {
     return [regexp {^u_occ_(core|rx|hclk)[./]} [$inst getName]]
 }
 
+# every synchroniser is a sync_2ff, whose first register is stage_1
 proc scan::first_stage {inst} {
-    return [regexp {sync[^.]*\.stage_1} [$inst getName]]
+    return [regexp {\.stage_1(\\?\[|\$|$)} [$inst getName]]
 }
 
 proc scan::port_net {block name} {
