@@ -316,8 +316,25 @@ module parser #(
   logic                  release_1;
   logic [1:0]            assign_needed;
 
-  assign head_0 = packet_queue[packet_read];
-  assign head_1 = packet_queue[packet_read + 4'd1];
+  // The two heads are registers, loaded with the entries that will stand at the read
+  // pointer and after it once this cycle's pops and pushes are done, so the queue's
+  // read mux is not in the release path to the lanes.
+  logic [3:0][ENTRY_BITS-1:0] upcoming;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      upcoming[k] = packet_queue[packet_read + 4'(k)];
+      if (push_count != 2'd0 && packet_write == packet_read + 4'(k))
+        upcoming[k] = push_slot_0;
+      if (push_count == 2'd2 && packet_write + 4'd1 == packet_read + 4'(k))
+        upcoming[k] = push_slot_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_0 <= upcoming[packet_pop];
+    head_1 <= upcoming[packet_pop + 2'd1];
+  end
   assign assign_0 = assign_queue[assign_read];
   assign assign_1 = assign_queue[assign_read + 3'd1];
 
