@@ -3,9 +3,9 @@ DOCS := $(wildcard doc/*.rst)
 
 .PHONY: ci lock bench verify docs clean
 
-# the flow runs through placement, whose database the floorplan check and the early
-# sign-off run then read
-ci: lock bench verify docs occ-test place check check-test early
+# the flow runs through placement, whose database the floorplan check, the chain flush
+# and the early sign-off run then read
+ci: lock bench verify docs occ-test place check check-test flush-test early
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
@@ -27,6 +27,9 @@ include tests/cases.mk
 
 # clock controller testbench
 include tb/occ.mk
+
+# chain flush on the netlist of the placed database
+include tb/flush.mk
 
 # protocol models, outside CI
 include model/protocol/model.mk
