@@ -318,12 +318,16 @@ module parser #(
 
   // The two heads are registers, loaded with the entries that will stand at the read
   // pointer and after it once this cycle's pops and pushes are done, so the queue's
-  // read mux is not in the release path to the lanes.
+  // read mux is not in the release path to the lanes. They already hold the first two
+  // entries, so only the two after them are read from the queue.
   logic [3:0][ENTRY_BITS-1:0] upcoming;
 
   always_comb begin
+    upcoming[0] = head_0;
+    upcoming[1] = head_1;
+    upcoming[2] = packet_queue[packet_read + 4'd2];
+    upcoming[3] = packet_queue[packet_read + 4'd3];
     for (int k = 0; k < 4; k++) begin
-      upcoming[k] = packet_queue[packet_read + 4'(k)];
       if (push_count != 2'd0 && packet_write == packet_read + 4'(k))
         upcoming[k] = push_slot_0;
       if (push_count == 2'd2 && packet_write + 4'd1 == packet_read + 4'(k))
