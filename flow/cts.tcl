@@ -25,6 +25,7 @@ foreach entry $::macro_clock_pins {
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(SDC_FLOW)
+source [file join $::env(CONSTRAINTS_DIR) flow_tree.sdc]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

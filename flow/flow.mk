@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route final early check check-test report image units clean-flow FORCE
+.PHONY: synth floorplan place cts route final handoff early check check-test report image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -25,7 +25,7 @@ CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
 SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
-CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts.tcl $(CONSTRAINTS)
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
 ROUTE_INPUTS := flow/route.mk $(CONSTRAINTS)
 
 # A stage's stamp holds the hash of its inputs' content and is rewritten only when that
@@ -118,6 +118,21 @@ $(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
 	touch $@
+
+# Views for chip integration. Each corner's Liberty is written in a session of its own,
+# since with both corners loaded the fast view takes the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+handoff: $(STAMPS)/final.done
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	mkdir -p $(HANDOFF)/constraints
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(RESULTS)/flagtail_tsd.lef $(RESULTS)/flagtail_tsd_slow.lib $(RESULTS)/flagtail_tsd_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/
+	cp $(SDC_FILES) $(HANDOFF)/constraints/
+	ls -l $(HANDOFF)
 
 # measurements
 report: $(STAMPS)/place.done
