@@ -33,3 +33,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 920 "[llength $::macro_clock_pins] macro clock pins held out of the tree"
+
+# Each controller's gates stand beside their clock pin, at the drive of a tree root. The
+# placer had left the functional gate and the or gate of clk_core 120 ps of wire apart.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set inset [expr {2 * [$block getDbUnitsPerMicron]}]
+foreach {controller port} {u_occ_core clk_core u_occ_rx clk_rx u_occ_hclk hclk} {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach {name master} {u_func_gate.u_icg ICGx3_ASAP7_75t_SL u_scan_gate.u_icg ICGx3_ASAP7_75t_SL u_mux.u_or OR2x6_ASAP7_75t_SL} {
+        set inst [$block findInst $controller.$name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 922 "no cell $controller.$name"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation $x $y
+    }
+    utl::info FLW 923 "$controller gates at [expr {$x / 1000.0}] [expr {$y / 1000.0}] beside $port"
+}
+detailed_placement
