@@ -171,3 +171,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# clock skew, insertion delay and SLVT share, measured on the routed database
+include flow/measure.mk
