@@ -8,8 +8,10 @@ ports and registers are specified in the interface document.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Only the scan-chain description exists so far: the flow
-writes it as ``scan_chains.txt`` beside its results when it stitches the chains after global placement.
+The Makefile builds every view from a clean checkout: ``make handoff`` runs the flow to GDS and collects the views in
+``build/flow/handoff``. The scan-chain description is written by the flow as ``scan_chains.txt`` when it stitches the
+chains after global placement. The Liberty views include the input drive of BUFx4_ASAP7_75t_L that the block's
+constraints assume at every input, so the chip's timing must not add its own driver's delay a second time.
 
 =======================  =========================================================  ===============
 view                     contents                                                   state
@@ -75,7 +77,10 @@ paths between domains are not captured at speed.
 Power
 -----
 
-The supply pins are the M7 straps of the block's grid. The macro power figures used for IR analysis are estimates:
+The supply pins are the M7 straps of the block's grid, 10.8 um apart for each rail and running north to south. The
+chip must feed them from its own M8 straps no more than 45 um apart, crossing every M7 pin, because the block's
+IR-drop analysis feeds each rail only at those crossings (four rows of feeds at y = 25, 70, 115 and 160 um). The
+macro power figures used for IR analysis are estimates:
 
 ==================================  ========  =====  ===============
 macro                               mW each   count  mW total
