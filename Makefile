@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci lock bench verify docs clean
+.PHONY: ci lock bench verify docs signoff clean
 
 # the flow runs through placement, whose database the floorplan check, the chain flush
 # and the early sign-off run then read
@@ -15,6 +15,14 @@ bench:
 
 verify:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out build/signoff/mutants
+
+# Full sign-off from a clean checkout: the layout to GDS, the command with its record,
+# then the project's own checks on the routed database. It takes hours, outside CI.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb || status=1; \
+	$(MAKE) clock-report vt-share || status=1; \
+	exit $$status
 
 # every document must parse without a warning
 docs:

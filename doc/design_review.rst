@@ -6,8 +6,8 @@ scheduler and the FIFO, resets and mode changes, and the area, clock and timing 
 Each fault that could be shown with a failing case is listed below with the fix now in the design and the test or run
 that covers it. A second pass over the revised plan found five more cases (R1 to R5), which are listed the same way.
 
-Runs named "routed flow" need a placed or routed layout and have not been run yet. Test names without a prefix are
-runs of the top-level testbench (``+test=NAME``).
+Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
+(``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,8 @@ runs of the top-level testbench (``+test=NAME``).
      - serious
      - Case analysis on each controller's leg-select pins, every running clock created in every mode, and the same
        bounded max delay on crossings in all three modes.
-     - ``signoff run --early`` in func, shift and capture
+     - ``signoff run --early`` in func, shift and capture (placement-7, all pass); the full timing run in the
+       three modes needs the routed layout
    * - L3
      - A reset of one FIFO side alone moves one pointer, so the other side sees a wrong fill level and decodes stale
        or repeated words.
@@ -78,26 +79,30 @@ runs of the top-level testbench (``+test=NAME``).
      - The twelve bank and history macros have 523 um of pin edge, but a two-sided spine offers 336 um.
      - serious
      - A spine of four macro columns with a central channel of at least 20 um.
-     - routed flow: global route overflow in the spine (not yet run)
+     - route-1: the first global route of commit 1a0e163 had no overflow (M2 47% used, M3 46%); the reroute
+       after the flow's repair overflowed by one track in three places at the central channel's mouths, so
+       that repair is left out
    * - B2
      - Three controller gates in series, a clock gate, 294 um of wire and two fan-out levels exceed 350 ps of
        insertion delay before derate.
      - serious
      - A two-cell controller (ICG and OR2), SLVT clock cells, the ``clk_core`` pin at the middle of the south edge,
        and the trunk on M6 and M7.
-     - routed flow: insertion and skew scripts on the clock tree, func and shift (not yet run)
+     - cts-2, ``make clock-report``: clk_core insertion 769.8 ps and skew 91.5 ps, both missed (the
+       controller's gates stood apart, and the tree has seven levels and five delay buffers); open
    * - B3
      - Lookup, lane choice and the address fan-out to twelve macros in series do not fit in cycle 1.
      - serious
      - The macros' address and enable come from the header register alone, with the lookup in parallel (speculative
        read).
-     - routed flow: placed and routed timing to the macro address pins (not yet run)
+     - cts-2: after the tree, setup to the bank and history address pins at SS has 86.3 ps to spare and hold
+       at FF 15.1 ps (placement parasitics); the routed figure is not yet read
    * - B4
      - The cell ceiling lets a synthesis half again above the estimate pass, and no count by unit was given, although
        the macro inputs alone need thousands of hold buffers.
      - moderate
      - Cells are counted by unit from the first synthesis, and NUM_LANES is set from that count.
-     - routed flow: placed cell count after hold repair (not yet run)
+     - placement-7: 96,771 cells at synthesis, 97,483 placed; the count after hold repair is not yet read
    * - N1
      - The history store is 69% busy at full rate, not 35%, because every fetch and save uses all eight macros.
      - not a fault

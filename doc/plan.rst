@@ -345,9 +345,20 @@ total                    97,074  13,952  12,826.1
 The flat synthesis that the flow uses gives 96,123 cells and 13,884 flops. With NUM_LANES = 5 it gives 105,175
 cells and 15,812 flops. Four lanes is therefore the count nearest the requirements' figure of about 51,000 placed
 cells, and the block misses that figure by a factor of about 1.9. After the timing changes of the placement runs
-(each lane's head register, the counters' event registers, the timestamp adder), synthesis gives 97,137 cells and
-14,194 flops, and the floorplan measures 56.6% on the same core. The lanes are half of the logic. Each holds two
+(each lane's head register, the counters' event registers, the timestamp adder, the atom count in the parser and the
+parser's head registers), synthesis of the frozen RTL gives 96,771 cells and 14,346 flops, and the floorplan
+measures 56.86% on the same core. The lanes are half of the logic. Each holds two
 494-bit context slots, an eight-entry queue of 78-bit packets and the decode and record logic, 12,300 cells in all.
 The parser's 16-entry packet queue and the scheduler's fetch and save registers add another 2,800 flops. These sizes
 were not reduced to reach the cell figure, and smaller queues have not been tried against the throughput cases. The
 row "other" holds the synchronisers, register bridges, clock controllers, clock gates and clock muxes.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that gives placement 7 (commit a6bafdb). The placed setup slack at SS in func is
+-34.2 ps, within the 5% margin, and the starting utilization is 56.86%. From here the RTL and the outline are fixed:
+the die is 277.722 x 186.57 um (51,815 um2) and the core 273.402 x 182.25 um, with the pins and macros as placed by
+the flow's scripts. A later change to the RTL needs a reason from a report, a review or a failing test, and is
+recorded with that reason.
+

@@ -4,48 +4,56 @@ Flagtail-TSD is a multi-context trace-stream decoder block in ASAP7 at 1.125 GHz
 
 ![placed block](runs/placed.png)
 
-The picture is the placed block of run placement-4 (`make place` and `make image` at commit af41a0b). Macros are dark grey: the FIFO at the west edge, the four-column context store in the middle and the reorder buffer at the east edge. Registers are coloured by unit: lanes 0 to 3 red, orange, brown and pink, scheduler blue, parser green, reorder buffer and egress purple, aligner and FIFO cyan. Gates are light grey, since flat synthesis keeps unit names only on registers.
+The picture is the placed block of run placement-7 (`make place` and `make image` at commit a6bafdb, the frozen RTL). Macros are dark grey: the FIFO at the west edge, the four-column context store in the middle and the reorder buffer at the east edge. Registers are coloured by unit: lanes 0 to 3 red, orange, brown and pink, scheduler blue, parser green, reorder buffer and egress purple, aligner and FIFO cyan. Gates are light grey, since flat synthesis keeps unit names only on registers.
 
 ## Status
 
-The specification, the protocol models, the RTL at full size, its testbench, the clock controller testbench, the constraints of the three modes and the flow through placement are in place. The block is placed but not yet routed, so it is not signed off. Clock trees, routing, GDS and the full sign-off run are the next work.
+The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die of 277.722 x 186.57 um and a core of 273.402 x 182.25 um. The block is placed within the setup margin, and clock trees have been built, but no layout has been routed to GDS, so the full sign-off run has not been made and the block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | `make bench`, run workload |
-| placed setup slack at SS, func, ideal clocks | -44 ps (5% of the period) before RTL freeze | -66.5 ps (miss) | placement-4, `make report` |
-| setup and hold, func, shift, capture, SS and FF | no negative slack | not yet | needs a routed layout |
-| constraints of func, shift and capture | sign-off's early checks | all pass (SIGNOFF PARTIAL, as an early run gives) | `make early` on the placed database, in CI |
-| mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 26 of 30, 20 of 20, 98.6% lines, 98.5% branches | `make verify` |
-| skew per fast domain, every mode | 80 ps | not yet | needs clock trees |
-| insertion delay, pin to flop | 350 ps | not yet | needs clock trees |
-| SLVT share of cells | at most 35% | not yet | needs clock trees |
-| starting utilization | 56% | 56.6% | placement-4, `make floorplan` |
+| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | `make bench`, run workload, commit a6bafdb |
+| placed setup slack at SS, func, ideal clocks | -44 ps (5% of the period) before RTL freeze | -34.2 ps | placement-7, `make report`, commit a6bafdb |
+| setup after the clock tree, flow's figure | no negative slack | +0.08 ps | cts-2, commit 1a0e163 |
+| hold after the clock tree, flow's figure | no negative slack | -117.6 ps (miss; -65.4 ps with the later constraint) | cts-2, commit 1a0e163 |
+| sign-off in func, shift and capture at SS and FF | SIGNOFF PASS | not yet (needs a routed GDS) | -- |
+| constraints of func, shift and capture | sign-off's early checks | all pass (SIGNOFF PARTIAL, as an early run gives) | `make early`, placement-7 |
+| netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass | cts-2, `signoff run --only` on the tree database |
+| mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 26 of 30, 20 of 20, 98.6% lines, 98.5% branches | `make verify`, commit a6bafdb |
+| chain flush, every chain | pass | 16 of 16 | `make flush-test`, placement-7 |
+| skew per fast domain, every mode | 80 ps | clk_core 91.5 ps (miss), clk_rx 72.8 ps, same in all modes | cts-2, `make clock-report` |
+| insertion delay, pin to flop, SS | 350 ps | clk_core 769.8 ps, clk_rx 399.8 ps (miss), hclk 188.3 ps | cts-2, `make clock-report` |
+| SLVT share of cells | at most 35% | 9.9% | cts-2, `make vt-share` |
+| starting utilization | 56% | 56.86% | placement-7, `make check` |
+| global route overflow | none | none at the first route, three one-track overflows after the repair's reroute | route-1, commit 1a0e163 |
 | static IR drop per rail | 3% | not yet | needs a routed layout |
-| placed cells | about 51,000 | 100,234 before clock trees and hold repair (miss) | placement-4 |
+| placed cells | about 51,000 | 97,483 before clock trees and hold repair (miss) | placement-7 |
 | controller pulses | exactly two per capture, none under 45% | pass | `make occ-test` |
 
-The figures come from commit af41a0b, whose RTL and flow are those of the current commit. The early run, mutants, coverage and throughput are those of `make ci` on a clean checkout.
-
-Two targets are missed at placement. The block has about twice the asked cell count at NUM_LANES = 4, the fewest lanes allowed (97,137 cells at synthesis, 105,175 with five lanes). The plan, section Size, gives the cells by unit. Placed setup slack is short of the 5% margin, in the lanes' decode loop and in the release path from the parser to the lane queues; runs/placement-4.rst lists the paths. Both stand in signoff/pending.
+Skew, insertion delay and the SLVT share come from placement parasitics on a clock-tree database of the RTL before the freeze, and are estimates until the routed layout is measured. The run records under runs/ give the commands and report lines.
 
 ## Open items and known weaknesses
 
-- Placed setup slack and the cell count miss their targets (above), and stand in signoff/pending.
+- No routed layout, GDS or full sign-off run exists. The first route (commit 1a0e163) stopped in global routing after the flow's repair, and the route without that repair had not finished when the records were written (runs/route-1.rst). The hand-off views are not built.
+- Insertion delay misses 350 ps by a factor of two on clk_core, and clk_core skew misses 80 ps. The controller's gates now sit beside the pin, but the tree's seven levels and the balance between the ungated branch and the lane gates are not yet designed (runs/cts-2.rst).
+- Hold after the first tree was not repaired (-117.6 ps). Most of it came from scan_clk paths between domains, now excluded in the flow's constraints with a written reason; the rest has not been re-run.
+- The cell count misses its target (above) and stands in signoff/pending with the clock figures.
+- The chain flush drives every domain from the one scan_clk, so it would not see a chain that mixes domains; the floorplan check covers that. It has no delays, so hold on the scan paths is not simulated.
+- OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report sets those pins rising by case analysis for the measurement only; the flow's own timing leaves such registers untimed.
 - Under a random initial state some RTL assertions (in rob, axis_out, ctx_sched and lane) fire in the first two cycles, because they are guarded only by the synchronised reset. The bench starts from zeros and does not see this.
 - Four mutants survive: the rx loss timer's bit 1 after reset, the FIFO read during its read reset, the reorder buffer's write enable on read cycles, and a bank clock gate's test enable stuck at 1. Each changes only state that is overwritten before it is used, or keeps a clock running, and no test has been found that shows it.
 - The rotation run prints its throughput but does not check it against 100 Gb/s, and the forward of a context from the save bus is reached only a few times per run.
 - The message model's rotation case leaves out a lane holding two queued runs. The protocol models document lists what each model leaves out.
-- The capture constraints leave each controller's functional gate enable free and bound `scan_en` to every scan flop's SE pin at 1777.8 ps. They pass the early checks in all three modes, but their slack is read only by a full timing run, which needs the clock trees.
-- Clock trees, hold repair, routing, GDS, IR drop and the full sign-off run in all modes and corners have not been run.
+- The capture constraints leave each controller's functional gate enable free and bound `scan_en` to every scan flop's SE pin at 1777.8 ps; their slack is read only by a full timing run.
+- The IR-drop feeds assume chip M8 straps 45 um apart over the block (integration notes, Power).
 
 ## Test
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and runs `signoff run --early` on the placed database in all three modes. A clean run took 58 minutes on this machine, most of it in the flow.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and flushes every scan chain of the placed netlist (`make flush-test`, with its broken chains), and runs `signoff run --early` on the placed database in all three modes. A clean run took 58 minutes on this machine before the flush test was added, most of it in the flow.
 
-Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make report` the placed timing, and `make image` the layout pictures.
+Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make report` the placed timing, `make image` the layout pictures, `make cts`, `make route` and `make final` the later stages, `make clock-report` and `make vt-share` the clock and SLVT measurements (`make measure-test` shows each failing on a bad input), `make handoff` the views for chip integration, and `make signoff` the full sign-off run on the routed layout. The stages after placement take hours and run outside CI.
 
 ## Tools
 
@@ -59,8 +67,8 @@ The machine's `signoff` command, which is the project's sign-off, OpenROAD with 
 | tb/ | top-level testbench and clock controller testbench |
 | model/ | reference model (generates tests/cases/) and protocol models |
 | constraints/ | SDC for func, shift and capture, by clock and interface |
-| flow/ | flow settings and stage scripts (scan, macros, pins, grid, placement) |
-| scripts/ | utilization, cells by unit, placed timing, floorplan check, pictures |
+| flow/ | flow settings and stage scripts (scan, macros, pins, grid, placement, clock tree, routing, ECO) |
+| scripts/ | utilization, cells by unit, placed timing, floorplan check, chain flush, clock and SLVT measurements, pictures |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | plan, interface, design review, protocol models, integration notes |
 | runs/ | run table, run records and pictures |
