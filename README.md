@@ -8,35 +8,35 @@ The picture is the placed block of run placement-7 (`make place` and `make image
 
 ## Status
 
-The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die of 277.722 x 186.57 um and a core of 273.402 x 182.25 um. The block is placed within the setup margin, and clock trees have been built, but no layout has been routed to GDS, so the full sign-off run has not been made and the block is not signed off.
+The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die of 277.722 x 186.57 um and a core of 273.402 x 182.25 um. The block is placed within the setup margin, and its clock trees have been built (cts-3), but no layout has been routed to GDS, so the full sign-off run has not been made and the block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | `make bench`, run workload, commit a6bafdb |
 | placed setup slack at SS, func, ideal clocks | -44 ps (5% of the period) before RTL freeze | -34.2 ps | placement-7, `make report`, commit a6bafdb |
-| setup after the clock tree, flow's figure | no negative slack | +0.08 ps | cts-2, commit 1a0e163 |
-| hold after the clock tree, flow's figure | no negative slack | -117.6 ps (miss; -65.4 ps with the later constraint) | cts-2, commit 1a0e163 |
+| setup after the clock tree, flow's figure | no negative slack | +0.015 ps | cts-3, commit a350075 (frozen RTL) |
+| hold after the clock tree, flow's figure | no negative slack | -82.3 ps on scan_out[15], TNS -1.33 ns (miss) | cts-3, commit a350075 |
 | sign-off in func, shift and capture at SS and FF | SIGNOFF PASS | not yet (needs a routed GDS) | -- |
 | constraints of func, shift and capture | sign-off's early checks | all pass (SIGNOFF PARTIAL, as an early run gives) | `make early`, placement-7 |
 | netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass | cts-2, `signoff run --only` on the tree database |
 | mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 26 of 30, 20 of 20, 98.6% lines, 98.5% branches | `make verify`, commit a6bafdb |
 | chain flush, every chain | pass | 16 of 16 | `make flush-test`, placement-7 |
-| skew per fast domain, every mode | 80 ps | clk_core 91.5 ps (miss), clk_rx 72.8 ps, same in all modes | cts-2, `make clock-report` |
-| insertion delay, pin to flop, SS | 350 ps | clk_core 769.8 ps, clk_rx 399.8 ps (miss), hclk 188.3 ps | cts-2, `make clock-report` |
-| SLVT share of cells | at most 35% | 9.9% | cts-2, `make vt-share` |
+| skew per fast domain, every mode | 80 ps | clk_core 117.9 ps, clk_rx 82.5 ps (both miss), same in all modes | cts-3, `make clock-report` |
+| insertion delay, pin to flop, SS | 350 ps | clk_core 592.2 ps (miss), clk_rx 277.5 ps, hclk 151.5 ps | cts-3, `make clock-report` |
+| SLVT share of cells | at most 35% | 11.0% | cts-3, `make vt-share` |
 | starting utilization | 56% | 56.86% | placement-7, `make check` |
 | global route overflow | none | none at the first route, three one-track overflows after the repair's reroute | route-1, commit 1a0e163 |
 | static IR drop per rail | 3% | not yet | needs a routed layout |
 | placed cells | about 51,000 | 97,483 before clock trees and hold repair (miss) | placement-7 |
 | controller pulses | exactly two per capture, none under 45% | pass | `make occ-test` |
 
-Skew, insertion delay and the SLVT share come from placement parasitics on a clock-tree database of the RTL before the freeze, and are estimates until the routed layout is measured. The run records under runs/ give the commands and report lines.
+Skew, insertion delay and the SLVT share come from placement parasitics on the clock-tree database of the frozen RTL, and are estimates until the routed layout is measured. The run records under runs/ give the commands and report lines.
 
 ## Open items and known weaknesses
 
 - No routed layout, GDS or full sign-off run exists. The first route (commit 1a0e163) stopped in global routing after the flow's repair, and the route without that repair had not finished when the records were written (runs/route-1.rst). The hand-off views are not built.
-- Insertion delay misses 350 ps by a factor of two on clk_core, and clk_core skew misses 80 ps. The controller's gates now sit beside the pin, but the tree's seven levels and the balance between the ungated branch and the lane gates are not yet designed (runs/cts-2.rst).
-- Hold after the first tree was not repaired (-117.6 ps). Most of it came from scan_clk paths between domains, now excluded in the flow's constraints with a written reason; the rest has not been re-run.
+- Insertion delay misses 350 ps on clk_core (592.2 ps), and skew misses 80 ps on clk_core and clk_rx. Moving the controllers' gates beside their pins took 178 ps off clk_core, but the trunk, the gates at its taps and the balance between the ungated branch, the lane gates and the bank macros are not yet designed (runs/cts-3.rst).
+- Hold after the tree is not fully repaired (-82.3 ps, on the scan outputs, which are timed against the mean scan_clk arrival that the deep clk_core tree sets).
 - The cell count misses its target (above) and stands in signoff/pending with the clock figures.
 - The chain flush drives every domain from the one scan_clk, so it would not see a chain that mixes domains; the floorplan check covers that. It has no delays, so hold on the scan paths is not simulated.
 - OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report sets those pins rising by case analysis for the measurement only; the flow's own timing leaves such registers untimed.
