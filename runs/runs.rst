@@ -18,6 +18,7 @@ placement-7  a6bafdb   placement                   -34.2     -1.53     --      -
 cts-2        1a0e163   clock tree                  +0.08     --        -117.6  --          --   not recorded
 route-1      1a0e163   global route, stopped       --        --        --      3 (repair)  --   33.4% of routing resources
 cts-3        a350075   clock tree                  +0.015    --        -82.3   --          --   110,053 cells
+route-2      a350075   global route                --        --        --      0           --   32.2% of routing resources
 ===========  ========  ==========================  ========  ========  ======  ==========  ===  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from

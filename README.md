@@ -25,7 +25,7 @@ The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die o
 | insertion delay, pin to flop, SS | 350 ps | clk_core 592.2 ps (miss), clk_rx 277.5 ps, hclk 151.5 ps | cts-3, `make clock-report` |
 | SLVT share of cells | at most 35% | 11.0% | cts-3, `make vt-share` |
 | starting utilization | 56% | 56.86% | placement-7, `make check` |
-| global route overflow | none | none at the first route, three one-track overflows after the repair's reroute | route-1, commit 1a0e163 |
+| global route overflow | none | none, 32.2% of the resources used (the flow's repair reroute had overflowed in route-1) | route-2, commit a350075 |
 | static IR drop per rail | 3% | not yet | needs a routed layout |
 | placed cells | about 51,000 | 97,483 before clock trees and hold repair (miss) | placement-7 |
 | controller pulses | exactly two per capture, none under 45% | pass | `make occ-test` |
@@ -34,7 +34,7 @@ Skew, insertion delay and the SLVT share come from placement parasitics on the c
 
 ## Open items and known weaknesses
 
-- No routed layout, GDS or full sign-off run exists. The first route (commit 1a0e163) stopped in global routing after the flow's repair, and the route without that repair had not finished when the records were written (runs/route-1.rst). The hand-off views are not built.
+- No routed layout, GDS or full sign-off run exists. The frozen RTL is globally routed without overflow (runs/route-2.rst); its detailed routing, the final stages, the hand-off views and `make signoff` are the next work. The route of commit 1a0e163 is recorded in runs/route-1.rst.
 - Insertion delay misses 350 ps on clk_core (592.2 ps), and skew misses 80 ps on clk_core and clk_rx. Moving the controllers' gates beside their pins took 178 ps off clk_core, but the trunk, the gates at its taps and the balance between the ungated branch, the lane gates and the bank macros are not yet designed (runs/cts-3.rst).
 - Hold after the tree is not fully repaired (-82.3 ps, on the scan outputs, which are timed against the mean scan_clk arrival that the deep clk_core tree sets).
 - The cell count misses its target (above) and stands in signoff/pending with the clock figures.
