@@ -22,7 +22,7 @@ Liberty                  timing model, one file per corner (SS and FF)          
 netlist                  scan-stitched, post-route Verilog                          not yet built
 SPEF                     extracted parasitics, one file per corner                  not yet built
 SDC                      one file per mode: func, shift, capture                    not yet built
-scan-chain description   16 chains with their clock domain, length and order        placed only
+scan-chain description   16 chains with their clock domain, length and order        written at placement
 =======================  =========================================================  ===============
 
 Timing, area, power and IR-drop figures come from the sign-off run and are given in the README's table of targets
