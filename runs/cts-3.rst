@@ -33,3 +33,6 @@ The skew is the same in all three modes, and the clk_core insertion in shift is 
 290 ps more to the lane flops, while the bank macros, alone behind their gates, are reached at 474 ps. The tree
 builder balances the gated branches only coarsely. Still open: a designed trunk with the gates at its taps, and
 the bank macros hung on the same level as the flops.
+
+A scratch tree of the same placement with ``clock_tree_synthesis -balance_levels`` gave the same figures to the
+tenth of a picosecond: the tool reports the option as obsolete (CTS-0132).
