@@ -29,4 +29,23 @@ Its report names three places, each one track over, at the mouths of the context
 153 to 159 um, y about 30 um and 157 to 163 um), where the history macros' pins and the bank read buses meet. The
 setup slack after the tree was already +0.08 ps, so the global-route repair is left out (commit b45bd1e) and the last
 violations are left to the ECO on the routed database. The route of the same database without that repair was
-started in this session; its outcome is recorded below when known.
+started next (``make route`` with commit b45bd1e's settings on the same tree database).
+
+That global route again ended without overflow, and detailed routing on M2 to M7 at 8 threads took 51 minutes for
+its first pass, with 36.8 GB of peak memory, and left 52,916 violations, mostly on M2 and M3:
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    530      0    326      0    122      0     10      0
+    EOL                  0   3146      0    711      0    314      0     49      0      1      0      2
+    Metal Spacing      640   1348      0   2600      0    438      0    120      0     48      0     17
+    Recheck             41   6754      0   4813      0   1456      0    441      0    114      0     13
+    Short                0   4985    195   1291     43    648     51    275     25    223      1      7
+    eolKeepOut           0  16754      0   2354      0   1644      0    327      0     33      0      6
+    Total wire length = 1158483 um.
+
+The first repair pass ran at about an hour per pass, and the session ended during it, so no routed database, GDS or
+sign-off run came of this route. The M2 end-of-line keep-out and short counts point at pin access in the densest
+rows. The next route is that of the frozen RTL (route-2); the global-route layer adjustments on M2 and M3 and the
+detailed router's run time at this size are to be judged there.

@@ -4,22 +4,23 @@ Runs
 Placed timing is at SS in func with the flow's constraints, ideal clocks and placement parasitics. TNS counts
 failing endpoints. Later stages give the flow's own figures after their repair, with propagated clocks.
 
-===========  ========  ==========================  ========  ========  ======  ==========  ===  ===========================
-run          commit    stage reached               WNS (ps)  TNS (ns)  hold    overflow    DRC  area
-===========  ========  ==========================  ========  ========  ======  ==========  ===  ===========================
-placement-1  1c6ed28   placement, no setup repair  -481.1    -1461.3   --      --          --   96,123 cells synth., 55.8%
-placement-2  cd57e17   placement, repair stopped   -149.9    -144.9    --      --          --   97,991 cells synth., 56.7%
-placement-3  af41a0b*  placement                   -72.2     -14.1     --      --          --   not recorded
-placement-4  af41a0b   placement                   -66.5     -19.3     --      --          --   97,137 cells synth., 56.6%
-cts-1        d483e46   clock tree, repair stopped  -160.7    -11.6     --      --          --   not recorded
-placement-5  4fe6679   placement, repair stopped   -61.8     -4.0      --      --          --   not recorded
-placement-6  1a0e163   placement                   -13.6     -0.03     --      --          --   100,803 cells synth., 57.6%
-placement-7  a6bafdb   placement                   -34.2     -1.53     --      --          --   96,771 cells synth., 56.9%
-cts-2        1a0e163   clock tree                  +0.08     --        -117.6  --          --   not recorded
-route-1      1a0e163   global route, stopped       --        --        --      3 (repair)  --   33.4% of routing resources
-cts-3        a350075   clock tree                  +0.015    --        -82.3   --          --   110,053 cells
-route-2      a350075   global route                --        --        --      0           --   32.2% of routing resources
-===========  ========  ==========================  ========  ========  ======  ==========  ===  ===========================
+===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
+run          commit    stage reached                      WNS (ps)  TNS (ns)  hold    overflow    DRC     area
+===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
+placement-1  1c6ed28   placement, no setup repair         -481.1    -1461.3   --      --          --      96,123 cells synth., 55.8%
+placement-2  cd57e17   placement, repair stopped          -149.9    -144.9    --      --          --      97,991 cells synth., 56.7%
+placement-3  af41a0b*  placement                          -72.2     -14.1     --      --          --      not recorded
+placement-4  af41a0b   placement                          -66.5     -19.3     --      --          --      97,137 cells synth., 56.6%
+cts-1        d483e46   clock tree, repair stopped         -160.7    -11.6     --      --          --      not recorded
+placement-5  4fe6679   placement, repair stopped          -61.8     -4.0      --      --          --      not recorded
+placement-6  1a0e163   placement                          -13.6     -0.03     --      --          --      100,803 cells synth., 57.6%
+placement-7  a6bafdb   placement                          -34.2     -1.53     --      --          --      96,771 cells synth., 56.9%
+cts-2        1a0e163   clock tree                         +0.08     --        -117.6  --          --      not recorded
+route-1      1a0e163   global route with repair, stopped  --        --        --      3 (repair)  --      33.4% of routing resources
+cts-3        a350075   clock tree                         +0.015    --        -82.3   --          --      110,053 cells
+route-2      a350075   global route                       --        --        --      0           --      32.2% of routing resources
+route-1      1a0e163   detailed route, first pass         --        --        --      0           52,916  1,158,483 um of wire
+===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
 the last line of the repair log that was read, before detailed placement; the other placements from ``make report``.

@@ -34,7 +34,7 @@ Skew, insertion delay and the SLVT share come from placement parasitics on the c
 
 ## Open items and known weaknesses
 
-- No routed layout, GDS or full sign-off run exists. The frozen RTL is globally routed without overflow (runs/route-2.rst); its detailed routing, the final stages, the hand-off views and `make signoff` are the next work. The route of commit 1a0e163 is recorded in runs/route-1.rst.
+- No routed layout, GDS or full sign-off run exists. The frozen RTL is globally routed without overflow (runs/route-2.rst); its detailed routing, the final stages, the hand-off views and `make signoff` are the next work. The route of commit 1a0e163 reached the first pass of detailed routing, with 52,916 violations after 51 minutes, and was not finished (runs/route-1.rst).
 - Insertion delay misses 350 ps on clk_core (592.2 ps), and skew misses 80 ps on clk_core and clk_rx. Moving the controllers' gates beside their pins took 178 ps off clk_core, but the trunk, the gates at its taps and the balance between the ungated branch, the lane gates and the bank macros are not yet designed (runs/cts-3.rst).
 - Hold after the tree is not fully repaired (-82.3 ps, on the scan outputs, which are timed against the mean scan_clk arrival that the deep clk_core tree sets).
 - The cell count misses its target (above) and stands in signoff/pending with the clock figures.
