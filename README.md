@@ -18,7 +18,7 @@ The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die o
 | hold after the clock tree, flow's figure | no negative slack | -82.3 ps on scan_out[15], TNS -1.33 ns (miss) | cts-3, commit a350075 |
 | sign-off in func, shift and capture at SS and FF | SIGNOFF PASS | not yet (needs a routed GDS) | -- |
 | constraints of func, shift and capture | sign-off's early checks | all pass (SIGNOFF PARTIAL, as an early run gives) | `make early`, placement-7 |
-| netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass | cts-2, `signoff run --only` on the tree database |
+| netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass | cts-2 (commit 1a0e163, before the freeze), `signoff run --only` on the tree database |
 | mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 26 of 30, 20 of 20, 98.6% lines, 98.5% branches | `make verify`, commit a6bafdb |
 | chain flush, every chain | pass | 16 of 16 | `make flush-test`, placement-7 |
 | skew per fast domain, every mode | 80 ps | clk_core 117.9 ps, clk_rx 82.5 ps (both miss), same in all modes | cts-3, `make clock-report` |
@@ -26,11 +26,12 @@ The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die o
 | SLVT share of cells | at most 35% | 11.0% | cts-3, `make vt-share` |
 | starting utilization | 56% | 56.86% | placement-7, `make check` |
 | global route overflow | none | none, 32.2% of the resources used (the flow's repair reroute had overflowed in route-1) | route-2, commit a350075 |
+| detailed routing violations | none | not yet on the frozen RTL; 52,916 after the first pass of route-1 (commit 1a0e163, unfinished) | route-1 |
 | static IR drop per rail | 3% | not yet | needs a routed layout |
 | placed cells | about 51,000 | 97,483 before clock trees and hold repair (miss) | placement-7 |
 | controller pulses | exactly two per capture, none under 45% | pass | `make occ-test` |
 
-Skew, insertion delay and the SLVT share come from placement parasitics on the clock-tree database of the frozen RTL, and are estimates until the routed layout is measured. The run records under runs/ give the commands and report lines.
+Each row names the commit of its run. The RTL and floorplan of the current commit are those of a6bafdb, and its clock-tree and routing settings those of a350075 and b45bd1e. Skew, insertion delay and the SLVT share come from placement parasitics on the clock-tree database of the frozen RTL, and are estimates until the routed layout is measured. The run records under runs/ give the commands and report lines.
 
 ## Open items and known weaknesses
 
