@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts route final handoff early check check-test report image units clean-flow FORCE
+.PHONY: synth floorplan place cts grt route final handoff early check check-test report image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -99,14 +99,23 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	touch $@
 
-# global and detailed routing on M2 to M7, then fill
+# global routing on M2 to M7 and its database, kept so that detailed routing can restart
+# from it; then detailed routing and fill. The detailed router's thread count is pinned:
+# at 8 threads its first pass took 51 minutes on this block.
+ROUTE_CORES := 12
+
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS))
 
-$(STAMPS)/route.done: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+$(STAMPS)/grt.done: $(STAMPS)/route.inputs
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final report, GDS with the macros' layouts merged
