@@ -1,4 +1,6 @@
-# Placed timing at the slow corner, with scan flops, clock gates, derates and uncertainty.
+# Timing at the slow corner (or TIMING_CORNER=FF), with scan flops, clock gates, derates
+# and uncertainty. The placed database is timed with ideal clocks and placement
+# parasitics, a database with TIMING_SPEF with its built trees and those parasitics.
 #
 #   openroad -exit scripts/report_timing.tcl
 #
@@ -10,8 +12,14 @@ set results [file join $project build flow results]
 set database [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : [file join $results 3_place.odb]}]
 set kit [file join $::env(FLOW_HOME) platforms asap7]
 
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
 foreach vt {L R SL} {
-    foreach library [glob [file join $kit lib NLDM asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
+    set libraries [glob -nocomplain [file join $kit lib NLDM asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]]
+    if {[llength $libraries] == 0} {
+        error "no $vt libraries at corner $corner"
+    }
+    foreach library $libraries {
         read_liberty $library
     }
 }
@@ -20,11 +28,20 @@ foreach macro {fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 }
 read_db $database
 set ::env(CONSTRAINTS_DIR) [file join $project constraints]
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc [file join $project constraints flow.sdc]
 # functional paths only: the scan enable has its own bound
 set_case_analysis 0 [get_ports scan_en]
-source [file join $kit setRC.tcl]
-estimate_parasitics -placement
+if {$spef ne ""} {
+    source [file join $project constraints flow_tree.sdc]
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    source [file join $kit setRC.tcl]
+    estimate_parasitics -placement
+}
 
 report_tns
 report_wns
@@ -59,6 +76,18 @@ foreach clock {clk_core clk_rx hclk scan_clk} {
     puts "\nworst setup paths to $clock"
     report_checks -path_delay max -to [get_clocks $clock] -group_path_count 5 -format end
 }
+# address and enables of the RAM macros, the context store's fed from the header register alone
+set macro_pins {}
+foreach pattern {addr_in* ce_in we_in} {
+    lappend macro_pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter {ref_name =~ fakeram*}] -filter "name =~ $pattern"]
+}
+if {[llength $macro_pins] == 0} {
+    error "no macro address or enable pins found"
+}
+puts "\nmacro address and enable pins: [llength $macro_pins]"
+report_checks -path_delay max -to $macro_pins -format end -group_path_count 3
+report_checks -path_delay min -to $macro_pins -format end -group_path_count 3
+
 puts "\nworst setup path"
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 puts "\nworst hold path"
