@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts grt route final handoff early check check-test report image units clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final handoff early check check-test report image routed-image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -118,6 +118,17 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Repair round on the routed database with its extracted parasitics, written beside the
+# router's result. It is not yet part of the chain to the final stage.
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
+	$(call stamp,$(RESULTS)/5_3_fillcell.odb flow/eco.tcl $(CONSTRAINTS) constraints/flow_tree.sdc)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
 # final report, GDS with the macros' layouts merged
 final: $(STAMPS)/final.done
 
@@ -128,14 +139,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# Views for chip integration. Each corner's Liberty is written in a session of its own,
-# since with both corners loaded the fast view takes the slow clock-to-output.
+# views for chip integration
 HANDOFF := $(BUILD)/handoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 handoff: $(STAMPS)/final.done
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
+	$(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
+	$(ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
 	mkdir -p $(HANDOFF)/constraints
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	cp $(RESULTS)/flagtail_tsd.lef $(RESULTS)/flagtail_tsd_slow.lib $(RESULTS)/flagtail_tsd_fast.lib $(HANDOFF)/
@@ -171,6 +181,11 @@ image: $(STAMPS)/place.done
 	klayout -zz -rd def=$(BUILD)/placed.def -rd png=$(BUILD)/placed.png -r scripts/floorplan_image.py
 	$(OPENROAD) -python scripts/write_boxes.py $(RESULTS)/3_place.odb $(BUILD)/placed_boxes.txt
 	klayout -zz -rd boxes=$(BUILD)/placed_boxes.txt -rd png=$(BUILD)/placed_units.png -r scripts/layout_image.py
+
+# the final report's routing view, reduced for the README
+routed-image: $(STAMPS)/final.done
+	convert $(BUILD)/reports/final_routing.webp.png -resize 1000x -colors 64 $(BUILD)/routed.png
+
 
 early: $(STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb

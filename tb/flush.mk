@@ -9,7 +9,7 @@ FLUSH_TIMEOUT ?= 900
 # switches in zero time (see sim/cells).
 FLUSH_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FLUSH_LIBRARY = $(foreach group,AO INVBUF OA SIMPLE,$(FLUSH_KIT)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
-    $(FLUSH_KIT)/dff.v $(FLUSH_KIT)/empty.v sim/cells/SDFHx1_ASAP7_75t_R.v sim/cells/ICGx1_ASAP7_75t_R.v \
+    $(FLUSH_KIT)/dff.v $(FLUSH_KIT)/empty.v sim/cells/SDFHx1_ASAP7_75t_R.v sim/cells/ICGx1_ASAP7_75t_R.v sim/cells/ICGx3_ASAP7_75t_R.v \
     $(wildcard sim/macros/*.v)
 
 # build and run the testbench on $(1)/flagtail_tsd.v, leaving the exit status beside the log
