@@ -20,8 +20,10 @@ route-1      1a0e163   global route with repair, stopped  --        --        --
 cts-3        a350075   clock tree                         +0.015    --        -82.3   --          --      110,053 cells
 route-2      a350075   global route                       --        --        --      0           --      32.2% of routing resources
 route-1      1a0e163   detailed route, first pass         --        --        --      0           52,916  1,158,483 um of wire
+route-3      ca8b466   GDS and sign-off, routed timing    -511.3    -943.6    -316.2  0           0       1,113,003 um of wire
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
 the last line of the repair log that was read, before detailed placement; the other placements from ``make report``.
-The clock-tree rows give the flow's setup and hold after its repair, with placement parasitics.
+The clock-tree rows give the flow's setup and hold after its repair, with placement parasitics. The route-3 row gives
+sign-off's worst setup and its TNS at SS in func, and the worst hold of any mode and corner (shift, SS).
