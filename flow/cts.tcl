@@ -1,4 +1,8 @@
-# macro clock pins join the leaf net of the nearest flop that shared their net
+# Each macro clock pin gets a buffer of its own beside the pin, fed from the net above the
+# leaf of its nearest flop. Hung on the leaf itself, the pin and its wire made that leaf
+# and the macro the latest of the domain.
+set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $::macro_clock_pins {
     lassign $entry iterm net flops
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -18,9 +22,22 @@ foreach entry $::macro_clock_pins {
             set leaf [$sink getNet]
         }
     }
-    $iterm connect $leaf
-    utl::info FLW 921 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+    set feed $leaf
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]_buffer
+    set buffer [odb::dbInst_create $block $macro_buffer $name]
+    trunk_place $buffer $pin_x $pin_y
+    set pin_net [trunk_net ${name}_clk]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    utl::info FLW 921 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] by $name from [$feed getName]"
 }
+detailed_placement
+global_connect
 
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1

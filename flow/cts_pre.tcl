@@ -53,4 +53,7 @@ foreach {controller port} {u_occ_core clk_core u_occ_rx clk_rx u_occ_hclk hclk} 
     }
     utl::info FLW 923 "$controller gates at [expr {$x / 1000.0}] [expr {$y / 1000.0}] beside $port"
 }
+
+source [file join $::env(FLOW_SCRIPTS) cts_trunk.tcl]
 detailed_placement
+global_connect
