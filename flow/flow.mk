@@ -25,7 +25,7 @@ CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
 SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
-CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
+CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
 ROUTE_INPUTS := flow/route.mk $(CONSTRAINTS)
 
 # A stage's stamp holds the hash of its inputs' content and is rewritten only when that
