@@ -60,8 +60,9 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - Case analysis on each controller's leg-select pins, every running clock created in every mode, and the same
        bounded max delay on crossings in all three modes.
-     - ``signoff run --early`` in func, shift and capture (placement-7, all pass); the full timing run in the
-       three modes needs the routed layout
+     - ``signoff run --early`` in func, shift and capture (placement-7, all pass); route-3, the full run on the
+       routed layout: sdc, constrained and exceptions pass in all three modes, and every crossing keeps its bound.
+       Slack fails in every mode (open, see route-3)
    * - L3
      - A reset of one FIFO side alone moves one pointer, so the other side sees a wrong fill level and decodes stale
        or repeated words.
@@ -79,30 +80,33 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - The twelve bank and history macros have 523 um of pin edge, but a two-sided spine offers 336 um.
      - serious
      - A spine of four macro columns with a central channel of at least 20 um.
-     - route-1: the first global route of commit 1a0e163 had no overflow (M2 47% used, M3 46%); the reroute
-       after the flow's repair overflowed by one track in three places at the central channel's mouths, so
-       that repair is left out
+     - route-2 and route-3: the global route of the frozen RTL has no overflow (M2 and M3 44% used) and detailed
+       routing ends with no violation. In route-1 the reroute after the flow's global-route repair had
+       overflowed by one track in three places at the central channel's mouths, so that repair is left out
    * - B2
      - Three controller gates in series, a clock gate, 294 um of wire and two fan-out levels exceed 350 ps of
        insertion delay before derate.
      - serious
      - A two-cell controller (ICG and OR2), SLVT clock cells, the ``clk_core`` pin at the middle of the south edge,
        and the trunk on M6 and M7.
-     - cts-2, ``make clock-report``: clk_core insertion 769.8 ps and skew 91.5 ps, both missed (the
-       controller's gates stood apart, and the tree has seven levels and five delay buffers); open
+     - ``make clock-report``: routed (route-3, cts-3's tree) clk_core insertion 765.8 ps and skew 302.7 ps, set
+       by the macro clock pins' wires, both missed; the designed trunk of cts-4 gives 342.4 ps and 42.9 ps
+       before routing (clk_rx 37.3 ps). Open until a tree with the trunk is routed
    * - B3
      - Lookup, lane choice and the address fan-out to twelve macros in series do not fit in cycle 1.
      - serious
      - The macros' address and enable come from the header register alone, with the lookup in parallel (speculative
        read).
-     - cts-2: after the tree, setup to the bank and history address pins at SS has 86.3 ps to spare and hold
-       at FF 15.1 ps (placement parasitics); the routed figure is not yet read
+     - route-3, ``make report`` with the routed parasitics: setup to the macros' address and enable pins at SS
+       has 55.6 ps to spare (a bank macro's address). Hold at FF misses by 216.9 ps at a history macro's address,
+       because its clock pin is clocked about 300 ps after the driving flops (open, see B2)
    * - B4
      - The cell ceiling lets a synthesis half again above the estimate pass, and no count by unit was given, although
        the macro inputs alone need thousands of hold buffers.
      - moderate
      - Cells are counted by unit from the first synthesis, and NUM_LANES is set from that count.
-     - placement-7: 96,771 cells at synthesis, 97,483 placed; the count after hold repair is not yet read
+     - placement-7: 96,771 cells at synthesis, 97,483 placed; route-3: 110,053 after the clock trees and hold
+       repair
    * - N1
      - The history store is 69% busy at full rate, not 35%, because every fetch and save uses all eight macros.
      - not a fault
@@ -143,5 +147,6 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - In capture the functional ICG's enable is left free, so its check runs at the functional period. ``scan_en``
        to the scan flops has a max delay shorter than the earliest launch pulse.
-     - routed flow: setup from the pulse counter to its gate and the ``scan_en`` max delay in capture (not yet run),
-       OCC testbench
+     - route-3 timed capture in full at SS, TT and FF, with the gate's enable free and the ``scan_en`` bound;
+       the worst capture paths are the functional ones of func, and the slack of these two paths was not read
+       out on its own. OCC testbench

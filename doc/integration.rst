@@ -10,23 +10,25 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout: ``make handoff`` runs the flow to GDS and collects the views in
 ``build/flow/handoff``. The scan-chain description is written by the flow as ``scan_chains.txt`` when it stitches the
-chains after global placement. The Liberty views include the input drive of BUFx4_ASAP7_75t_L that the block's
-constraints assume at every input, so the chip's timing must not add its own driver's delay a second time.
+chains after global placement. Each corner's Liberty view is written in an OpenROAD session that loads that corner
+alone, from the flow's constraints with the input driving cell removed, so the chip's timing adds its own drivers.
+The views of route-3 were built from the routed layout of the frozen RTL, which has not passed sign-off (README).
 
-=======================  =========================================================  ===============
+=======================  =========================================================  =========================
 view                     contents                                                   state
-=======================  =========================================================  ===============
-GDS                      routed layout of ``flagtail_tsd``                          not yet built
-abstract LEF             outline, pins, blockages on M1 to M7                       not yet built
-Liberty                  timing model, one file per corner (SS and FF)              not yet built
-netlist                  scan-stitched, post-route Verilog                          not yet built
-SPEF                     extracted parasitics, one file per corner                  not yet built
-SDC                      one file per mode: func, shift, capture                    not yet built
+=======================  =========================================================  =========================
+GDS                      routed layout of ``flagtail_tsd``, macros as black boxes    built, route-3
+abstract LEF             outline, pins, blockages on M1 to M7                       built, route-3
+Liberty                  timing model, one file per corner (slow and fast)          built, route-3
+netlist                  scan-stitched, post-route Verilog                          built, route-3
+SPEF                     extracted parasitics, one set of RC rules for all corners  built, route-3
+SDC                      one file per mode: func, shift, capture                    copied from constraints/
 scan-chain description   16 chains with their clock domain, length and order        written at placement
-=======================  =========================================================  ===============
+=======================  =========================================================  =========================
 
-Timing, area, power and IR-drop figures come from the sign-off run and are given in the README's table of targets
-and results. No run has produced them yet.
+The SDC files source the port budget helpers that are installed with the sign-off command (``at_mean_arrival``),
+so a chip that reads them needs those helpers or their results. Timing, area, power and IR-drop figures come from
+the sign-off run and are given in the README's table of targets and results.
 
 Clocks and pins
 ---------------
