@@ -115,6 +115,8 @@ The trunk takes 58 ps more than its budget, and the insertion limit is met by 7.
 ``free_5_3`` got three levels from the tree builder, and it holds the latest sink. The estimate puts every
 clock wire on M5 at 19 ohm/um, so the 90 um from the or gate to the centre and the 114 um first H net cost 17 and
 37 ps of wire. The plan puts the trunk on M6 and M7, but the routing layers and rules of the trunk nets are not set
-yet, and the tree has not been routed or extracted. Setup repair left 2 endpoints at -0.3 ps. The signoff checks
-of the netlist (equivalence, structure) have not been run on the 97 gate copies. The stamp of the clock-tree stage
-in ``flow/flow.mk`` does not list ``flow/cts_trunk.tcl``, so a change to that file alone does not rerun the stage.
+yet, and the tree has not been routed or extracted. Setup repair left 2 endpoints at -0.3 ps.
+
+Sign-off's netlist checks on this tree database (``signoff run --only structure,equiv,crossings,rtl,gatesim`` with
+a scratch configuration whose odb is ``4_cts.odb``) all pass with the 97 gate copies: structure, crossings, gatesim,
+equiv and rtl. The trunk script is an input of the clock-tree stage since commit 9d36601.

@@ -21,6 +21,7 @@ cts-3        a350075   clock tree                         +0.015    --        -8
 route-2      a350075   global route                       --        --        --      0           --      32.2% of routing resources
 route-1      1a0e163   detailed route, first pass         --        --        --      0           52,916  1,158,483 um of wire
 route-3      ca8b466   GDS and sign-off, routed timing    -511.3    -943.6    -316.2  0           0       1,113,003 um of wire
+cts-4        d36a9d2   clock tree, designed trunk         -0.298    --        +15.0   --          --      105,738 cells
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
