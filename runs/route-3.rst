@@ -70,6 +70,12 @@ buffer and 294 ps in the wire alone:
                839.7  180.4 1665.6 ^ place25808/A (BUFx3_ASAP7_75t_L)
                             -511.3   slack (VIOLATED)
 
+Over all 110,145 signal nets the routed wire is 1.33 times the nets' half-perimeter (1,114,333 um against
+840,424 um), and 1.41 times over the 4,538 nets of more than 50 um. Of these, 299 nets of at most six pins are more
+than twice their half-perimeter, and they are centred on the context store (x 120 to 190 um, y 70 to 117 um). Among
+them are the scheduler's bank write data and a leaf net of the history clock with 324 um of wire over 138 um, which
+feeds a history macro's clock pin.
+
 The same nets are the electrical failures (1,682 pins over the 320 ps slew limit at SS, two over their capacitance
 limit). These nets were buffered only with placement parasitics. The global-route repair is left out of the flow
 (route-1), so no repair has seen routed lengths, and the flow's +0.015 ps after the tree did not survive routing.
