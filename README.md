@@ -54,7 +54,7 @@ Each row names its run, and runs/runs.rst gives each run's commit. The routed fi
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and flushes every scan chain of the placed netlist (`make flush-test`, with its broken chains), and runs `signoff run --early` on the placed database in all three modes. A clean run of commit d1a3b2d took 50 minutes on this machine, most of it in the flow.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and flushes every scan chain of the placed netlist (`make flush-test`, with its broken chains), and runs `signoff run --early` on the placed database in all three modes. A clean run of commit 9d36601 took 41 minutes on this machine, most of it in the flow.
 
 Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make report` the placed timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report` and `make vt-share` the clock and SLVT measurements (`make measure-test` shows each failing on a bad input), `make handoff` the views for chip integration, and `make signoff` the full sign-off run on the routed layout. The stages after placement take hours and run outside CI. In route-3, detailed routing took 2 hours 7 minutes at 12 threads with 41.6 GB of memory, the final stages 17 minutes and the sign-off run 34 minutes.
 
