@@ -5,7 +5,7 @@ DOCS := $(wildcard doc/*.rst)
 
 # the flow runs through placement, whose database the floorplan check, the chain flush
 # and the early sign-off run then read
-ci: lock bench verify docs occ-test place check check-test flush-test early
+ci: lock bench reset-x reset-x-test verify docs occ-test place check check-test flush-test early
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
@@ -35,6 +35,9 @@ include tests/cases.mk
 
 # clock controller testbench
 include tb/occ.mk
+
+# four-state reset check
+include tb/reset_x.mk
 
 # chain flush on the netlist of the placed database
 include tb/flush.mk

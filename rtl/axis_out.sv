@@ -39,9 +39,18 @@ module axis_out (
   always_ff @(posedge clk) begin
     if (load_from_skid) begin
       m_axis_tdata <= skid[skid_head][255:0];
-      m_axis_tlast <= skid[skid_head][256];
     end else if (load_from_input) begin
       m_axis_tdata <= beat_data;
+    end
+  end
+
+  // tlast is a control output, so it leaves reset known even before the first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load_from_skid) begin
+      m_axis_tlast <= skid[skid_head][256];
+    end else if (load_from_input) begin
       m_axis_tlast <= beat_last;
     end
   end
