@@ -5,6 +5,8 @@ The plan was checked against the requirements by working concrete cases through 
 scheduler and the FIFO, resets and mode changes, and the area, clock and timing budgets recomputed from the floorplan.
 Each fault that could be shown with a failing case is listed below with the fix now in the design and the test or run
 that covers it. A second pass over the revised plan found five more cases (R1 to R5), which are listed the same way.
+The first routed layout gave five more (L1 to L5), and the floorplan that L1 asked for was reviewed in the same way
+before its first run (F1 to F7).
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -150,3 +152,85 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - route-3 timed capture in full at SS, TT and FF, with the gate's enable free and the ``scan_en`` bound;
        the worst capture paths are the functional ones of func, and the slack of these two paths was not read
        out on its own. OCC testbench
+   * - L1
+     - The spine makes the store buses cross macro columns on M6 alone. The worst path of route-3 leaves the
+       scheduler's grant register over a buffer net of 375 um of wire whose pins span 125 um, at 877 ps of slew, and
+       routed setup is -511 ps at SS against -34 ps placed. A 138 um column offers about 2,100 M6 tracks, while the
+       fetch broadcast and the lanes' save data cross an outer column on each side.
+     - serious
+     - The store is placed in two rows along the north and south edges, pairs facing each other across vertical
+       channels, with the scheduler and the lanes in the band between (plan, section Floorplan).
+     - route-4
+   * - L2
+     - The flow never repairs with routed lengths. The global-route repair was switched off after route-1 and the ECO
+       stage never ran, so the long nets keep their placement-time buffering (1,682 pins over the slew limit).
+     - serious
+     - The global-route repair is back with 20% of the slew and capacitance limits held in reserve, design repair
+       buffers every net at most every 120 um after placement, and the ECO on the routed database is a stage before
+       the final one.
+     - route-4
+   * - L3
+     - The flow repairs against one merged mode with hold false between every pair of domains, while sign-off times
+       func, shift and capture, so 316 ps of hold in shift between domains on ``scan_clk`` was first seen at sign-off.
+     - serious
+     - Hold is repaired after the tree against each mode's own constraints at SS and FF, one session a mode, and the
+       exception that shift needs stands in the shift constraints with its reason.
+     - route-4, sign-off's slack in shift
+   * - L4
+     - The capture bound on ``scan_en`` selects SE pins by the name SDFH*, so a flop resized to another scan master
+       drops out of the bound with no message.
+     - moderate
+     - Every scan flop's enable pin is selected without a name pattern, and the count is compared with the chain
+       description.
+     - scan enable count on the routed database
+   * - L5
+     - No four-state check of the control outputs after reset. Run from an all-X start, ``m_axis_tlast`` stayed unknown
+       after every reset until the first beat.
+     - moderate
+     - ``make reset-x`` runs the check in CI, and ``m_axis_tlast`` has a reset (plan, section RTL freeze).
+     - reset-x, reset-x-test
+   * - F1
+     - The vertical cut of the band west of the scheduler carries 3,530 to 3,700 nets (both slots of two lanes, the
+       fetch bus, the western macros' data, packets and records) against about 3,790 tracks, 93 to 98%.
+     - serious
+     - The plan counts M6 over the macro rows (about 4,700 tracks in all) and states the detour. If the global route
+       overflows there or the save path misses, each lane selects its own slot, which halves the save data.
+     - route-4 global route, congestion at the cut
+   * - F2
+     - An 18 um opening and 16 um history channels leave rows of 13.9 and 12 um beside macros, which get no tap cells,
+       and the north-west strip was misstated.
+     - moderate
+     - A 19 um opening, 18.5 um history channels with the pairs back to back two sites apart, and the strips as the
+       script places them (28.7 and 20.6 um).
+     - ``make check``
+   * - F3
+     - The reorder buffer's write acknowledge is a combinational round trip from the westmost lane to the buffer's
+       arbiter and back, about 330 um, with no budget in the plan.
+     - moderate
+     - Budgeted in the plan (about 470 ps with repeaters). The path is read at the global route before the store is
+       accepted, and the acknowledge would be registered if it misses.
+     - route-4 global route
+   * - F4
+     - The trunk's box runs from the FIFO's read side to the egress register, so the farthest tap is about 240 um
+       from the controller, not 200, and shift adds the ``scan_clk`` leg with no budget.
+     - moderate
+     - Budget restated as 263 ps in func and about 321 ps in shift.
+     - ``make clock-report`` on the routed database
+   * - F5
+     - The slew rule's arithmetic was wrong: a detour of half again on a 120 um net reaches 241 ps, three quarters of
+       the limit.
+     - minor
+     - Stated as such. The global-route repair reads the routed lengths with 20% held in reserve.
+     - sign-off's electrical check
+   * - F6
+     - 840 of the 2,212 macro inputs are tied, and the others sit on 928 nets, so the channel and hold-buffer counts
+       were too high.
+     - minor
+     - Counts corrected in the plan.
+     - none needed
+   * - F7
+     - The fetch and save registers cannot be within 100 um of every macro pin, the bank read row left about 475 ps
+       unstated, and the save select is 8:1, not 4:1.
+     - minor
+     - Figures restated in the plan.
+     - none needed

@@ -243,6 +243,26 @@ written by the testbench at the last shift pulse, because the chains are stitche
 occ-test`` also builds four broken controllers (three pulses, ``scan_en`` unsynchronised, an AND gate in place of the
 functional ICG, a scan leg enabled through the synchroniser) and passes only when the testbench rejects each one.
 
+Reset check
+~~~~~~~~~~~
+
+``make reset-x`` simulates the block in Icarus from an all-X start, with ``clk_core``, ``clk_rx`` and ``hclk``
+free-running at their periods, ``test_mode`` and ``scan_en`` low and every other input idle at a known value
+(``m_axis_tready`` high, ``hsel`` low, ``htrans`` IDLE). Each of four cases starts anew, and every reset is held low
+for 40 ns. In the first case the three resets are asserted together. A reset of one domain alone acts on a block whose
+other domains keep their own registers (interface document, section Resets), and from an all-X start those registers
+are known only after a reset. The other three cases therefore assert all three resets first and, 400 ns after they
+rise, one of them alone while the other two stay high. From 400 ns after the last reset rises, which covers the
+synchronisers and the 256-cycle context initialisation, ``hreadyout``, ``hresp``, ``irq``, ``m_axis_tvalid`` and
+``m_axis_tlast`` are sampled for 128 ``clk_core`` cycles, and an X or Z on any of them fails the case.
+
+Icarus cannot elaborate the RTL as written (a variable index into a multi-dimensional packed array followed by a
+select), so the slang front end of Yosys reads the design files as synthesis does and writes a register-level model,
+in which the macros and clock cells keep their simulation models. Branches become multiplexers in that model, so it can
+be more pessimistic about an unknown condition than a simulation of the RTL. ``make reset-x-test`` builds a copy of
+``axis_out`` in which the valid bits of the skid buffer have no reset, and passes only when every case fails with
+``m_axis_tvalid`` unknown.
+
 Floorplan
 ---------
 
@@ -253,24 +273,102 @@ rows and sites is 273.402 x 182.25 um (675 rows). The die adds 2.16 um on every 
 
 The macros are placed by ``flow/macros.tcl``, which finds each one by its instance name and master and places it
 from the core's origin. Every fakeram has all its pins on M4 along one edge, so each macro is turned to face the logic
-that uses it.
+that uses it. The widths below are set in ``flow/store.mk``.
 
 ================  ===================================================================================================
 group             placement
 ================  ===================================================================================================
 FIFO              two fakeregfile_128x64 stacked at the middle of the west edge, flush with it, pins facing east
-state banks and   four columns at the middle of the core, 133.9 um wide. The outer columns hold two banks and one
-history store     history macro each (137.8 um tall) with pins facing the lanes on either side. The inner columns
-                  hold three history macros each (128.2 um) with pins facing a 30 um channel between them, which
-                  holds the fetch and save register slices and the macros' hold buffers
+state banks       a row flush with the south edge, in two pairs. The macros of a pair face each other across a 24 um
+                  channel, and the pairs stand 19 um apart, an opening that holds the ``clk_core`` pin and its
+                  controller
+history store     a row flush with the north edge, in four pairs facing each other across 18.5 um channels, the pairs
+                  back to back two sites apart
 reorder buffer    two fakeram_256x128, one flush with the south edge and one with the north edge, 24 um from the
                   east edge, pins facing east across the channel that holds the egress register
 ================  ===================================================================================================
 
-Every macro has a 2 um halo, and macros in a column are 1.08 um apart. Ingress pins are on the west edge, split
-above and below the FIFO macros, egress pins on the east edge, and the AHB, reset and test pins on the south edge west
-of the reorder buffer. ``clk_core`` is at the middle of the south edge, below the spine's central channel. Signals
-route on M2 to M7.
+Both rows end 4 um short of the reorder buffer. The middle band between them, 89 um tall inside the halos, holds
+the parser, the scheduler and the four lanes. The aligner and the AHB register file lie west of the rows, where the
+south row leaves 28.7 um and the north row 20.6 um of core. Every macro has a 2 um halo, and no row is left between
+two macros or between a macro and the core edge that is narrower than 14 um (the opening's rows are 14.9 um wide).
+Ingress pins are on the west edge, split above and below the FIFO macros, egress pins on the east edge, and the AHB,
+reset and test pins on the south edge west of the south row. ``clk_core`` is in the opening of the south row.
+Signals route on M2 to M7.
+
+Why rows
+~~~~~~~~
+
+A fakeram blocks M1 to M4, and its pins face a vertical edge, so a net can cross a macro from west to east only on
+M6. In the first layout, a spine of four macro columns in the middle of the core, the 768-bit fetch broadcast and
+the lanes' 768-bit save data crossed an outer column on both sides on top of the columns' own nets, about 2,100 M6
+tracks over a 138 um column. The router detoured 299 short nets to over twice their half-perimeter around the store,
+and routed setup at SS fell from -34 ps placed to -511 ps. In rows along the north and south edges no store net and
+no bus between the scheduler and the lanes crosses a macro. Each macro's nets leave its channel to the north or
+south on M3, M5 and M7 and spread in the band on M2, M4 and M6.
+
+Tracks
+~~~~~~
+
+Capacity is counted at the pitches of M2 to M7 (39, 36, 48, 48, 64 and 64 nm for M2, M3, M4, M5, M6 and M7), less
+the global router's adjustment of 25% on every layer, the M2 track under each row's supply rail and the grid's M5,
+M6 and M7 straps. Nets are counted from the RTL, with every macro input that is tied to a constant left out.
+
+======================  ==============  ==============  ====================  ===========
+place                   nets            tracks          across                use
+======================  ==============  ==============  ====================  ===========
+bank channel mouth      about 340       about 1,100     24 um, M3 M5 M7       31%
+history channel mouth   about 200       about 850       18.5 um, M3 M5 M7     24%
+band, vertical cut      3,530 to 3,700  about 3,790     89 um, M2 M4 M6       93 to 98%
+band and rows, same     3,530 to 3,700  about 4,700     M6 over the rows too  75 to 79%
+======================  ==============  ==============  ====================  ===========
+
+Of a bank pair's 2 x 521 signal pins, 2 x 146 write-data pins are tied (the state is 110 bits of the 256), and the
+write data, address and enables of the two banks share nets, which leaves about 220 read, 110 write and 11 control
+nets at the mouth. A history pair has about 203. The vertical cut west of the scheduler is the busiest place. It
+carries the fetch bus (494 bits of state and history that a lane keeps), both slots of the two western lanes (each
+lane offers its active and its shadow slot, 2 x 494, to the scheduler's select), the read data of the western macros,
+the save register's data to them, the parser's packets and the records to the reorder buffer. The band alone would
+be 93 to 98% full there. The rest goes over the macro rows on M6, reached on M5 and M7, a detour of 50 to 90 um for
+the nets that take it. If the global route overflows at this cut, or the save path misses at SS after the global-route
+repair, the slot select moves into each lane, which halves the save data at the cut. That is an RTL change and waits
+for the run that shows it is needed.
+
+Bus lengths
+~~~~~~~~~~~
+
+The fetch and save registers sit in the band between the rows. Bank 0's pins and history macro 7's are about
+160 um apart in x, so the farthest macro pin is at least 127 um from the registers, and about 140 um for the address
+pins of cycle 1. The fetch bus runs at most about 120 um from the fetch register to the farthest lane's shadow
+register, against 300 um in the spine, and the save data runs as far from a lane to the save select. The reorder
+buffer's write requests and their acknowledge run from the westmost lane (x about 65 um) to the buffer's arbiter
+beside the macros at x about 228 um and back in one cycle, about 330 um of wire, which with repeaters takes about
+470 ps of the 862 ps left after uncertainty. That path is the one to watch at the global route.
+
+Design repair keeps every net within the slew limit of 320 ps at SS. A net driven by a BUFx8 (about 0.6 kohm at SS)
+over L um of signal wire (32.3 ohm/um, 0.173 fF/um) has a 10 to 90% slew of about 2.2 (0.104 L + 0.0028 L^2) ps from
+the wire alone, 116 ps at 120 um and 291 ps at 200 um. Repair after placement buffers every net at most every 120 um.
+A routed detour of half again (180 um) would then reach 241 ps, three quarters of the limit, so the global-route
+repair reads the routed lengths again and holds 20% of the slew and capacitance limits in reserve for detailed
+routing.
+
+South pins
+~~~~~~~~~~
+
+The south edge west of the south row has 26.8 um for 125 pins (AHB, resets, scan ports, ``scan_clk``, ``scan_en``
+and ``test_mode``), one pin every 214 nm against the M5 pitch of 48 nm. ``hclk`` and its controller sit there too.
+
+Trunk reach
+~~~~~~~~~~~
+
+The ``clk_core`` controller stands in the south row's opening beside its pin. The trunk's root is at the centre of
+the box that holds the flops, leaving out the outermost hundredth on each side. That box runs from the FIFO's read
+side (x about 10 um) to the egress register (x about 271 um) and fills the band in y, so its root lies about 90 um
+north of the controller and up to 17 um east, and the two H levels reach 3/8 of the box's width and height, about
+98 um and 33 um, to the farthest tap. The farthest tap is therefore about 240 um of wire from the controller, against
+294 um in the spine. In shift, ``scan_clk`` enters at the south-west pins and runs about 100 um to the controller
+before this path, about 40 ps of wire and 15 ps for a repeater more. The insertion budget of each mode is in the clock
+tree section.
 
 Power grid
 ----------
@@ -292,11 +390,15 @@ insertion delay from the pin to a flop through the controller.
 part of the clk_core path at SS            delay
 =========================================  =======
 controller ICG and OR gate                 65 ps
-trunk to the farthest tap, 294 um          118 ps
+trunk to the farthest tap, 240 um          96 ps
 clock gate and two leaf levels             60 ps
 leaf wires                                 30 ps
-total, with 5% late derate                 287 ps
+total, with 5% late derate                 263 ps
 =========================================  =======
+
+In shift the same path starts at the ``scan_clk`` pin, about 100 um of wire and a repeater from the controller's
+scan leg, and ends about 321 ps after it. ``clk_rx`` and ``hclk`` have their controllers beside their pins and their
+flops within about 60 um, and stay under 250 ps in every mode.
 
 Timing budgets
 --------------
@@ -306,16 +408,20 @@ path                              budget at SS
 ================================  ==========================================================================
 macro address, cycle 1            header register to the 12 context-store macros' address and enable, about
                                   520 ps with hold buffers, no lookup in series
-bank read and forward, cycle 2    240 ps macro, 60 ps forward mux, 30 ps wire, 30 ps setup, 27 ps margin
-save bus forward, cycle 2         lane shadow, 4:1 select and 300 um to the forward mux, about 600 ps
-fetch bus, cycle 3                50 ps clock to output, 50 ps bank select, about 400 ps over 300 um with
-                                  repeaters, 30 ps setup, about 645 ps
+bank read and forward, cycle 2    240 ps macro, 60 ps forward mux, 30 ps wire, 30 ps setup, 27 ps margin, so about
+                                  475 ps are left for the wire from the farthest bank, about 130 um
+save bus forward, cycle 2         lane slot, 8:1 select and 150 um to the forward mux, about 500 ps
+fetch bus, cycle 3                50 ps clock to output, 50 ps bank select, about 200 ps over 120 um with
+                                  repeaters, 30 ps setup, about 330 ps
 lane decode loop                  head register, type decode, 8:1 history select and 48-bit add in one cycle
 ingress                           512 ps outside, about 730 ps to the first register at the west edge
 egress                            400 ps outside, 460 ps from the egress register to the east pins
 ================================  ==========================================================================
 
-Every macro input needs about 50 ps of hold at FF, two to five buffers on each of 2,212 macro inputs.
+Every macro input needs about 50 ps of hold at FF. Of the 2,212 macro inputs, 840 are tied to a constant (bank write
+data above bit 109, history write data above bit 47 and the FIFO's write mask), and the other 1,372 sit on 928 nets,
+since the banks share their write data, address and enable. At two to five buffers a net that is 1,860 to 4,640 hold
+buffers, in the channels beside the pins.
 
 Size
 ----
@@ -361,4 +467,14 @@ The RTL is frozen at the commit that gives placement 7 (commit a6bafdb). The pla
 the die is 277.722 x 186.57 um (51,815 um2) and the core 273.402 x 182.25 um, with the pins and macros as placed by
 the flow's scripts. A later change to the RTL needs a reason from a report, a review or a failing test, and is
 recorded with that reason.
+
+Changes after the freeze:
+
+==========  ==========================================================================================================
+unit        change and reason
+==========  ==========================================================================================================
+axis_out    ``m_axis_tlast`` gets a synchronous reset to 0. The reset check (section Reset check) found it unknown after
+            every reset until the first beat, because it was loaded only with a beat. The testbench, the mutants and
+            coverage run again on the changed RTL in CI.
+==========  ==========================================================================================================
 

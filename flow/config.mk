@@ -63,4 +63,4 @@ export SKIP_REPORT_METRICS = 1
 
 # Settings of the clock tree and later stages stand in their own files, so that a change
 # there leaves synthesis and placement as they are.
-include $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/store.mk $(FLOW_DIR)/clock.mk $(FLOW_DIR)/route.mk

@@ -56,44 +56,93 @@ set fifo_y [expr {($core_height - [macro_height $fifo_low] - [macro_height $fifo
 put_macro $fifo_low 0 $fifo_y MY
 put_macro $fifo_high 0 [expr {$fifo_y + [macro_height $fifo_low] + $stack_gap}] MY
 
-# Context store spine, four columns in the middle of the core. The outer columns hold the
-# state banks and face the lanes on either side. The inner ones hold the history store and
-# face each other across a central channel for the fetch mux and the hold buffers.
-set channel 30.0
-set back 2.0
-set bank_width [macro_width [find_macro *u_bank_0*u_macro fakeram7_64x256]]
-set history_width [macro_width [find_macro *u_hist_0*u_macro fakeram_256x64]]
-set spine_width [expr {2 * $bank_width + 2 * $back + 2 * $history_width + $channel}]
-set spine_x [expr {($core_width - $spine_width) / 2}]
+# Context store in two rows, flush with the north and south edges, so that no net of the
+# store or of the buses between the scheduler and the lanes has to cross a macro from west
+# to east. Macros stand in face-to-face pairs, pins towards a vertical channel that opens
+# onto the middle band, where the scheduler and the lanes are placed. Pairs stand back to
+# back two sites apart, since their backs have no pins, and the rows end two halos short
+# of the reorder buffer.
+set back 0.108
+set bank_channel $::env(STORE_BANK_CHANNEL)
+set history_channel $::env(STORE_HISTORY_CHANNEL)
+set rob_width [macro_width [find_macro *u_rob*u_ram_0*u_macro fakeram_256x128]]
+set row_end [expr {$core_width - $::env(EGRESS_CHANNEL) - $rob_width - 2 * $::env(MACRO_ROWS_HALO_X)}]
 
-set columns [list \
-    [list $spine_x R0 west {*u_bank_0*u_macro *u_hist_0*u_macro *u_bank_1*u_macro}] \
-    [list [expr {$spine_x + $bank_width + $back}] MY east {*u_hist_1*u_macro *u_hist_2*u_macro *u_hist_3*u_macro}] \
-    [list [expr {$spine_x + $bank_width + $back + $history_width + $channel}] R0 west {*u_hist_4*u_macro *u_hist_5*u_macro *u_hist_6*u_macro}] \
-    [list [expr {$spine_x + $spine_width - $bank_width}] MY east {*u_bank_2*u_macro *u_hist_7*u_macro *u_bank_3*u_macro}]]
-
-foreach column $columns {
-    lassign $column x orientation facing patterns
-    set insts {}
-    set height 0.0
-    foreach pattern $patterns {
-        set inst [find_macro $pattern [expr {[string match *bank* $pattern] ? "fakeram7_64x256" : "fakeram_256x64"}]]
-        lappend insts $inst
-        set height [expr {$height + [macro_height $inst] + $stack_gap}]
+# pairs of a row from west to east, each {west macro, east macro, channel}
+proc bank {index} {
+    return [find_macro *u_bank_${index}*u_macro fakeram7_64x256]
+}
+proc history {index} {
+    return [find_macro *u_hist_${index}*u_macro fakeram_256x64]
+}
+switch $::env(STORE_ROWS) {
+    split {
+        # banks along the south edge, with an opening between their pairs for clk_core
+        set rows [list \
+            south [list [list [bank 0] [bank 1] $bank_channel] $::env(STORE_CLOCK_OPENING) [list [bank 2] [bank 3] $bank_channel]] \
+            north [list [list [history 0] [history 1] $history_channel] [list [history 2] [history 3] $history_channel] \
+                [list [history 4] [history 5] $history_channel] [list [history 6] [history 7] $history_channel]]]
     }
-    # narrower macros line up on the pin edge of their column
-    set column_width [tcl::mathfunc::max {*}[lmap inst $insts {macro_width $inst}]]
-    set y [expr {($core_height - $height + $stack_gap) / 2}]
-    foreach inst $insts {
-        set offset [expr {$facing eq "east" ? $column_width - [macro_width $inst] : 0}]
-        put_macro $inst [expr {$x + $offset}] $y $orientation
-        set y [expr {$y + [macro_height $inst] + $stack_gap}]
+    mixed {
+        # a bank pair between two history pairs in each row
+        set rows [list \
+            south [list [list [history 0] [history 1] $history_channel] [list [bank 0] [bank 1] $bank_channel] \
+                [list [history 2] [history 3] $history_channel]] \
+            north [list [list [history 4] [history 5] $history_channel] [list [bank 2] [bank 3] $bank_channel] \
+                [list [history 6] [history 7] $history_channel]]]
+    }
+    default {
+        utl::error FLW 911 "unknown STORE_ROWS $::env(STORE_ROWS)"
     }
 }
 
+set ::store_channels {}
+foreach {edge pairs} $rows {
+    set width [expr {-$back}]
+    foreach pair $pairs {
+        if {[llength $pair] == 1} {
+            set width [expr {$width + $pair - $back}]
+            continue
+        }
+        lassign $pair west east channel
+        set width [expr {$width + [macro_width $west] + $channel + [macro_width $east] + $back}]
+    }
+    set x [expr {$row_end - $width}]
+    foreach pair $pairs {
+        if {[llength $pair] == 1} {
+            set x [expr {$x + $pair - $back}]
+            continue
+        }
+        lassign $pair west east channel
+        foreach inst [list $west $east] orientation {MY R0} {
+            set y [expr {$edge eq "south" ? 0 : $core_height - [macro_height $inst]}]
+            put_macro $inst $x $y $orientation
+            set x [expr {$x + [macro_width $inst] + ($inst eq $west ? $channel : $back)}]
+        }
+        set low [expr {max([macro_height $west], [macro_height $east])}]
+        set y0 [expr {$edge eq "south" ? 0 : $core_height - $low}]
+        set channel_x1 [expr {$x - $back - [macro_width $east]}]
+        lappend ::store_channels [list [expr {$channel_x1 - $channel}] $y0 $channel_x1 [expr {$y0 + $low}]]
+    }
+}
+
+# The channels carry the macros' nets out to the band, so the global placer keeps logic
+# out of them. The blockages are soft, and the hold buffers on those nets are still
+# legalized into the channels.
+set origin_x [expr {[$core xMin] / double($dbu)}]
+set origin_y [expr {[$core yMin] / double($dbu)}]
+foreach channel $::store_channels {
+    lassign $channel x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round(($origin_x + $x0 + $::env(MACRO_ROWS_HALO_X)) * $dbu)}] [expr {round(($origin_y + $y0) * $dbu)}] \
+        [expr {round(($origin_x + $x1 - $::env(MACRO_ROWS_HALO_X)) * $dbu)}] [expr {round(($origin_y + $y1) * $dbu)}]]
+    $blockage setSoft
+}
+utl::info FLW 912 "[llength $::store_channels] store channels kept free for the global placer"
+
 # reorder buffer near the egress pins, one macro flush with each of the south and north
 # edges, pins facing east across a channel that holds the egress registers
-set egress_channel 24.0
+set egress_channel $::env(EGRESS_CHANNEL)
 set rob_low [find_macro *u_rob*u_ram_0*u_macro fakeram_256x128]
 set rob_high [find_macro *u_rob*u_ram_1*u_macro fakeram_256x128]
 set rob_x [expr {$core_width - $egress_channel - [macro_width $rob_low]}]

@@ -195,19 +195,24 @@ proc run_checks {} {
     # pin sides and orientation: every fakeram has its pins on its own west edge
     set facing {
         *u_fifo*u_ram_*      east
-        *u_bank_0*           west
+        *u_bank_0*           east
         *u_bank_1*           west
-        *u_hist_0*           west
-        *u_hist_1*           east
-        *u_hist_2*           east
-        *u_hist_3*           east
-        *u_hist_4*           west
-        *u_hist_5*           west
-        *u_hist_6*           west
-        *u_hist_7*           east
         *u_bank_2*           east
-        *u_bank_3*           east
+        *u_bank_3*           west
+        *u_hist_0*           east
+        *u_hist_1*           west
+        *u_hist_2*           east
+        *u_hist_3*           west
+        *u_hist_4*           east
+        *u_hist_5*           west
+        *u_hist_6*           east
+        *u_hist_7*           west
         *u_rob*u_ram_*       east
+    }
+    # channels in front of the pins, less the snap to the site grid
+    set channels {
+        *u_bank_*            23.9
+        *u_hist_*            18.4
     }
     foreach inst $macros {
         set name [$inst getName]
@@ -241,8 +246,14 @@ proc run_checks {} {
                     set clear [expr {min($clear, $x0 - $ox1)}]
                 }
             }
-            if {$clear < $channel} {
-                fail [format "%s has %.2f um in front of its pins, planned %.0f" $name $clear $channel]
+            set planned $channel
+            dict for {pattern width} $channels {
+                if {[string match $pattern $name]} {
+                    set planned $width
+                }
+            }
+            if {$clear < $planned} {
+                fail [format "%s has %.2f um in front of its pins, planned %.1f" $name $clear $planned]
             }
         }
     }
@@ -341,10 +352,17 @@ proc run_checks {} {
             fail "$name is on the $side edge, planned $want"
             incr wrong
         }
+        # clk_core in the opening of the south macro row, clear of every macro above it
         if {$name eq "clk_core"} {
             set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-            if {abs($x - $middle) > 0.05 * [$die dx]} {
+            if {abs($x - $middle) > 0.1 * [$die dx]} {
                 fail [format "clk_core is %.1f um from the middle of the south edge" [um [expr {abs($x - $middle)}]]]
+            }
+            foreach inst $macros {
+                set box [$inst getBBox]
+                if {[$box yMin] - [$core yMin] < 1000 && $x > [$box xMin] - 2000 && $x < [$box xMax] + 2000} {
+                    fail "clk_core lies under [$inst getName]"
+                }
             }
         }
         foreach pin $pins {

@@ -73,3 +73,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 51814.0
+max = 51815.0
