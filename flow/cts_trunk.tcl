@@ -249,13 +249,37 @@ if {[llength $lane_gates] != 4 || [llength $bank_gates] != 4 || $history_gate eq
     utl::error FLW 931 "expected 4 lane gates, 4 bank gates and a history gate on core_clk"
 }
 
-# Trunk of two H levels from the core's centre, fed straight from the controller's or
-# gate. Each H net has its four loads at equal distance from its driver, so the trunk is
-# balanced by its shape, and its branch points fall at the edges of the macro columns.
-set width [expr {[$core xMax] - [$core xMin]}]
-set height [expr {[$core yMax] - [$core yMin]}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+# Trunk of two H levels over the box that holds the flops, fed straight from the
+# controller's or gate. Each H net has its four loads at equal distance from its driver,
+# so the trunk is balanced by its shape. The box leaves out the outermost hundredth of the
+# flops on each side, so that a few flops in a channel do not stretch it over a macro row.
+set box_xs {}
+set box_ys {}
+set box_pins $free_pins
+foreach gate $lane_gates {
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$pin isOutputSignal]} {
+            lappend box_pins $pin
+        }
+    }
+}
+foreach pin $box_pins {
+    lassign [$pin getAvgXY] found x y
+    lappend box_xs $x
+    lappend box_ys $y
+}
+set box_xs [lsort -real $box_xs]
+set box_ys [lsort -real $box_ys]
+set low [expr {[llength $box_pins] / 100}]
+set high [expr {[llength $box_pins] - 1 - $low}]
+set ::trunk_box [list [lindex $box_xs $low] [lindex $box_ys $low] [lindex $box_xs $high] [lindex $box_ys $high]]
+lassign $::trunk_box box_x0 box_y0 box_x1 box_y1
+set width [expr {$box_x1 - $box_x0}]
+set height [expr {$box_y1 - $box_y0}]
+set centre_x [expr {($box_x0 + $box_x1) / 2.0}]
+set centre_y [expr {($box_y0 + $box_y1) / 2.0}]
+utl::info FLW 933 [format "clk_core trunk over %.1f %.1f to %.1f %.1f um" \
+    [expr {$box_x0 / double($dbu)}] [expr {$box_y0 / double($dbu)}] [expr {$box_x1 / double($dbu)}] [expr {$box_y1 / double($dbu)}]]
 foreach iterm [$root_net getITerms] {
     if {![$iterm isOutputSignal]} {
         $iterm disconnect
@@ -282,7 +306,7 @@ foreach level {1 2} {
 # every sink belongs to the tap of its grid cell
 set tap_count [llength $nodes]
 proc trunk_tap {x y} {
-    lassign $::trunk_core x0 y0 x1 y1
+    lassign $::trunk_box x0 y0 x1 y1
     set column [expr {min(3, max(0, int(4 * ($x - $x0) / ($x1 - $x0))))}]
     set row [expr {min(3, max(0, int(4 * ($y - $y0) / ($y1 - $y0))))}]
     return [dict get $::trunk_grid $column,$row]
@@ -290,8 +314,8 @@ proc trunk_tap {x y} {
 set ::trunk_grid {}
 for {set index 0} {$index < $tap_count} {incr index} {
     lassign [lindex $nodes $index] x y
-    set column [expr {int(4 * ($x - [$core xMin]) / $width)}]
-    set row [expr {int(4 * ($y - [$core yMin]) / $height)}]
+    set column [expr {int(4 * ($x - $box_x0) / $width)}]
+    set row [expr {int(4 * ($y - $box_y0) / $height)}]
     dict set ::trunk_grid $column,$row $index
 }
 

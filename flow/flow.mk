@@ -23,8 +23,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
 SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/store.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/config.mk flow/store.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
 CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
 ROUTE_INPUTS := flow/route.mk $(CONSTRAINTS)
 
@@ -118,8 +118,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair round on the routed database with its extracted parasitics, written beside the
-# router's result. It is not yet part of the chain to the final stage.
+# Repair round on the routed database with its extracted parasitics. Its result takes
+# the router's place as the database that the final stage reads.
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
@@ -127,13 +127,15 @@ $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 # final report, GDS with the macros' layouts merged
 final: $(STAMPS)/final.done
 
-$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
+$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(RESULTS)/5_4_eco.odb flow/route.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds

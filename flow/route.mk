@@ -1,7 +1,8 @@
-# the platform's clock routing layers start at M4
+# clock nets, which after the tree are the clk_core trunk alone, on M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6
 
-# Timing is repaired after the tree and again by ECO on the routed database with the
-# sign-off parasitics. The global-route repair is left out: its incremental reroute of
-# the repaired nets overflowed at the mouths of the context store's central channel
-# (three places by one track) where the first global route had none.
-export SKIP_INCREMENTAL_REPAIR = 1
+# design and timing repair on global-route parasitics, with a fifth of the slew and
+# capacitance limits kept for the detours of detailed routing
+export SKIP_INCREMENTAL_REPAIR = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
