@@ -1448,7 +1448,11 @@ module flagtail_tsd_tb;
         run_stream(1'b1, 1'b1);
         check_counters();
       end
-      "rotation", "bursts": begin
+      "rotation": begin
+        run_stream(1'b0, 1'b1);
+        check_counters();
+      end
+      "bursts": begin
         run_stream(1'b0, 1'b0);
         check_counters();
       end

@@ -44,8 +44,12 @@ Each row names its run, and runs/runs.rst gives each run's commit. The routed fi
 - The chain flush drives every domain from the one scan_clk, so it would not see a chain that mixes domains; the floorplan check covers that. It has no delays, so hold on the scan paths is not simulated.
 - OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report sets those pins rising by case analysis for the measurement only; the flow's own timing leaves such registers untimed.
 - Under a random initial state some RTL assertions (in rob, axis_out, ctx_sched and lane) fire in the first two cycles, because they are guarded only by the synchronised reset. The bench starts from zeros and does not see this.
-- Three of the 30 mutants survive in sign-off's run: the rx loss timer's bit 1 inverted, the FIFO read enabled during its read reset, and a reorder buffer macro's write enable stuck at 1. Each changes only state that is overwritten before it is used, and no test has been found that shows it. Three more (and one control mutant) were set aside by sign-off, among them a bank clock gate's test enable stuck at 1, which had survived in earlier runs.
-- The rotation run prints its throughput but does not check it against 100 Gb/s, and the forward of a context from the save bus is reached only a few times per run.
+- Three of the 30 mutants survive in sign-off's run, and each is equivalent to the RTL at the ports, so no test can catch it. Three more (and one control mutant) were set aside by sign-off, among them a bank clock gate's test enable stuck at 1, which had survived in earlier runs. The three survivors are these.
+  - The rx loss timer's bit 1 inverted (`u_rx_regs.loss_timer[1]`). After a loss the timer then reads 13, 14, 15, 12, 9, 10, 11, 8, 5, 6, 7, 4, 1, 2, 3 and 0 in place of 15 down to 0, so bit 3, which is the loss flag, and the return to zero fall in the same cycles. It differs only in the first two cycles after the rx reset, when it reads 2 and 3 in place of 0. No loss can start the timer then, because `loss_count` is reset with it and its next value needs a word registered after the reset.
+  - The FIFO read enabled during its read reset (`~read_reset` stuck at 1 in `u_fifo.read_enable`). The reset holds the pointers, `read_pending` and the queue count whatever the enable, so the extra reads change only the RAM read data and `read_loss`. These enter the prefetch queue only in a cycle with `read_pending` set, and that flag is set only by a read outside the reset, which loads both again at the same edge.
+  - The write enable of reorder buffer macro 1 stuck at 1 (`u_core.u_rob.u_ram_1.we`). The macro is enabled without a write only while `read_now` holds off every lane write, so the extra write puts zeros at `read_address`, the beat released in the cycle before. The read of that cycle returns the old word, since the macro reads before it writes, and the beat's pair flags were cleared at its release. Its address is next written for sequence numbers 1024 later, and the parser keeps fewer than 1024 outstanding because it stops above 1012 (Flagtail-TSD plan, Module boundaries). That write therefore comes after the zeros and replaces all 128 bits before the beat is read again.
+  - These are written arguments. For the first two an equivalence run with sby was also made on the unit alone, outside the repository, and is not kept; the third rests on the argument alone.
+- The forward of a context from the save bus is reached only a few times per run. The rotation run checks its throughput against 100 Gb/s.
 - The message model's rotation case leaves out a lane holding two queued runs. The protocol models document lists what each model leaves out.
 - The capture constraints leave each controller's functional gate enable free and bound `scan_en` to every scan flop's SE pin at 1777.8 ps. Capture was timed in full in route-3, and its worst setup and hold paths are the functional ones of func.
 - The IR-drop feeds assume chip M8 straps 45 um apart over the block (integration notes, Power). DRC ran on a sample of 107 of the die's 532 windows, and 52,731 markers in 16 rules that stock blocks also break were not judged by sign-off.
