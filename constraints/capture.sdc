@@ -20,8 +20,10 @@ set_max_delay 10000 -to [get_ports {scan_out[*]}]
 # scan enable
 # A capture starts when scan_en falls, so it is left free here. The controllers give their
 # first pulse no earlier than the third functional edge after the fall, and every scan
-# flop must see the low enable within two core cycles of it.
-set_max_delay 1777.8 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins -of_objects [get_cells -filter {ref_name =~ SDFH*}] -filter {direction == input && name == SE}]
+# flop must see the low enable within two core cycles of it. Scan flops are taken as the
+# registers with an SE pin, so a flop resized to any scan master stays bound, and the clock
+# gates' SE pins stay out since the timer counts no clock gate as a register.
+set_max_delay 1777.8 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins -of_objects [all_registers -edge_triggered] -filter {direction == input && name == SE}]
 set_false_path -hold -from [get_ports scan_en] ;# asynchronous to every clock
 # the controllers sample the fall through their own synchronisers
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins {u_occ_*.u_scan_en_sync.stage_1*/D}]

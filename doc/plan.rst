@@ -382,8 +382,12 @@ Clock tree
 ----------
 
 Each functional clock enters its controller beside its pin and is built as one tree per domain, gated branches
-included, with SLVT clock cells, the trunk on M6 and M7 and the lane and bank clock gates at trunk taps. The budget
-of the ``clk_core`` path at SS is below. The limits are 80 ps of skew in each fast domain in every mode and 350 ps of
+included, with SLVT clock cells and the lane and bank clock gates at trunk taps. The ``clk_core`` trunk is two H
+levels over the box of its flops (``flow/cts_trunk.tcl``), and its nets carry a rule of twice the width and spacing.
+The trunk was planned on M6 and M7, but the global router treats every net of a clock as a clock net and gives all
+of them one layer range. A range of M6 to M7 for all of them overflowed at the first global route, where every leaf
+net had to reach its flops' M1 pins from M6, so the clock nets keep the platform's range of M4 to M7. Each macro
+clock pin has a buffer of its own beside the pin. The budget of the ``clk_core`` path at SS is below. The limits are 80 ps of skew in each fast domain in every mode and 350 ps of
 insertion delay from the pin to a flop through the controller.
 
 =========================================  =======

@@ -47,20 +47,15 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# The clk_core trunk routes on M6 and M7 at twice the width and spacing. The global router
-# takes one layer range for all clock nets, so every clock net below the trunk and the
-# other domains' trees are marked as signal nets and route on M2 to M7 with the rest.
+# The clk_core trunk routes at twice the width and spacing. The global router takes every
+# net of the timing graph's clocks as a clock net, with one layer range for all of them,
+# so the trunk cannot be held to M6 and M7 alone without its leaf nets.
 create_ndr -name trunk -width *2 -spacing *2
 set trunk_nets 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
     if {[regexp {^(clk_core|core_clk|trunk_[0-9_]+_clk)$} [$net getName]]} {
         assign_ndr -ndr trunk -net [$net getName]
         incr trunk_nets
-    } else {
-        $net setSigType SIGNAL
     }
 }
-utl::info FLW 924 "$trunk_nets trunk nets on M6 and M7 with the trunk rule"
+utl::info FLW 924 "$trunk_nets trunk nets with the trunk rule"

@@ -26,7 +26,7 @@ SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/store.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/store.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
 CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
-ROUTE_INPUTS := flow/route.mk $(CONSTRAINTS)
+ROUTE_INPUTS := flow/route.mk flow/grt_pre.tcl $(CONSTRAINTS)
 
 # A stage's stamp holds the hash of its inputs' content and is rewritten only when that
 # changes, so a stage reruns on new content and never on a new date alone.
@@ -99,6 +99,9 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	touch $@
 
+# hold repair in each mode's own constraints, after the tree
+include flow/hold_modes.mk
+
 # global routing on M2 to M7 and its database, kept so that detailed routing can restart
 # from it; then detailed routing and fill. The detailed router's thread count is pinned:
 # at 8 threads its first pass took 51 minutes on this block.
@@ -107,7 +110,7 @@ ROUTE_CORES := 12
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 
-$(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
+$(STAMPS)/route.inputs: $(STAMPS)/hold_modes.done FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS))
 
 $(STAMPS)/grt.done: $(STAMPS)/route.inputs

@@ -1,5 +1,5 @@
-# clock nets, which after the tree are the clk_core trunk alone, on M6 and M7
-export MIN_CLK_ROUTING_LAYER = M6
+# the platform's clock routing layers start at M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
 # design and timing repair on global-route parasitics, with a fifth of the slew and
 # capacitance limits kept for the detours of detailed routing
