@@ -1,12 +1,11 @@
-# The tree builder gives each root net a rule of its own, 178 of them here, and the global
-# router then counted 200 tracks of use for each such net in a gcell and could not clear
-# the overflow. Only the clk_core trunk keeps its rule.
+# The global router counts 200 tracks of use in a gcell for a net with a non-default rule,
+# on the tree builder's per-net rules and on the trunk's rule alike, and then cannot clear
+# the overflow. Every clock net is therefore routed at the default width and spacing.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         incr cleared
     }
 }
-utl::info FLW 960 "$cleared clock nets routed without the tree builder's rules"
+utl::info FLW 960 "$cleared clock nets routed without their non-default rules"
