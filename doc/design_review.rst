@@ -160,7 +160,7 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - The store is placed in two rows along the north and south edges, pairs facing each other across vertical
        channels, with the scheduler and the lanes in the band between (plan, section Floorplan).
-     - route-4
+     - rows-1 and rows-2 global routes (no overflow); routed sign-off not yet run
    * - L2
      - The flow never repairs with routed lengths. The global-route repair was switched off after route-1 and the ECO
        stage never ran, so the long nets keep their placement-time buffering (1,682 pins over the slew limit).
@@ -168,21 +168,22 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - The global-route repair is back with 20% of the slew and capacitance limits held in reserve, design repair
        buffers every net at most every 120 um after placement, and the ECO on the routed database is a stage before
        the final one.
-     - route-4
+     - rows-1 global route (18 slew repairs, no overflow); the routed ECO not yet run
    * - L3
      - The flow repairs against one merged mode with hold false between every pair of domains, while sign-off times
        func, shift and capture, so 316 ps of hold in shift between domains on ``scan_clk`` was first seen at sign-off.
      - serious
      - Hold is repaired after the tree against each mode's own constraints at SS and FF, one session a mode, and the
        exception that shift needs stands in the shift constraints with its reason.
-     - route-4, sign-off's slack in shift
+     - rows-1 hold stage (hold at least 15 ps in every mode at SS and FF with placement parasitics); sign-off's
+       exception check on the shift constraints, run on route-3's layout
    * - L4
      - The capture bound on ``scan_en`` selects SE pins by the name SDFH*, so a flop resized to another scan master
        drops out of the bound with no message.
      - moderate
      - Every scan flop's enable pin is selected without a name pattern, and the count is compared with the chain
        description.
-     - scan enable count on the routed database
+     - ``make se-count-test``, run on route-3's layout (14,325 pins against 14,325 flops)
    * - L5
      - No four-state check of the control outputs after reset. Run from an all-X start, ``m_axis_tlast`` stayed unknown
        after every reset until the first beat.
@@ -195,7 +196,7 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - The plan counts M6 over the macro rows (about 4,700 tracks in all) and states the detour. If the global route
        overflows there or the save path misses, each lane selects its own slot, which halves the save data.
-     - route-4 global route, congestion at the cut
+     - rows-1 global route: no overflow, M6 19.5% used
    * - F2
      - An 18 um opening and 16 um history channels leave rows of 13.9 and 12 um beside macros, which get no tap cells,
        and the north-west strip was misstated.
@@ -209,7 +210,7 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - moderate
      - Budgeted in the plan (about 470 ps with repeaters). The path is read at the global route before the store is
        accepted, and the acknowledge would be registered if it misses.
-     - route-4 global route
+     - rows-1 global route: setup +0.137 ps after repair with the flow's constraints
    * - F4
      - The trunk's box runs from the FIFO's read side to the egress register, so the farthest tap is about 240 um
        from the controller, not 200, and shift adds the ``scan_clk`` leg with no budget.

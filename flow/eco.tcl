@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(SDC_FLOW)
 source [file join $::env(CONSTRAINTS_DIR) flow_tree.sdc]

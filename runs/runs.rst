@@ -22,9 +22,13 @@ route-2      a350075   global route                       --        --        --
 route-1      1a0e163   detailed route, first pass         --        --        --      0           52,916  1,158,483 um of wire
 route-3      ca8b466   GDS and sign-off, routed timing    -511.3    -943.6    -316.2  0           0       1,113,003 um of wire
 cts-4        d36a9d2   clock tree, designed trunk         -0.298    --        +15.0   --          --      105,738 cells
+rows-1       be6a43b   global route with repair           +0.137    0.0       +15.0   0           --      105,114 cells, 23.0% used
+rows-2       be6a43b   global route with repair           +0.206    0.0       +15.0   0           --      104,557 cells, 24.4% used
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
 the last line of the repair log that was read, before detailed placement; the other placements from ``make report``.
 The clock-tree rows give the flow's setup and hold after its repair, with placement parasitics. The route-3 row gives
-sign-off's worst setup and its TNS at SS in func, and the worst hold of any mode and corner (shift, SS).
+sign-off's worst setup and its TNS at SS in func, and the worst hold of any mode and corner (shift, SS). The rows-1
+and rows-2 rows give the flow's figures after its global-route repair, with the merged constraints and global-route
+parasitics.

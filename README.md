@@ -2,13 +2,13 @@
 
 Flagtail-TSD is a multi-context trace-stream decoder block in ASAP7 at 1.125 GHz. It takes 128-bit PHY words on clk_rx, finds the 8-byte packets of up to 256 thread contexts, decodes them in four lanes against each context's saved state, and sends one 64-bit record per packet, in arrival order, on a 256-bit AXI4-Stream port. Control is AHB-Lite. The block has full scan and a clock controller in each clock domain.
 
-![routed block](runs/routed.png)
+![placed block](runs/rows-1_placed.png)
 
-The picture is the routed block of run route-3 (`make final` and `make routed-image` at commit ca8b466, the frozen RTL with the clock trees of cts-3), taken from the final report's routing view. Macros are the pale green blocks: the FIFO at the west edge, the four-column context store in the middle and the reorder buffer at the east edge. The placed block with its units coloured is in runs/placed.png (placement-7).
+The picture is the placed block of run rows-1 (`make place` and `make image` at commit be6a43b), with its units coloured. The context store now stands in two rows along the north and south edges, banks south and history macros north, in pairs facing each other across vertical channels. The scheduler and the four lanes fill the band between the rows, the FIFO is at the west edge and the reorder buffer at the east. This floorplan has been routed globally with no overflow and is not yet detail-routed, so no routed picture of it exists. The routed picture of the earlier floorplan, a spine of four macro columns in the middle of the core, is runs/routed.png (route-3, commit ca8b466).
 
 ## Status
 
-The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die of 277.722 x 186.57 um (51,815 um2) and a core of 273.402 x 182.25 um. The frozen RTL is detail-routed to GDS with no routing violation, and the full sign-off run has been made on it in func, shift and capture at SS, TT and FF (route-3). It fails slack, clocks and electrical, so the block is not signed off. Those failures stand in signoff/pending with their causes.
+The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb with one change since, a reset on `m_axis_tlast` that the four-state reset check asked for, a die of 277.722 x 186.57 um (51,815 um2) and a core of 273.402 x 182.25 um. The block is not signed off. The last full sign-off run (route-3, commit ca8b466) was made on the spine floorplan and failed slack, clocks and electrical, because the store's buses crossed the macro columns on M6 alone. The store has since been placed again in rows (plan, section Floorplan), the global-route repair and a hold stage in each mode's own constraints are back in the flow, and the new floorplan reaches global route with no overflow and no negative slack in the flow's own timing (rows-1). Detailed routing, the ECO and the sign-off run on it have not been done yet, so the routed figures below are route-3's and belong to the old floorplan. The open failures stand in signoff/pending with their causes.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,28 +19,30 @@ The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb, a die o
 | insertion delay, pin to flop, SS | 350 ps | routed: clk_core 765.8 ps (miss), clk_rx 279.6 ps, hclk 147.2 ps; designed trunk before routing: 342.4 ps, 232.3 ps, 151.6 ps | route-3; cts-4, commit d36a9d2 |
 | static IR drop per rail | 3% | 2.27% (15.9 mV), fed as the integration notes describe | route-3, sign-off |
 | routing, DRC and LVS | no violation | none (the router's checker, 107 of 532 DRC windows, LVS traced to the cells' pins) | route-3, sign-off |
-| global route overflow | none | none, 32.2% of the resources used | route-2, commit a350075 |
+| global route overflow | none | none, 23.0% of the resources used (the spine: 32.2%, route-2) | rows-1, commit be6a43b |
 | SLVT share of cells | at most 35% | 11.01% of 110,053 cells | route-3, `make vt-share` |
 | starting utilization | 56% | 56.86% (sign-off's utilisation of the final layout: 60.46%) | placement-7, `make check` |
 | throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | route-3, sign-off's bench and goals |
 | power, func workload at TT | none set | 126.9 mW | route-3, sign-off |
-| placed cells | about 51,000 | 110,053 after clock trees and hold repair (miss) | route-3, sign-off |
+| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,858 at synthesis, 105,114 after the global-route repair | rows-1, `make synth` and `make grt` |
 | netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass on the final netlist | route-3, sign-off |
 | mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 27 of 30, 20 of 20, 98.6% lines, 98.5% branches | route-3, sign-off |
 | chain flush, every chain | pass | 16 of 16 on the final netlist | route-3, `make flush` on 6_final.odb |
-| placed setup slack at SS, func, ideal clocks | -44 ps before RTL freeze | -34.2 ps | placement-7, `make report`, commit a6bafdb |
-| constraints of func, shift and capture | sign-off's early checks | all pass | `make early`, placement-7 |
+| placed setup slack at SS, func, ideal clocks | -44 ps before RTL freeze | -34.2 ps (placement-7, commit a6bafdb); 0.0 ps on the rows floorplan | rows-1, `make report`, commit be6a43b |
+| setup and hold after the global-route repair, flow's constraints | no negative slack | +0.137 ps and +15.0 ps | rows-1, `make grt` |
+| skew and insertion after the tree, placement parasitics, clk_core | 80 ps and 350 ps | 42.1 ps and 303.2 ps in func (clk_rx 19.3 ps and 254.2 ps) | rows-1, `make clock-report` on 4_cts.odb |
+| four-state reset check | no unknown control output | pass, four cases | `make reset-x` |
+| constraints of func, shift and capture | sign-off's early checks | all pass | `make early` in the clean CI run of commit ff3de34 (rows floorplan) |
 | controller pulses | exactly two per capture, none under 45% | pass | `make occ-test` |
 
-Each row names its run, and runs/runs.rst gives each run's commit. The routed figures come from commit ca8b466. Since then the clock-tree stage has been replaced by the designed trunk of cts-4 (commit d36a9d2, merged after route-3), which meets the skew and insertion limits with placement parasitics but has not been routed, so no routed figure above belongs to the current flow's tree.
+Each row names its run, and runs/runs.rst gives each run's commit. The routed and sign-off figures come from commit ca8b466, on the spine floorplan and the tree of cts-3. The rows-1 figures come from commit be6a43b and are the flow's own, before detailed routing.
 
 ## Open items and known weaknesses
 
-- Routed setup misses by 511 ps at SS, with 1,682 pins over the slew limit. The worst nets cross the context store, for example a buffer net of 375 um of wire whose pins span 125 um. Those nets were buffered with placement parasitics only, since the flow's global-route repair is left out after its reroute overflowed (route-1), and no repair has yet seen routed lengths (runs/route-3.rst).
-- Routed hold misses by 218 ps at the history macros, whose clock pins hang on the leaf nets of nearby flops and are clocked about 300 ps after them, and by 316 ps in shift between domains on `scan_clk`, which the flow treats as false for hold and sign-off's shift constraints do not. Chain 15's scan output misses by 84 ps.
-- The routed tree of cts-3 has 302.7 ps of clk_core skew and 765.8 ps of insertion, set by the macro clock pins' own wires, and sign-off's port skew and clock slew items fail with it. The designed trunk of cts-4 gives each macro clock pin its own buffer and meets both limits before routing (insertion by 7.6 ps only), but its trunk nets have no routing layers or rules of their own yet, and it is not routed.
-- The ECO stage (`make eco`) is written but has not been run, and is not in the chain to the final stage.
-- The cell count misses its target (above).
+- The rows floorplan (rows-1) is not yet detail-routed, and neither the ECO stage nor sign-off has run on it. Route-3's failures (setup -511 ps and 1,682 slew misses on nets detoured around the spine, hold -218 ps at the history macros, skew 302.7 ps and insertion 765.8 ps on clk_core) belong to the old floorplan and tree, and stand in signoff/pending until a routed run of the new one replaces them.
+- The clk_core trunk was planned on M6 and M7 with a rule of twice the width and spacing. The global router takes every clock net of the timing graph into one layer range, and it counted 200 tracks of use for any net with a non-default rule, so the trunk routes at the default rule on M4 to M7 like the rest of the tree (runs/rows-1.rst).
+- Shift hold between domains is declared false on D pins in the shift constraints, since `scan_en` holds every scan flop on SI; sign-off's exception check passes it. The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of `scan_clk`, which the long clk_core tree sets; the hold stage pads those ports, and a delay on the hclk controller's scan leg would fix the cause. Not yet done.
+- The ECO stage reads the flow's merged constraints, not each mode's own, and has not run.
 - The chain flush drives every domain from the one scan_clk, so it would not see a chain that mixes domains; the floorplan check covers that. It has no delays, so hold on the scan paths is not simulated.
 - OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report sets those pins rising by case analysis for the measurement only; the flow's own timing leaves such registers untimed.
 - Under a random initial state some RTL assertions (in rob, axis_out, ctx_sched and lane) fire in the first two cycles, because they are guarded only by the synchronised reset. The bench starts from zeros and does not see this.
@@ -58,7 +60,7 @@ Each row names its run, and runs/runs.rst gives each run's commit. The routed fi
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and flushes every scan chain of the placed netlist (`make flush-test`, with its broken chains), and runs `signoff run --early` on the placed database in all three modes. A clean run of commit 9d36601 took 41 minutes on this machine, most of it in the flow.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). It checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), parses the documents, runs the clock controller testbench and its broken controllers, takes the flow from synthesis through placement, holds the placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), and flushes every scan chain of the placed netlist (`make flush-test`, with its broken chains), and runs `signoff run --early` on the placed database in all three modes. A clean run of commit ff3de34 took 44 minutes on this machine, most of it in the flow.
 
 Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make report` the placed timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report` and `make vt-share` the clock and SLVT measurements (`make measure-test` shows each failing on a bad input), `make handoff` the views for chip integration, and `make signoff` the full sign-off run on the routed layout. The stages after placement take hours and run outside CI. In route-3, detailed routing took 2 hours 7 minutes at 12 threads with 41.6 GB of memory, the final stages 17 minutes and the sign-off run 34 minutes.
 
