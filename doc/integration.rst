@@ -34,8 +34,9 @@ Clocks and pins
 ---------------
 
 Ingress pins are on the west edge, egress pins on the east edge, and the AHB, clock, reset and test pins on the south
-edge. The ``clk_core`` pin is at the middle of the south edge. Each clock controller is placed beside its own clock pin,
-so the pin is the root of its tree.
+edge, west of the context store's south macro row. The ``clk_core`` pin is in the opening between that row's two
+bank pairs, 8 um west of the middle of the south edge. Each clock controller is placed beside its own clock
+pin, so the pin is the root of its tree.
 
 ==========  ===========  ================  ==================  ==============================================
 clock       frequency    source            pin edge            domain
