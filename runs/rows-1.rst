@@ -82,3 +82,19 @@ clock layers M4 to M7 that every clock net shares, which the plan's clock tree s
 
 Not checked here: sign-off's timing in each mode on this database, the clock report with global-route parasitics,
 and the reorder buffer's write acknowledge path on its own (its slack is inside the flow's +0.137 ps).
+
+Detailed routing
+----------------
+
+``make route`` (12 threads) started from this global route. Its passes went as follows, against route-3 on the spine,
+before it was stopped unfinished at the end of the working session:
+
+=====================  ==========  ==========
+violations after       route-3     rows-1
+=====================  ==========  ==========
+first pass             46,734      42,802
+optimization 1         7,615       6,863
+=====================  ==========  ==========
+
+Memory stood at about 37 GB at 12 threads. No routed database of this floorplan exists yet, so the ECO, the final
+stage and sign-off have not run on it.
