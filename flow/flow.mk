@@ -145,18 +145,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	touch $@
 
 # views for chip integration
-HANDOFF := $(BUILD)/handoff
-SDC_FILES := $(wildcard constraints/*.sdc)
-
-handoff: $(STAMPS)/final.done
-	$(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
-	$(ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
-	mkdir -p $(HANDOFF)/constraints
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(RESULTS)/flagtail_tsd.lef $(RESULTS)/flagtail_tsd_slow.lib $(RESULTS)/flagtail_tsd_fast.lib $(HANDOFF)/
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/
-	cp $(SDC_FILES) $(HANDOFF)/constraints/
-	ls -l $(HANDOFF)
+include flow/handoff.mk
 
 # measurements
 report: $(STAMPS)/place.done
