@@ -36,6 +36,9 @@ include tests/cases.mk
 # clock controller testbench
 include tb/occ.mk
 
+# clock controllers on the final netlist with routed delays
+include tb/occ_gate.mk
+
 # four-state reset check
 include tb/reset_x.mk
 
