@@ -121,24 +121,36 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Repair round on the routed database with its extracted parasitics. Its result takes
-# the router's place as the database that the final stage reads.
+# Repair rounds on the routed database with its extracted parasitics, one for each mode's
+# own constraints, each reading the one before. A round is two sessions: the first chooses
+# the Vt swaps, the second applies them to the routed database. The last result takes the
+# router's place as the database that the final stage reads.
+ECO_INPUTS := flow/eco.tcl $(wildcard constraints/*.sdc)
+ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+# $(call eco_round,mode,input,output)
+define eco_round
+$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb RUN_LOG_NAME_STEM=$(3)_choose run
+$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb ECO_APPLY=1 RUN_LOG_NAME_STEM=$(3)_apply run
+endef
+
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
-	$(call stamp,$(RESULTS)/5_3_fillcell.odb flow/eco.tcl $(CONSTRAINTS) constraints/flow_tree.sdc)
+	$(call stamp,$(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	$(call eco_round,func,5_3_fillcell.odb,5_4_eco_func)
+	$(call eco_round,capture,5_4_eco_func.odb,5_5_eco_capture)
+	$(call eco_round,shift,5_5_eco_capture.odb,5_6_eco_shift)
+	cp $(RESULTS)/5_6_eco_shift.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # final report, GDS with the macros' layouts merged
 final: $(STAMPS)/final.done
 
 $(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
-	$(call stamp,$(RESULTS)/5_4_eco.odb flow/route.mk)
+	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-finish do-gds
