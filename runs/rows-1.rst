@@ -86,15 +86,49 @@ and the reorder buffer's write acknowledge path on its own (its slack is inside 
 Detailed routing
 ----------------
 
-``make route`` (12 threads) started from this global route. Its passes went as follows, against route-3 on the spine,
-before it was stopped unfinished at the end of the working session:
+``make route`` (12 threads) started again from this global route in the next working session and finished clean in
+1 hour 32 minutes, with 38.6 GB of peak memory. Its passes against route-3 on the spine:
 
 =====================  ==========  ==========
 violations after       route-3     rows-1
 =====================  ==========  ==========
 first pass             46,734      42,802
 optimization 1         7,615       6,863
+optimization 2         6,319       5,271
+last pass              0           0
+wire                   1,113,002   805,224 um
 =====================  ==========  ==========
 
-Memory stood at about 37 GB at 12 threads. No routed database of this floorplan exists yet, so the ECO, the final
-stage and sign-off have not run on it.
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 805224 um.
+    [INFO DRT-0267] cpu time = 16:29:06, elapsed time = 01:31:34, memory = 32809.89 (MB), peak = 38647.97 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The routed database (5_3_fillcell.odb) was then read in each mode's own constraints with the extracted parasitics
+at SS and FF (the ECO's first session of each round, record eco-1):
+
+=======  =================  =================  =================  =================
+mode     setup SS           setup FF           hold SS            hold FF
+=======  =================  =================  =================  =================
+func     -60.1 ps           +149.2 ps          +23.9 ps           +2.7 ps
+capture  -60.1 ps           +149.2 ps          +23.9 ps           +2.7 ps
+shift    -4.7 ps            +136.2 ps          +38.1 ps           +2.7 ps
+=======  =================  =================  =================  =================
+
+No pin was over its slew or capacitance limit. In func 373 endpoints failed, with -6.33 ns of TNS. Routed setup is
+60 ps worse than the +0.137 ps at global route, where route-3 lost 477 ps between placement and routing. The two
+groups of failing paths are these.
+
+- ``u_core.u_sched.grant[1]`` to the fetch and save data registers (99 endpoints). The grant drives the select of
+  the 768-bit fetch and save multiplexers through a chain of five placement buffers (BUFx2, INVx8, BUFx6f, BUFx5,
+  BUFx10) whose nets are 42 to 56 fF, at 124 to 154 ps a stage. The chain was built by repair at placement and kept
+  its shape, where a tree would have two levels.
+- ``head_entry`` to ``active_data`` and ``record`` in each lane. The launch flop hangs on a free branch of the tree
+  and the capture flop behind a lane clock gate, whose branch has one buffer level fewer, so the capture clock comes
+  57 ps earlier than the launch clock (229.4 ps against 286.7 ps).
+
+Both are fixed at the cause only with a new tree or new placement buffering, which this session did not run. The
+ECO closed them by Vt swaps (record eco-1).

@@ -24,6 +24,8 @@ route-3      ca8b466   GDS and sign-off, routed timing    -511.3    -943.6    -3
 cts-4        d36a9d2   clock tree, designed trunk         -0.298    --        +15.0   --          --      105,738 cells
 rows-1       be6a43b   global route with repair           +0.137    0.0       +15.0   0           --      105,114 cells, 23.0% used
 rows-2       be6a43b   global route with repair           +0.206    0.0       +15.0   0           --      104,557 cells, 24.4% used
+rows-1       be6a43b   detailed route                     -60.1     -6.33     +2.7    0           0       805,224 um of wire
+eco-1        5e22155   ECO by Vt swaps, func to shift     -0.0      --        +2.7    0           0       427 Vt swaps
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -31,4 +33,6 @@ the last line of the repair log that was read, before detailed placement; the ot
 The clock-tree rows give the flow's setup and hold after its repair, with placement parasitics. The route-3 row gives
 sign-off's worst setup and its TNS at SS in func, and the worst hold of any mode and corner (shift, SS). The rows-1
 and rows-2 rows give the flow's figures after its global-route repair, with the merged constraints and global-route
-parasitics.
+parasitics. The second rows-1 row and
+the eco-1 row give the worst setup at SS and hold at FF of the three modes on the extracted parasitics, before and
+after the ECO.
