@@ -8,7 +8,7 @@ The picture is the placed block of run rows-1 (`make place` and `make image` at 
 
 ## Status
 
-The RTL is frozen (plan, section RTL freeze): the RTL of commit a6bafdb with one change since, a reset on `m_axis_tlast` that the four-state reset check asked for, a die of 277.722 x 186.57 um (51,815 um2) and a core of 273.402 x 182.25 um. The block is not signed off. The last full sign-off run (route-3, commit ca8b466) was made on the spine floorplan and failed slack, clocks and electrical, because the store's buses crossed the macro columns on M6 alone. The store has since been placed again in rows (plan, section Floorplan), the global-route repair and a hold stage in each mode's own constraints are back in the flow, and the new floorplan reaches global route with no overflow and no negative slack in the flow's own timing (rows-1). Detailed routing, the ECO and the sign-off run on it have not been done yet, so the routed figures below are route-3's and belong to the old floorplan. The open failures stand in signoff/pending with their causes.
+The rows floorplan is now routed clean and signed off in all but three items. `make signoff` on commit 5e22155 (run rows-1 with eco-1, records runs/rows-1.rst and runs/eco-1.rst, picture runs/rows-1_routed.png) gives SIGNOFF FAIL with 25 checks passed. Slack misses at one endpoint of 30,108 by 0.18 ps in shift at SS, five clk_core controller flops have 158.5 ps of clock slew at TT against 60 ps, and the electrical check fails only because its pending row was still listed (no pin is over its slew or capacitance limit). Worst setup over all modes is -0.18 ps and worst hold +2.7 ps at FF, wire 805,224 um, power 121.1 mW, exit criterion 2 (`make occ-gate`) passes on this database at SS and FF. The table below still holds route-3's figures for the rows not measured again; the pending list gives each open item with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
