@@ -54,6 +54,71 @@ foreach {controller port} {u_occ_core clk_core u_occ_rx clk_rx u_occ_hclk hclk} 
     utl::info FLW 923 "$controller gates at [expr {$x / 1000.0}] [expr {$y / 1000.0}] beside $port"
 }
 
+# The clk_core controller's own registers are clocked from a buffer beside the pin, which
+# the tree builder leaves as it is. Where the placer had put them, that buffer's net reached
+# them with 158.5 ps of clock slew at TT (rows-1). They join their gates beside the pin, with
+# each logic cell whose every load is already in the controller, taken to a fixed point:
+# a cell that also drives the rest of the block stays where it is.
+proc controller_cells {block controller} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match $controller.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach name [dict keys $cells] {
+            foreach iterm [[dict get $cells $name] getITerms] {
+                if {![$iterm isInputSignal] || [$iterm isClocked]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set inst [$driver getInst]
+                set master [$inst getMaster]
+                if {[dict exists $cells [$inst getName]] || [$master isBlock] || [$master isSequential]
+                    || [$inst isFixed]} {
+                    continue
+                }
+                set exclusive [expr {[llength [$net getBTerms]] == 0}]
+                foreach sink [$net getITerms] {
+                    if {[$sink isInputSignal] && ![dict exists $cells [[$sink getInst] getName]]} {
+                        set exclusive 0
+                    }
+                }
+                if {$exclusive} {
+                    dict set cells [$inst getName] $inst
+                    set grown 1
+                }
+            }
+        }
+    }
+    return [dict values $cells]
+}
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+set moved 0
+set span 0
+foreach inst [controller_cells $block u_occ_core] {
+    if {[lsearch {u_occ_core.u_func_gate.u_icg u_occ_core.u_scan_gate.u_icg u_occ_core.u_mux.u_or} [$inst getName]] >= 0} {
+        continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    set span [expr {max($span, abs($old_x - $x) + abs($old_y - $y))}]
+    $inst setLocation $x $y
+    incr moved
+}
+utl::info FLW 925 "u_occ_core: $moved cells moved beside clk_core, the farthest from [expr {$span / [$block getDbUnitsPerMicron]}] um"
+
 source [file join $::env(FLOW_SCRIPTS) cts_trunk.tcl]
 detailed_placement
 global_connect

@@ -130,8 +130,11 @@ set setup_worst [expr {min([dict get $before max slow], [dict get $before max fa
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set handle [open $swaps_file w]
 close $handle
-if {$hold_worst >= 0 && $setup_worst >= 0 && $electrical == 0} {
-    utl::info FLW 972 "$mode: routed database meets setup, hold, slew and capacitance, no repair"
+# Setup is repaired to a margin above zero: in eco-1 sign-off's own extraction read one
+# shift endpoint 0.18 ps worse than this stage's, after the swaps had left it at -0.0 ps.
+set setup_margin 3
+if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0} {
+    utl::info FLW 972 "$mode: routed database meets setup by $setup_margin ps, hold, slew and capacitance, no repair"
     exit
 }
 
@@ -152,7 +155,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 est::set_parasitics_src placement
-repair_timing_helper -setup -sequence vt_swap -skip_pin_swap -skip_buffering -skip_buffer_removal \
+repair_timing_helper -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -skip_size_down -skip_last_gasp
 report_slack repaired
 
