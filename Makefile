@@ -1,11 +1,21 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci lock bench verify docs signoff clean
+.PHONY: ci ci-first ci-placed lock bench verify docs signoff clean
 
-# the flow runs through placement, whose database the floorplan check, the chain flush
-# and the early sign-off run then read
-ci: lock bench reset-x reset-x-test verify docs occ-test place check check-test flush-test early
+# CI takes the flow through global placement, whose database the floorplan check, the
+# chain flush and the early sign-off run then read. Each half runs its targets side by side.
+PLACED ?= detailed
+ifeq ($(PLACED),global)
+FLUSH_DB ?= build/flow/gplaced.odb
+endif
+
+ci:
+	$(MAKE) -j 4 --output-sync=target PLACED=global ci-first
+	$(MAKE) -j 4 --output-sync=target PLACED=global ci-placed
+
+ci-first: lock bench reset-x reset-x-test verify docs occ-test gplace
+ci-placed: check check-test flush-test early
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock

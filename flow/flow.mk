@@ -1,4 +1,4 @@
-.PHONY: synth floorplan place cts grt route eco final handoff early check check-test report image routed-image units clean-flow FORCE
+.PHONY: synth floorplan gplace place cts grt route eco final handoff early check check-test report image routed-image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -89,6 +89,23 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
 	touch $@
 
+# global placement alone, for CI, with the cells that its repair added on the supplies
+gplace: $(STAMPS)/gplace.done
+
+$(STAMPS)/gplace.done: $(STAMPS)/place.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	GPLACE_INPUT=$(RESULTS)/3_3_place_gp.odb GPLACE_OUTPUT=$(BUILD)/gplaced.odb $(OPENROAD) flow/global_placed.tcl
+	touch $@
+
+# CI checks the database of global placement, the other targets that of detailed placement
+ifeq ($(PLACED),global)
+PLACED_DONE := $(STAMPS)/gplace.done
+PLACED_DB := $(BUILD)/gplaced.odb
+else
+PLACED_DONE := $(STAMPS)/place.done
+PLACED_DB := $(BUILD)/placed.odb
+endif
+
 # clock trees through the controllers, with timing repair once they stand
 cts: $(STAMPS)/cts.done
 
@@ -163,19 +180,21 @@ include flow/handoff.mk
 report: $(STAMPS)/place.done
 	$(OPENROAD) scripts/report_timing.tcl | tee $(BUILD)/reports/placed_timing.txt
 
-check: $(STAMPS)/place.done
-	$(OPENROAD) scripts/check_floorplan.tcl
+CHECK_RUN = CHECK_DB=$(PLACED_DB) CHECK_STAGE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+check: $(PLACED_DONE)
+	$(CHECK_RUN)
 
 # the floorplan check must catch each injected fault and a missing database
 CHECK_FAULTS := layers utilization orientation edge halo pin chain supply
-check-test: $(STAMPS)/place.done
+check-test: $(PLACED_DONE)
 	@for fault in $(CHECK_FAULTS); do \
-	    if CHECK_BREAK=$$fault $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_$$fault.txt 2>&1; then \
+	    if CHECK_BREAK=$$fault $(CHECK_RUN) > $(BUILD)/reports/check_$$fault.txt 2>&1; then \
 	        echo "the check missed the $$fault fault"; exit 1; \
 	    fi; \
 	    echo "caught: $$(grep -m1 FAIL $(BUILD)/reports/check_$$fault.txt)"; \
 	done
-	@if CHECK_DB=$(BUILD)/missing.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_missing.txt 2>&1; then \
+	@if CHECK_DB=$(BUILD)/missing.odb CHECK_STAGE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/reports/check_missing.txt 2>&1; then \
 	    echo "the check passed without a database"; exit 1; \
 	fi
 	@echo "caught: $$(grep -m1 FAIL $(BUILD)/reports/check_missing.txt)"
@@ -193,8 +212,8 @@ routed-image: $(STAMPS)/final.done
 	convert $(BUILD)/reports/final_routing.webp.png -resize 1000x -colors 64 $(BUILD)/routed.png
 
 
-early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb
+early: $(PLACED_DONE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
 clean: clean-flow
 clean-flow:

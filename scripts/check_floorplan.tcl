@@ -2,7 +2,8 @@
 #
 #   openroad -exit scripts/check_floorplan.tcl
 #
-# Environment: CHECK_DB (placed database), CHECK_START_DB (floorplan database for the
+# Environment: CHECK_DB (placed database), CHECK_STAGE (global for a database after global
+# placement, whose cells are not yet legal), CHECK_START_DB (floorplan database for the
 # starting utilization), CHECK_CONFIG (flow settings), CHECK_BREAK (a fault to inject,
 # for the check's own test). Exits 1 on any failure, including one to run.
 
@@ -12,6 +13,11 @@ set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [file jo
 set start_db [expr {[info exists ::env(CHECK_START_DB)] ? $::env(CHECK_START_DB) : [file join $build 2_1_floorplan.odb]}]
 set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : [file join $project flow config.mk]}]
 set fault [expr {[info exists ::env(CHECK_BREAK)] ? $::env(CHECK_BREAK) : ""}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detailed"}]
+if {$stage ni {global detailed}} {
+    puts "FAIL CHECK_STAGE is $stage, not global or detailed"
+    exit 1
+}
 
 set target_utilization 56.0
 set utilization_tolerance 1.5
@@ -114,7 +120,7 @@ proc chain_next {net port} {
 }
 
 proc run_checks {} {
-    global placed_db start_db fault target_utilization utilization_tolerance edge_clearance channel halo project
+    global placed_db start_db fault stage target_utilization utilization_tolerance edge_clearance channel halo project
 
     # routing layers
     set top [setting MAX_ROUTING_LAYER]
@@ -268,37 +274,68 @@ proc run_checks {} {
     }
     pass "macro orientation and channels checked"
 
-    # keep-out: no standard cell within the halo of a macro
-    if {$fault eq "halo"} {
-        lassign [lindex [dict values $boxes] 0] x0 y0 x1 y1
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-                $inst setLocation [expr {round(($x1 + 0.5) * [$block getDbUnitsPerMicron])}] [expr {round(($y0 + 2.0) * [$block getDbUnitsPerMicron])}]
-                break
-            }
+    # keep-out: no standard cell within the halo of a macro. Global placement ignores the
+    # halo, so at that stage no row may reach into it, which keeps the detailed placer out.
+    if {$stage eq "global"} {
+        if {$fault eq "halo"} {
+            set row [lindex [$block getRows] 0]
+            lassign [lindex [dict values $boxes] 0] x0 y0 x1 y1
+            set scale [$block getDbUnitsPerMicron]
+            odb::dbRow_create $block halo_fault [$row getSite] [expr {round(($x0 - 1.0) * $scale)}] \
+                [expr {round(($y0 + 2.0) * $scale)}] R0 HORIZONTAL 20 [[$row getSite] getWidth]
         }
-    }
-    set crowded 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![$inst isPlaced]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-        dict for {name coords} $boxes {
-            lassign $coords x0 y0 x1 y1
-            if {$cx > $x0 - $halo + 0.2 && $cx < $x1 + $halo - 0.2 && $cy > $y0 - $halo + 0.2 && $cy < $y1 + $halo - 0.2} {
-                incr crowded
-                if {$crowded <= 5} {
-                    fail "[$inst getName] sits within the halo of $name"
+        set crowded 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set rx0 [um [$box xMin]]
+            set ry0 [um [$box yMin]]
+            set rx1 [um [$box xMax]]
+            set ry1 [um [$box yMax]]
+            dict for {name coords} $boxes {
+                lassign $coords x0 y0 x1 y1
+                if {$rx0 < $x1 + $halo - 0.2 && $rx1 > $x0 - $halo + 0.2 && $ry0 < $y1 + $halo - 0.2 && $ry1 > $y0 - $halo + 0.2} {
+                    incr crowded
+                    if {$crowded <= 5} {
+                        fail "row [$row getName] reaches within the halo of $name"
+                    }
                 }
             }
         }
-    }
-    if {$crowded == 0} {
-        pass "no cell within $halo um of a macro"
+        if {$crowded == 0} {
+            pass "no row within $halo um of a macro"
+        }
+    } else {
+        if {$fault eq "halo"} {
+            lassign [lindex [dict values $boxes] 0] x0 y0 x1 y1
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+                    $inst setLocation [expr {round(($x1 + 0.5) * [$block getDbUnitsPerMicron])}] [expr {round(($y0 + 2.0) * [$block getDbUnitsPerMicron])}]
+                    break
+                }
+            }
+        }
+        set crowded 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict for {name coords} $boxes {
+                lassign $coords x0 y0 x1 y1
+                if {$cx > $x0 - $halo + 0.2 && $cx < $x1 + $halo - 0.2 && $cy > $y0 - $halo + 0.2 && $cy < $y1 + $halo - 0.2} {
+                    incr crowded
+                    if {$crowded <= 5} {
+                        fail "[$inst getName] sits within the halo of $name"
+                    }
+                }
+            }
+        }
+        if {$crowded == 0} {
+            pass "no cell within $halo um of a macro"
+        }
     }
 
     # pin sides
