@@ -8,7 +8,8 @@ NUM_CORES := 8
 # DFFHQx4 has no scan twin; the platform resets this list, so it goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# the stock flow runs its steps one at a time, even under a parallel make
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) \
 	RESULTS_DIR=$(RESULTS) \
@@ -49,7 +50,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	touch $@
 
 # cells by unit from a synthesis that keeps the hierarchy, and the count at five lanes
-UNIT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+UNIT_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
