@@ -1,4 +1,4 @@
-.PHONY: clock-report vt-share measure-test
+.PHONY: clock-report vt-share measure-test capture-report capture-test
 
 MEASURE := $(CURDIR)/build/measure
 MEASURE_THREADS := 4
@@ -53,3 +53,22 @@ measure-test:
 	$(call expect_failure,vt_limit,VT_SHARE_LIMIT=1 $(MEASURE_PYTHON) scripts/vt_share.py $(VT_DB),^slvt [0-9.]+% of [0-9]+ cells limit 1% fail$$)
 	$(call expect_failure,vt_missing,$(MEASURE_PYTHON) scripts/vt_share.py $(MEASURE)/test/missing.odb,^FAIL database .* not found)
 	@echo "measure-test: every fault caught"
+
+# the second review's case 5 in capture: each controller's functional gate enable, and
+# scan_en to every scan flop's enable, at SS and at FF, one corner a session
+CAPTURE_DB ?= $(CLOCK_DB)
+CAPTURE_SPEF ?= $(CLOCK_SPEF)
+CAPTURE_REPORT = CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) $(MEASURE_OPENROAD) scripts/capture_report.tcl
+
+capture-report:
+	@mkdir -p $(MEASURE)
+	@status=0; for corner in SS FF; do \
+	    CAPTURE_CORNER=$$corner $(CAPTURE_REPORT) > $(MEASURE)/capture_$$corner.txt 2>&1 || status=1; \
+	    grep -E '^(gate|scan_en|FAIL|capture report)' $(MEASURE)/capture_$$corner.txt; \
+	done; exit $$status
+
+capture-test:
+	@mkdir -p $(MEASURE)/test
+	$(call expect_failure,capture_enable,CAPTURE_BREAK=enable CAPTURE_CORNER=SS $(CAPTURE_REPORT),^FAIL scan_en reaches [0-9]+ scan enables with a bound)
+	$(call expect_failure,capture_missing,CAPTURE_DB=$(MEASURE)/test/missing.odb $(MEASURE_OPENROAD) scripts/capture_report.tcl,^FAIL cannot read)
+	@echo "capture-test: every fault caught"
