@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci ci-first ci-placed lock bench verify docs signoff clean
+.PHONY: ci ci-first ci-placed lock bench verify docs signoff slack-table clean
 
 # CI takes the flow through global placement, whose database the floorplan check, the
 # chain flush and the early sign-off run then read. Each half runs its targets side by side.
@@ -33,6 +33,12 @@ signoff: final
 	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb || status=1; \
 	$(MAKE) clock-report vt-share || status=1; \
 	exit $$status
+
+# worst slack by mode and corner of the last sign-off run, for the README
+SLACK_COMMIT ?= $(shell git rev-parse --short HEAD)
+slack-table:
+	python3 scripts/slack_table.py build/signoff/flagtail_tsd/report.json $(SLACK_COMMIT) > runs/signoff_slack.md
+	cat runs/signoff_slack.md
 
 # every document must parse without a warning
 docs:
