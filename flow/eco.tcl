@@ -78,6 +78,7 @@ proc report_slack {label} {
 set stem [file rootname $::env(ECO_OUTPUT)]
 set spef $::env(RESULTS_DIR)/${stem}_before.spef
 set swaps_file $::env(RESULTS_DIR)/${stem}_swaps.txt
+set splits_file $::env(RESULTS_DIR)/${stem}_splits.txt
 
 proc wired_nets {} {
     set count 0
@@ -115,10 +116,119 @@ if {[env_var_equals ECO_APPLY 1]} {
         error "$mode: [expr {$wired - [wired_nets]}] nets lost their wires in the swaps"
     }
     utl::info FLW 974 "$mode: $swapped Vt swaps applied, $wired routed nets kept"
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
+
+    set handle [open $splits_file]
+    set splits [split [read -nonewline $handle] \n]
+    close $handle
+    if {[llength $splits] == 0} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+        report_slack after
+        log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+        exit
     }
-    report_slack after
+
+    # Each split net keeps the loads nearer its driver, and a copy of the driver's cell
+    # takes the others from their centre. Only the new buffers may move in legalization,
+    # and only the split nets and the new ones lose their wires.
+    remove_fillers
+    set block [ord::get_db_block]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set touched {}
+    set count 0
+    foreach name $splits {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+            }
+        }
+        set loads [lsort -real -index 0 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        set moved [dict create]
+        foreach load $far {
+            lassign $load distance x y iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            dict set moved $iterm 1
+        }
+        set pins {}
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[dict exists $moved [sta::sta_to_db_pin $pin]]} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] != [llength $far]} {
+            error "$mode: [llength $pins] of the [llength $far] far loads of $name found in the timer"
+        }
+        set scale [$block getDbUnitsPerMicron]
+        set location [list [expr {$sum_x / [llength $far] / double($scale)}] [expr {$sum_y / [llength $far] / double($scale)}]]
+        incr count
+        set buffer eco_split_$count
+        insert_buffer -buffer_cell [lindex [get_lib_cells [[[$driver getInst] getMaster] getName]] 0] \
+            -load_pins $pins -location $location -buffer_name $buffer -net_name ${buffer}_net
+        set new_net [[lindex $far 0 3] getNet]
+        if {$new_net eq "NULL" || $new_net eq $net} {
+            error "$mode: the far loads of $name did not move to a new net"
+        }
+        lappend touched $net $new_net
+        utl::info FLW 978 "$mode: $name split, [llength $far] of [llength $loads] loads behind $buffer at $location"
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $status [$inst getName]]
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    set drc_report $::env(RESULTS_DIR)/${stem}_drc.rpt
+    log_cmd detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+    set handle [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    if {$markers} {
+        error "$mode: $markers routing violations after the splits, see $drc_report"
+    }
+    if {![design_is_routed]} {
+        error "$mode: nets left unrouted after the splits"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    utl::info FLW 979 "$mode: [llength $splits] nets split and routed again, [wired_nets] routed nets"
+
+    extract ${stem}_after
+    set after [report_slack after]
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+        error "$mode: slew or capacitance misses remain after the splits"
+    }
     log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     exit
 }
@@ -128,8 +238,9 @@ set before [report_slack before]
 set hold_worst [expr {min([dict get $before min slow], [dict get $before min fast])}]
 set setup_worst [expr {min([dict get $before max slow], [dict get $before max fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set handle [open $swaps_file w]
-close $handle
+foreach file [list $swaps_file $splits_file] {
+    close [open $file w]
+}
 # Setup is repaired to a margin above zero: in eco-1 sign-off's own extraction read one
 # shift endpoint 0.18 ps worse than this stage's, after the swaps had left it at -0.0 ps.
 set setup_margin 3
@@ -138,12 +249,11 @@ if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0} {
     exit
 }
 
-# Hold buffers and slew repair need new wires. The incremental routes that they would need
-# came out with the detailed wires of untouched nets lost (1.5 million violations in the
-# router's first pass), so this stage stops rather than route them.
-if {$hold_worst < 0 || $electrical > 0} {
-    error [format "%s: hold %.1f ps and %d slew or capacitance misses need new wires, which this stage does not add" \
-        $mode $hold_worst $electrical]
+# Hold buffers need new wires. The incremental routes that they would need came out with
+# the detailed wires of untouched nets lost (1.5 million violations in the router's first
+# pass), so this stage stops rather than route them.
+if {$hold_worst < 0} {
+    error [format "%s: hold %.1f ps needs new wires, which this stage does not add" $mode $hold_worst]
 }
 
 # Setup is repaired by Vt swaps alone, which keep every wire. The resizer undoes a rejected
@@ -154,10 +264,81 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-est::set_parasitics_src placement
-repair_timing_helper -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -skip_size_down -skip_last_gasp
-report_slack repaired
+
+# A slew or capacitance miss is repaired by taking the driver of the net, and the driver
+# ahead of it, to SLVT, which also keeps the wires. In the first routed run of the rows
+# floorplan with the controller moved, a placement buffer drove 93 pins at 332 ps against 320.
+proc violating_pins {check} {
+    utl::redirectStringBegin
+    report_check_types $check -violators
+    set text [utl::redirectStringEnd]
+    return [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $text]
+}
+proc swap_to_slvt {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$master eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $master
+    return 1
+}
+for {set round 1} {$electrical > 0 && $round <= 3} {incr round} {
+    set drivers [dict create]
+    foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "$mode: no net at $pin_name"
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+                set upstream [[[$input getNet] getFirstOutput] getInst]
+                dict set drivers [$upstream getName] $upstream
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [dict values $drivers] {
+        incr swapped [swap_to_slvt $inst]
+    }
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    utl::info FLW 976 "$mode: round $round of slew repair, $swapped drivers to SLVT, $electrical misses left"
+    if {$swapped == 0} {
+        break
+    }
+}
+
+# A net whose far loads still miss the limit is split: the next session puts its farther
+# half of the loads behind a new buffer and routes the two nets again. Setup is then left
+# to the next round, which reads the split database.
+set splits {}
+if {$electrical > 0} {
+    set nets [dict create]
+    foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
+        dict set nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName] 1
+    }
+    set splits [dict keys $nets]
+    report_check_types -max_slew -max_capacitance -violators
+    utl::info FLW 977 "$mode: $electrical slew or capacitance misses on [llength $splits] nets, to be split: $splits"
+} else {
+    est::set_parasitics_src placement
+    repair_timing_helper -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_buffering \
+        -skip_buffer_removal -skip_gate_cloning -skip_size_down -skip_last_gasp
+    report_slack repaired
+}
+set handle [open $splits_file w]
+foreach net $splits {
+    puts $handle $net
+}
+close $handle
 
 set handle [open $swaps_file w]
 set swaps 0

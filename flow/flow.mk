@@ -141,8 +141,10 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 
 # Repair rounds on the routed database with its extracted parasitics, one for each mode's
 # own constraints, each reading the one before. A round is two sessions: the first chooses
-# the Vt swaps, the second applies them to the routed database. The last result takes the
-# router's place as the database that the final stage reads.
+# the Vt swaps, or the nets to split where a slew miss remains, and the second applies them
+# to the routed database. Func runs twice, so that setup after a split is repaired in the
+# same mode. The last result takes the router's place as the database that the final
+# stage reads.
 ECO_INPUTS := flow/eco.tcl $(wildcard constraints/*.sdc)
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
@@ -159,9 +161,10 @@ $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,func,5_3_fillcell.odb,5_4_eco_func)
-	$(call eco_round,capture,5_4_eco_func.odb,5_5_eco_capture)
-	$(call eco_round,shift,5_5_eco_capture.odb,5_6_eco_shift)
-	cp $(RESULTS)/5_6_eco_shift.odb $(RESULTS)/5_route.odb
+	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again)
+	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture)
+	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift)
+	cp $(RESULTS)/5_7_eco_shift.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # final report, GDS with the macros' layouts merged
