@@ -79,6 +79,7 @@ set stem [file rootname $::env(ECO_OUTPUT)]
 set spef $::env(RESULTS_DIR)/${stem}_before.spef
 set swaps_file $::env(RESULTS_DIR)/${stem}_swaps.txt
 set splits_file $::env(RESULTS_DIR)/${stem}_splits.txt
+set delays_file $::env(RESULTS_DIR)/${stem}_delays.txt
 
 proc wired_nets {} {
     set count 0
@@ -120,7 +121,10 @@ if {[env_var_equals ECO_APPLY 1]} {
     set handle [open $splits_file]
     set splits [split [read -nonewline $handle] \n]
     close $handle
-    if {[llength $splits] == 0} {
+    set handle [open $delays_file]
+    set delays [split [read -nonewline $handle] \n]
+    close $handle
+    if {[llength $splits] == 0 && [llength $delays] == 0} {
         foreach corner $::env(CORNERS) {
             read_spef -corner $corner $spef
         }
@@ -130,8 +134,9 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
 
     # Each split net keeps the loads nearer its driver, and a copy of the driver's cell
-    # takes the others from their centre. Only the new buffers may move in legalization,
-    # and only the split nets and the new ones lose their wires.
+    # takes the others from their centre. Each delayed scan input gets a buffer of its own
+    # beside it. Only the new buffers may move in legalization, and only the nets that
+    # they cut and the new ones lose their wires.
     remove_fillers
     set block [ord::get_db_block]
     set status [dict create]
@@ -187,6 +192,28 @@ if {[env_var_equals ECO_APPLY 1]} {
         lappend touched $net $new_net
         utl::info FLW 978 "$mode: $name split, [llength $far] of [llength $loads] loads behind $buffer at $location"
     }
+    set delay_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0]
+    foreach pin_name $delays {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "$mode: $pin_name not found in the timer"
+        }
+        set pins [list $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set scale [$block getDbUnitsPerMicron]
+        incr count
+        set buffer eco_hold_$count
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list [expr {$x / double($scale)}] \
+            [expr {$y / double($scale)}]] -buffer_name $buffer -net_name ${buffer}_net
+        set new_net [$iterm getNet]
+        if {$new_net eq "NULL" || $new_net eq $net} {
+            error "$mode: $pin_name did not move to a new net"
+        }
+        lappend touched $net $new_net
+        utl::info FLW 981 "$mode: $pin_name delayed by $buffer"
+    }
     detailed_placement
     foreach inst [$block getInsts] {
         if {[dict exists $status [$inst getName]]} {
@@ -222,12 +249,15 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
-    utl::info FLW 979 "$mode: [llength $splits] nets split and routed again, [wired_nets] routed nets"
+    utl::info FLW 979 "$mode: [llength $splits] nets split and [llength $delays] scan inputs delayed, [wired_nets] routed nets"
 
     extract ${stem}_after
     set after [report_slack after]
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-        error "$mode: slew or capacitance misses remain after the splits"
+        error "$mode: slew or capacitance misses remain after the edits"
+    }
+    if {min([dict get $after min slow], [dict get $after min fast]) < 0} {
+        error "$mode: hold misses remain after the edits"
     }
     log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     exit
@@ -238,22 +268,49 @@ set before [report_slack before]
 set hold_worst [expr {min([dict get $before min slow], [dict get $before min fast])}]
 set setup_worst [expr {min([dict get $before max slow], [dict get $before max fast])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-foreach file [list $swaps_file $splits_file] {
+foreach file [list $swaps_file $splits_file $delays_file] {
     close [open $file w]
 }
+
+# A hold miss at a scan input is mended by a buffer in front of the pin, which the next
+# session routes. SI is read only in shift, where setup has room, and inputs within 2 ps
+# are taken too, for the difference between this extraction and sign-off's.
+set hold_margin 2
+set delays {}
+if {$hold_worst < $hold_margin} {
+    set other {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {[string match */SI $name]} {
+                lappend delays $name
+            } elseif {[get_property $path slack] < 0} {
+                lappend other $name
+            }
+        }
+    }
+    set delays [lsort -unique $delays]
+    if {[llength $other]} {
+        error [format "%s: hold %.1f ps at %s needs new wires, which this stage adds only at scan inputs" \
+            $mode $hold_worst [lindex $other 0]]
+    }
+    if {[llength $delays] > 200} {
+        error "$mode: [llength $delays] scan inputs under $hold_margin ps of hold"
+    }
+    utl::info FLW 980 "$mode: [llength $delays] scan inputs under $hold_margin ps of hold, to be delayed"
+}
+set handle [open $delays_file w]
+foreach name $delays {
+    puts $handle $name
+}
+close $handle
 # Setup is repaired to a margin above zero: in eco-1 sign-off's own extraction read one
 # shift endpoint 0.18 ps worse than this stage's, after the swaps had left it at -0.0 ps.
 set setup_margin 3
-if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0} {
+if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0 && [llength $delays] == 0} {
     utl::info FLW 972 "$mode: routed database meets setup by $setup_margin ps, hold, slew and capacitance, no repair"
     exit
-}
-
-# Hold buffers need new wires. The incremental routes that they would need came out with
-# the detailed wires of untouched nets lost (1.5 million violations in the router's first
-# pass), so this stage stops rather than route them.
-if {$hold_worst < 0} {
-    error [format "%s: hold %.1f ps needs new wires, which this stage does not add" $mode $hold_worst]
 }
 
 # Setup is repaired by Vt swaps alone, which keep every wire. The resizer undoes a rejected
@@ -328,7 +385,7 @@ if {$electrical > 0} {
     set splits [dict keys $nets]
     report_check_types -max_slew -max_capacitance -violators
     utl::info FLW 977 "$mode: $electrical slew or capacitance misses on [llength $splits] nets, to be split: $splits"
-} else {
+} elseif {[llength $delays] == 0} {
     est::set_parasitics_src placement
     repair_timing_helper -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning -skip_size_down -skip_last_gasp
