@@ -41,13 +41,14 @@ if {$described == 0} {
     fail "no scan flop in $chains"
 }
 
-# libraries of the corner, one corner a session
+# Libraries of the corner, one corner a session. The kit holds two FF issues of the SIMPLE
+# group, and the platform reads the earlier one, as here.
 set kit [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
 foreach flavour {L R SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        set found [glob -nocomplain [file join $kit asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]]
-        if {[llength $found] != 1} {
-            fail "expected one $corner library for $group ${flavour}VT, found [llength $found]"
+        set found [lsort [glob -nocomplain [file join $kit asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]]]
+        if {[llength $found] == 0} {
+            fail "no $corner library for $group ${flavour}VT"
         }
         read_liberty [lindex $found 0]
     }
