@@ -164,13 +164,31 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again)
 	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture)
 	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift)
-	cp $(RESULTS)/5_7_eco_shift.odb $(RESULTS)/5_route.odb
+	touch $@
+
+# The router, run again in a round that added cells, writes every net back without the
+# patch shapes of its first run. They are added again wherever a net's wires and vias are
+# as the first run left them, and the result takes the router's place as the database
+# that the final stage reads.
+PATCH_INPUTS := flow/patches.py flow/patches.tcl
+
+$(STAMPS)/patches.inputs: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_7_eco_shift.odb $(PATCH_INPUTS))
+
+$(STAMPS)/patches.done: $(STAMPS)/patches.inputs
+	PATCH_DB=$(RESULTS)/5_3_fillcell.odb PATCH_DEF=$(RESULTS)/5_8_router.def $(OPENROAD) flow/write_def.tcl
+	PATCH_DB=$(RESULTS)/5_7_eco_shift.odb PATCH_DEF=$(RESULTS)/5_8_eco.def $(OPENROAD) flow/write_def.tcl
+	python3 flow/patches.py $(RESULTS)/5_8_router.def $(RESULTS)/5_8_eco.def $(RESULTS)/5_8_patches.txt
+	PATCH_INPUT=$(RESULTS)/5_7_eco_shift.odb PATCH_LIST=$(RESULTS)/5_8_patches.txt \
+	    PATCH_OUTPUT=$(RESULTS)/5_8_patched.odb $(OPENROAD) flow/patches.tcl
+	rm $(RESULTS)/5_8_router.def $(RESULTS)/5_8_eco.def
+	cp $(RESULTS)/5_8_patched.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # final report, GDS with the macros' layouts merged
 final: $(STAMPS)/final.done
 
-$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
+$(STAMPS)/final.inputs: $(STAMPS)/patches.done FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
