@@ -149,9 +149,9 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - In capture the functional ICG's enable is left free, so its check runs at the functional period. ``scan_en``
        to the scan flops has a max delay shorter than the earliest launch pulse.
-     - route-3 timed capture in full at SS, TT and FF, with the gate's enable free and the ``scan_en`` bound;
-       the worst capture paths are the functional ones of func, and the slack of these two paths was not read
-       out on its own. OCC testbench
+     - ``make capture-report`` on the routed database of rows-3: the worst gate enable meets setup by 680.0 ps
+       (``clk_core``, SS) and hold by 56.9 ps (``clk_core``, FF), and ``scan_en`` reaches all 14,325 scan enables
+       within its bound with 932.8 ps to spare at SS and 1,213.3 ps at FF. OCC testbench
    * - L1
      - The spine makes the store buses cross macro columns on M6 alone. The worst path of route-3 leaves the
        scheduler's grant register over a buffer net of 375 um of wire whose pins span 125 um, at 877 ps of slew, and
@@ -160,7 +160,8 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - serious
      - The store is placed in two rows along the north and south edges, pairs facing each other across vertical
        channels, with the scheduler and the lanes in the band between (plan, section Floorplan).
-     - rows-1 and rows-2 global routes (no overflow); routed sign-off not yet run
+     - rows-1 and rows-2 global routes (no overflow); rows-1 and rows-3 detailed routes (clean, 805,224 and
+       806,089 um of wire, routed setup at SS -60.1 and -40.4 ps before the ECO against -511 ps on the spine)
    * - L2
      - The flow never repairs with routed lengths. The global-route repair was switched off after route-1 and the ECO
        stage never ran, so the long nets keep their placement-time buffering (1,682 pins over the slew limit).
@@ -168,7 +169,8 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - The global-route repair is back with 20% of the slew and capacitance limits held in reserve, design repair
        buffers every net at most every 120 um after placement, and the ECO on the routed database is a stage before
        the final one.
-     - rows-1 global route (18 slew repairs, no overflow); the routed ECO not yet run
+     - rows-1 global route (18 slew repairs, no overflow); the ECO of eco-1 and rows-3 (one net of 93 loads
+       over the slew limit after routing, split behind a new buffer and routed again)
    * - L3
      - The flow repairs against one merged mode with hold false between every pair of domains, while sign-off times
        func, shift and capture, so 316 ps of hold in shift between domains on ``scan_clk`` was first seen at sign-off.
@@ -183,7 +185,8 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - moderate
      - Every scan flop's enable pin is selected without a name pattern, and the count is compared with the chain
        description.
-     - ``make se-count-test``, run on route-3's layout (14,325 pins against 14,325 flops)
+     - ``make se-count-test``, run on route-3's layout (14,325 pins against 14,325 flops); ``make capture-report``
+       counts the bounded enables again on rows-3 (14,325)
    * - L5
      - No four-state check of the control outputs after reset. Run from an all-X start, ``m_axis_tlast`` stayed unknown
        after every reset until the first beat.
