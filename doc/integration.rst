@@ -258,7 +258,7 @@ VDD pins                          26 straps at x = 5.248 + 10.8 k um (k = 0 to 2
 feed points                       each M7 pin of both rails at y = 25, 70, 115 and 160 um, 104 points a rail,
                                   from which the drop is measured
 workload                          func, typical corner, from the testbench's sustained workload
-block power                       126.9 mW in route-3 (estimate), about 181 mA on each rail at 0.7 V, or
+block power                       121.3 mW in rows-3 (estimate), about 173 mA on each rail at 0.7 V, or
                                   1.7 mA a feed point on average
 macro power (estimates)           2.0 mW for each of the 12 fakeram7_64x256 and fakeram_256x64,
                                   3.0 mW for each of the 2 fakeram_256x128, 1.5 mW for each of the
@@ -267,8 +267,8 @@ macro power (estimates)           2.0 mW for each of the 12 fakeram7_64x256 and 
 
 The static IR-drop limit inside the block is 3% of the supply on each rail, from the M8 feed points down to the
 cells. The drop in the chip's grid above the feed points adds to it, so the chip must keep the drop of its grid down
-to the M8 straps within its total budget less the block's 3%. Route-3 measured 2.27% (15.9 mV) with these feeds, on the
-earlier spine floorplan and with the macro power estimated, so the figure is an estimate for the current block.
+to the M8 straps within its total budget less the block's 3%. Rows-3 measured 2.24% (15.7 mV) with these feeds, with the macro
+power estimated, so the figure is an estimate.
 
 Hand-off views
 --------------
@@ -355,26 +355,25 @@ The count registers are in no chain, so their chain is given as ``none``. Each i
 Release run
 ~~~~~~~~~~~
 
-**Not yet made.** The commit of the ``make signoff`` run whose final database gives the release views will be named
-here.
+The views of this hand-off were built by ``make views`` from the final database of ``make signoff`` on commit
+729d5a7 (run rows-3). That run ended in SIGNOFF FAIL, with routing, DRC and LVS failing on the nets that the ECO
+routed again (section Known weaknesses and open items), so the block is handed off unsigned and no release run has
+been made. On the same database the clock controllers pass their testbench with routed delays at SS and FF
+(``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest phase 47.2% of the period).
 
 Known weaknesses and open items
 -------------------------------
 
-- The block is not signed off. The last full sign-off run (route-3) was made on the earlier spine floorplan and
-  failed slack, clocks and electrical in all modes, with setup at -511.3 ps at SS, hold at -316.2 ps (shift, SS) and
-  1,682 pins over the slew limit. The current floorplan, with the context store in rows along the north and south
-  edges, reaches global route with +0.137 ps of setup and +15.0 ps of hold in the flow's own timing (rows-1). Its
-  detailed routing was started and stopped unfinished, and no routed database, ECO or sign-off run of it exists, so
-  no hand-off view of the current floorplan has been built.
-- The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop.
-  Route-3 gave 765.8 ps of insertion and 302.7 ps of skew on ``clk_core`` and 90.4 ps of skew on ``clk_rx``. The
-  current floorplan's trees give 303.2 ps of insertion and 42.1 ps of skew on ``clk_core`` and 19.3 ps of skew on
-  ``clk_rx`` in func with placement parasitics (rows-1). Clock balancing at the chip level must wait for a routed
-  figure.
-- The port budgets count from the mean clock arrival at the port registers. In route-3 the ``clk_core`` port
-  registers were up to 154 ps from that mean against a limit of 44 ps, which shifts the egress and ``m_axis_tready``
-  timing seen by the chip. This has not been measured on the current floorplan.
+- The block is not signed off. ``make signoff`` on commit 729d5a7 (rows-3) passes 25 checks, timing, clocks and
+  electrical among them, with a worst setup slack of +3.2 ps at SS and a worst hold slack of +6.9 ps at FF. It fails
+  routing, DRC and LVS: the ECO's second routing left its 7 rerouted nets without patch shapes at their new vias
+  (35 router-checker and 13 DRC markers, all on those nets), and 18 M2 shapes of the database are missing from the
+  GDS. A chip DRC run over the merged GDS will report these markers.
+- The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
+  the routed database ``clk_core`` has 52.9 ps of skew and 315.8 ps of insertion in func, and ``clk_rx`` 18.8 ps and
+  238.6 ps. In shift, which has no insertion limit, the insertion is 404.9 ps on ``clk_core``.
+- The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
+  the port registers' spread about that mean, pass on rows-3.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.
