@@ -368,7 +368,7 @@ Known weaknesses and open items
   electrical among them, with a worst setup slack of +3.2 ps at SS and a worst hold slack of +6.9 ps at FF. It fails
   routing, DRC and LVS: the ECO's second routing left its 7 rerouted nets without patch shapes at their new vias
   (35 router-checker and 13 DRC markers, all on those nets), and 18 M2 shapes of the database are missing from the
-  GDS. A chip DRC run over the merged GDS will report these markers.
+  GDS, among them short M2 pieces at path ends that the same routing wrote. A chip DRC run over the merged GDS will report these markers.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
   the routed database ``clk_core`` has 52.9 ps of skew and 315.8 ps of insertion in func, and ``clk_rx`` 18.8 ps and
   238.6 ps. In shift, which has no insertion limit, the insertion is 404.9 ps on ``clk_core``.

@@ -153,9 +153,10 @@ Second sign-off
 
 The 35 router-checker markers (Min_Area on M2 to M5, Corner_Spacing on M3 and M5) and the 13 DRC markers all lie on
 the 7 nets that the ECO routed again, at vias that have no patch. The 18 shapes missing from the GDS are spread
-over the die and were there before the patches were restored. The ECO's second routing wrote 631 zero-length wire
-pieces (``( * * 0 )`` in the DEF), which the router's own run never writes, and these are the likely cause; this
-has not been confirmed. Worst slack by mode and corner is in runs/signoff_slack.md.
+over the die and were there before the patches were restored. The five that sign-off lists are each a 3 nm M2 piece
+with no end extension at the end of a path, which the ECO's second routing wrote (``net23924``: ``( 128820 * )
+( 128817 * 0 )`` in the DEF). The other 13 were not read. The 631 zero-length pieces (``( * * 0 )``) that the same
+routing wrote lie at none of the five. Worst slack by mode and corner is in runs/signoff_slack.md.
 
 =========================  ===================  ====================================
 figure                     rows-1 after eco-1   rows-3

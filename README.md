@@ -8,7 +8,7 @@ The picture is the routed block of run rows-3 (`make final` and `make routed-ima
 
 ## Status
 
-The block is **not signed off**. `make signoff` on commit 729d5a7 (run rows-3, record runs/rows-3.rst, picture runs/rows-3_routed.png) gives SIGNOFF FAIL with 25 checks passed and three failed, routing, drc and lvs. Timing is closed: all 54 slack items (setup, hold, recovery, removal, gating and pulse width) pass in func, shift and capture at SS, TT and FF (worst setup +3.2 ps at SS, worst hold +6.9 ps at FF), and electrical, clocks, corners, power, IR drop and every netlist check pass. The three failures come from the ECO. Its second routing, which added one split buffer and one hold buffer, dropped the router's patch shapes on every net. A later stage puts 190,122 of them back, but the 7 nets that were routed again have none at their new vias, which leaves 35 router-checker markers and 13 DRC markers, all on those nets. In addition, 18 M2 wires, vias or pins of the database are missing from the GDS. These three items stand in signoff/pending with their figures, and the fix, making the ECO's edits on the global-route database and routing in full, has not been run. The project's own scripts pass on this database (clock skew and insertion, SLVT share, chain flush, capture bounds, four-state reset, controller pulses with routed delays).
+The block is **not signed off**. `make signoff` on commit 729d5a7 (run rows-3, record runs/rows-3.rst, picture runs/rows-3_routed.png) gives SIGNOFF FAIL with 25 checks passed and three failed, routing, drc and lvs. Timing is closed: all 54 slack items (setup, hold, recovery, removal, gating and pulse width) pass in func, shift and capture at SS, TT and FF (worst setup +3.2 ps at SS, worst hold +6.9 ps at FF), and electrical, clocks, corners, power, IR drop and every netlist check pass. The three failures come from the ECO. Its second routing, which added one split buffer and one hold buffer, dropped the router's patch shapes on every net. A later stage puts 190,122 of them back, but the 7 nets that were routed again have none at their new vias, which leaves 35 router-checker markers and 13 DRC markers, all on those nets. In addition, 18 M2 wires, vias or pins of the database are missing from the GDS. The five that sign-off lists are 3 nm M2 pieces with no end extension at path ends that the ECO's second routing wrote. These three items stand in signoff/pending with their figures, and the fix, making the ECO's edits on the global-route database and routing in full, has not been run. The project's own scripts pass on this database (clock skew and insertion, SLVT share, chain flush, capture bounds, four-state reset, controller pulses with routed delays).
 
 ## Targets
 
@@ -64,7 +64,7 @@ Closed on this database:
 
 Open, each with its figure and cause (signoff/pending holds the sign-off items):
 
-- Routing, DRC and LVS on the 7 nets that the ECO routed again, and 18 M2 shapes missing from the GDS (signoff/pending). The ECO's second routing wrote 631 zero-length wire pieces that the router's own run never writes, the likely cause of the 18, which has not been confirmed. The planned fix makes the ECO's edits on the global-route database and runs the router in full.
+- Routing, DRC and LVS on the 7 nets that the ECO routed again, and 18 M2 shapes missing from the GDS (signoff/pending). The five of the 18 that sign-off lists are 3 nm M2 pieces with no end extension at path ends, written by the ECO's second routing; the other 13 were not read. The planned fix makes the ECO's edits on the global-route database and runs the router in full, so that its own writer and patches serve every net.
 - The controllers' pulse-count registers are on no scan chain. The requirements hold the count in a scan-loaded register, and the block's registers load 2 on scan_clk outside test mode (1 with scan_en high), so a tester can set no other count. The fix needs a new scan insertion and layout.
 - The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets. The hold stage pads those ports, and a delay on the hclk controller's scan leg, which would fix the cause, has not been made.
 - The clk_core trunk routes at the default rule on M4 to M7 like the rest of the tree, not on M6 and M7 at twice the width and spacing, because the global router takes every clock net into one layer range and counted 200 tracks of use for any net with a non-default rule.
