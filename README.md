@@ -59,7 +59,7 @@ Closed on this database:
 - Setup and hold in every mode and corner, slew and capacitance, the clock checks and the project's clock measurements, on the rows floorplan with the store in north and south rows.
 - The clk_core controller's registers sit beside their pin, which took their clock slew from 158.5 ps (rows-1) into the limit.
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of a scan input that misses hold, routing the touched nets in place. A stage then restores the router's patch shapes.
-- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit 729d5a7 with an empty HOME took 15 minutes on this machine, during a sign-off run.
+- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit b3218cd with an empty HOME took 12 minutes on this machine.
 - The hand-off views build with `make handoff`, and exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`).
 
 Open, each with its figure and cause (signoff/pending holds the sign-off items):
@@ -92,9 +92,9 @@ Open, each with its figure and cause (signoff/pending holds the sign-off items):
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit 729d5a7 with an empty HOME took 15 minutes (886 s, beside a sign-off run) on this machine.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit b3218cd with an empty HOME took 12 minutes (702 s) on this machine.
 
-Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF, `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off run on the routed layout. In rows-3, synthesis and placement took 10 minutes, the tree and hold stages 10, global routing with repair 13, detailed routing 34 minutes at 12 threads with 38.6 GB of memory, the ECO 42 minutes and sign-off about 30 minutes, then the flush, clock and SLVT measurements.
+Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF, `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off run on the routed layout. In rows-3, synthesis and placement took 10 minutes, the tree and hold stages 20, global routing with repair 13, detailed routing 34 minutes at 12 threads with 38.6 GB of memory, the ECO 42 minutes and sign-off about 30 minutes, then the flush, clock and SLVT measurements.
 
 ## Tools
 
