@@ -63,6 +63,22 @@ proc worst_slack {side corner} {
     return $worst
 }
 
+proc worst_endpoint_slack {pin} {
+    set worst ""
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay max -scenes $corner -to $pin] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        return 1e9
+    }
+    return $worst
+}
+
 proc report_slack {label} {
     set figures {}
     foreach {side corner} {min slow min fast max slow max fast} {
@@ -134,9 +150,8 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
 
     # Each split net keeps the loads nearer its driver, and a copy of the driver's cell
-    # takes the others from their centre. Each delayed scan input gets a buffer of its own
-    # beside it. Only the new buffers may move in legalization, and only the nets that
-    # they cut and the new ones lose their wires.
+    # takes the others from their centre. Each delayed input gets a buffer of its own
+    # beside it. Only the new buffers may move in legalization.
     remove_fillers
     set block [ord::get_db_block]
     set status [dict create]
@@ -220,12 +235,20 @@ if {[env_var_equals ECO_APPLY 1]} {
             $inst setPlacementStatus [dict get $status [$inst getName]]
         }
     }
-    foreach net $touched {
-        if {[$net getWire] ne "NULL"} {
+    global_route -end_incremental
+
+    # The router, run on a routed block to route only the touched nets, wrote every net back
+    # without its patch shapes and left short path ends that the GDS writer dropped (rows-3).
+    # So every signal wire is removed and the block is routed again in full on the global
+    # routes, as the routing stage does.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    global_route -end_incremental
+    utl::info FLW 982 "$mode: wires of $cleared nets removed, [llength $touched] nets global-routed again"
 
     set route_args {}
     append_env_var route_args dbProcessNode -db_process_node 1
@@ -238,6 +261,12 @@ if {[env_var_equals ECO_APPLY 1]} {
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     set drc_report $::env(RESULTS_DIR)/${stem}_drc.rpt
     log_cmd detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+    if {[repair_antennas]} {
+        log_cmd detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+    }
+    if {[check_antennas]} {
+        error "$mode: antenna violations after the second routing"
+    }
     set handle [open $drc_report]
     set markers [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
@@ -249,7 +278,7 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
     filler_placement $::env(FILL_CELLS)
     global_connect
-    utl::info FLW 979 "$mode: [llength $splits] nets split and [llength $delays] scan inputs delayed, [wired_nets] routed nets"
+    utl::info FLW 979 "$mode: [llength $splits] nets split and [llength $delays] inputs delayed, [wired_nets] routed nets"
 
     extract ${stem}_after
     set after [report_slack after]
@@ -272,33 +301,42 @@ foreach file [list $swaps_file $splits_file $delays_file] {
     close [open $file w]
 }
 
-# A hold miss at a scan input is mended by a buffer in front of the pin, which the next
-# session routes. SI is read only in shift, where setup has room, and inputs within 2 ps
-# are taken too, for the difference between this extraction and sign-off's.
+# A hold miss is mended by a buffer in front of the input, which the next session places
+# and routes. SI is read only in shift, where setup has room, and inputs within 2 ps are
+# taken too, for the difference between this extraction and sign-off's. Any other input
+# is delayed only where its setup slack in this mode leaves room for the buffer.
 set hold_margin 2
+set setup_room 40
 set delays {}
 if {$hold_worst < $hold_margin} {
-    set other {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $hold_margin] {
-            set name [get_full_name [get_property $path endpoint]]
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
             if {[string match */SI $name]} {
                 lappend delays $name
-            } elseif {[get_property $path slack] < 0} {
-                lappend other $name
+                continue
             }
+            if {[get_property $path slack] >= 0} {
+                continue
+            }
+            if {[get_property $pin is_port]} {
+                error [format "%s: hold %.1f ps at the output port %s" $mode [get_property $path slack] $name]
+            }
+            set setup [worst_endpoint_slack $pin]
+            if {$setup < $setup_room} {
+                error [format "%s: hold %.1f ps at %s, whose setup slack %.1f ps leaves no room for a buffer" \
+                    $mode [get_property $path slack] $name $setup]
+            }
+            lappend delays $name
         }
     }
     set delays [lsort -unique $delays]
-    if {[llength $other]} {
-        error [format "%s: hold %.1f ps at %s needs new wires, which this stage adds only at scan inputs" \
-            $mode $hold_worst [lindex $other 0]]
-    }
     if {[llength $delays] > 200} {
-        error "$mode: [llength $delays] scan inputs under $hold_margin ps of hold"
+        error "$mode: [llength $delays] inputs under $hold_margin ps of hold"
     }
-    utl::info FLW 980 "$mode: [llength $delays] scan inputs under $hold_margin ps of hold, to be delayed"
+    utl::info FLW 980 "$mode: [llength $delays] inputs under $hold_margin ps of hold, to be delayed"
 }
 set handle [open $delays_file w]
 foreach name $delays {

@@ -142,8 +142,8 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 # Repair rounds on the routed database with its extracted parasitics, one for each mode's
 # own constraints, each reading the one before. A round is two sessions: the first chooses
 # the Vt swaps, or the nets to split where a slew miss remains, and the second applies them
-# to the routed database. Func runs twice, so that setup after a split is repaired in the
-# same mode. The last result takes the router's place as the database that the final
+# to the routed database. A round that adds a buffer routes the block again in full. Func
+# runs twice, so that setup after a split is repaired in the same mode. The last result takes the router's place as the database that the final
 # stage reads.
 ECO_INPUTS := flow/eco.tcl $(wildcard constraints/*.sdc)
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
@@ -164,31 +164,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again)
 	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture)
 	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift)
-	touch $@
-
-# The router, run again in a round that added cells, writes every net back without the
-# patch shapes of its first run. They are added again wherever a net's wires and vias are
-# as the first run left them, and the result takes the router's place as the database
-# that the final stage reads.
-PATCH_INPUTS := flow/patches.py flow/patches.tcl
-
-$(STAMPS)/patches.inputs: $(STAMPS)/eco.done FORCE
-	$(call stamp,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_7_eco_shift.odb $(PATCH_INPUTS))
-
-$(STAMPS)/patches.done: $(STAMPS)/patches.inputs
-	PATCH_DB=$(RESULTS)/5_3_fillcell.odb PATCH_DEF=$(RESULTS)/5_8_router.def $(OPENROAD) flow/write_def.tcl
-	PATCH_DB=$(RESULTS)/5_7_eco_shift.odb PATCH_DEF=$(RESULTS)/5_8_eco.def $(OPENROAD) flow/write_def.tcl
-	python3 flow/patches.py $(RESULTS)/5_8_router.def $(RESULTS)/5_8_eco.def $(RESULTS)/5_8_patches.txt
-	PATCH_INPUT=$(RESULTS)/5_7_eco_shift.odb PATCH_LIST=$(RESULTS)/5_8_patches.txt \
-	    PATCH_OUTPUT=$(RESULTS)/5_8_patched.odb $(OPENROAD) flow/patches.tcl
-	rm $(RESULTS)/5_8_router.def $(RESULTS)/5_8_eco.def
-	cp $(RESULTS)/5_8_patched.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_7_eco_shift.odb $(RESULTS)/5_route.odb
 	touch $@
 
 # final report, GDS with the macros' layouts merged
 final: $(STAMPS)/final.done
 
-$(STAMPS)/final.inputs: $(STAMPS)/patches.done FORCE
+$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs
