@@ -8,6 +8,7 @@ DOCS := $(wildcard doc/*.rst)
 PLACED ?= detailed
 ifeq ($(PLACED),global)
 FLUSH_DB ?= build/flow/gplaced.odb
+PROOF_DB ?= $(CURDIR)/build/flow/gplaced.odb
 endif
 
 ci:
@@ -15,7 +16,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target PLACED=global ci-placed
 
 ci-first: lock bench reset-x reset-x-test verify docs occ-test gplace
-ci-placed: check check-test flush-test early
+ci-placed: check check-test flush-test shift-proof shift-proof-test early
 
 lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/lock
@@ -31,7 +32,7 @@ verify:
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb || status=1; \
-	$(MAKE) clock-report vt-share || status=1; \
+	$(MAKE) clock-report vt-share shift-proof || status=1; \
 	exit $$status
 
 # worst slack by mode and corner of the last sign-off run, for the README

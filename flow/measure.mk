@@ -1,4 +1,4 @@
-.PHONY: clock-report vt-share measure-test capture-report capture-test
+.PHONY: clock-report vt-share measure-test capture-report capture-test shift-proof shift-proof-test
 
 MEASURE := $(CURDIR)/build/measure
 MEASURE_THREADS := 4
@@ -72,3 +72,19 @@ capture-test:
 	$(call expect_failure,capture_enable,CAPTURE_BREAK=enable CAPTURE_CORNER=SS $(CAPTURE_REPORT),^FAIL scan_en reaches [0-9]+ scan enables with a bound)
 	$(call expect_failure,capture_missing,CAPTURE_DB=$(MEASURE)/test/missing.odb $(MEASURE_OPENROAD) scripts/capture_report.tcl,^FAIL cannot read)
 	@echo "capture-test: every fault caught"
+
+# shift's hold exception on D between domains holds only while SE is 1 on every scan flop
+PROOF_DB ?= $(CLOCK_DB)
+PROOF_RUN = PROOF_DB=$(PROOF_DB) $(MEASURE_OPENROAD) scripts/shift_hold_proof.tcl
+
+shift-proof:
+	@mkdir -p $(MEASURE)
+	@$(PROOF_RUN) > $(MEASURE)/shift_proof.txt 2>&1; status=$$?; \
+	grep -E '^(shift hold proof|FAIL)' $(MEASURE)/shift_proof.txt; \
+	exit $$status
+
+shift-proof-test:
+	@mkdir -p $(MEASURE)/test
+	$(call expect_failure,proof_enable,PROOF_BREAK=enable $(PROOF_RUN),^FAIL 1 of [0-9]+ scan flops not held on SI)
+	$(call expect_failure,proof_missing,PROOF_DB=$(MEASURE)/test/missing.odb $(MEASURE_OPENROAD) scripts/shift_hold_proof.tcl,^FAIL cannot read)
+	@echo "shift-proof-test: every fault caught"
