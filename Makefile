@@ -15,7 +15,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target PLACED=global ci-first
 	$(MAKE) -j 4 --output-sync=target PLACED=global ci-placed
 
-ci-first: lock bench reset-x reset-x-test verify docs occ-test gplace
+ci-first: lock bench reset-x reset-x-test verify mutant-proofs mutant-proofs-test docs occ-test gplace
 ci-placed: check check-test flush-test shift-proof shift-proof-test early
 
 lock:
@@ -58,6 +58,9 @@ include tb/occ_gate.mk
 
 # four-state reset check
 include tb/reset_x.mk
+
+# equivalence proofs of the surviving mutants
+include tests/equiv/equiv.mk
 
 # chain flush on the netlist of the placed database
 include tb/flush.mk
