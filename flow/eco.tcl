@@ -280,15 +280,24 @@ if {[env_var_equals ECO_APPLY 1]} {
     global_connect
     utl::info FLW 979 "$mode: [llength $splits] nets split and [llength $delays] inputs delayed, [wired_nets] routed nets"
 
+    # The new routing moves wires all over the block, so a miss may appear anywhere. The
+    # next round repairs it from this database, and only the last round stops on one.
     extract ${stem}_after
     set after [report_slack after]
+    log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    set misses {}
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-        error "$mode: slew or capacitance misses remain after the edits"
+        lappend misses "slew or capacitance"
     }
     if {min([dict get $after min slow], [dict get $after min fast]) < 0} {
-        error "$mode: hold misses remain after the edits"
+        lappend misses hold
     }
-    log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    if {[llength $misses] && [env_var_equals ECO_LAST 1]} {
+        error "$mode: [join $misses { and }] misses remain after the edits of the last round"
+    }
+    if {[llength $misses]} {
+        utl::warn FLW 983 "$mode: [join $misses { and }] misses after the edits, left to the next round"
+    }
     exit
 }
 

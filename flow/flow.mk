@@ -148,10 +148,10 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 ECO_INPUTS := flow/eco.tcl $(wildcard constraints/*.sdc)
 ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
-# $(call eco_round,mode,input,output)
+# $(call eco_round,mode,input,output,last)
 define eco_round
 $(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb RUN_LOG_NAME_STEM=$(3)_choose run
-$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb ECO_APPLY=1 RUN_LOG_NAME_STEM=$(3)_apply run
+$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb ECO_APPLY=1 ECO_LAST=$(4) RUN_LOG_NAME_STEM=$(3)_apply run
 endef
 
 eco: $(STAMPS)/eco.done
@@ -160,10 +160,10 @@ $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call stamp,$(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	$(call eco_round,func,5_3_fillcell.odb,5_4_eco_func)
-	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again)
-	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture)
-	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift)
+	$(call eco_round,func,5_3_fillcell.odb,5_4_eco_func,0)
+	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again,0)
+	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture,0)
+	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift,1)
 	cp $(RESULTS)/5_7_eco_shift.odb $(RESULTS)/5_route.odb
 	touch $@
 
