@@ -7,11 +7,18 @@ EQUIV_TOOLS := sby yosys yosys-abc yosys-smtbmc yosys-witness yices-smt2
 # hold both. It must differ from the RTL in exactly the lines given (removed, added).
 rx_regs_rename := -e 's/^module rx_regs (/module rx_regs_mutant (/'
 rx_fifo_rename := -e 's/^module rx_fifo (/module rx_fifo_mutant (/'
+rob_rename := -e 's/^module rob \#(/module rob_mutant \#(/'
 
 # loss timer read through the inverted bits $(1)
 loss_timer_flip = $(rx_regs_rename) \
     -e 's/^\( *\)loss_timer\( *\)<=/\1loss_timer_q\2<=/' \
     -e "s/^  logic \[3:0\] loss_timer;$$/&\n  logic [3:0] loss_timer_q;\n  assign loss_timer = loss_timer_q ^ 4'b$(1);/"
+
+# Write enable of reorder buffer macro 1 tied to $(1). Sign-off places the fault on the
+# macro's we_in pin, which the wrapper (sram_256x128.sv) connects straight to the we port
+# of u_ram_1, so the port is tied in rob.sv.
+ram_1_write_tied = $(rob_rename) \
+    -e "s/^    \.we    (macro_write\[1\]),$$/    .we    (1'b$(1)),/"
 
 # equivalent mutants
 equiv_unit_loss_timer_1 := rx_regs
@@ -24,6 +31,11 @@ equiv_task_read_enable_reset := invariant
 equiv_edit_read_enable_reset := $(rx_fifo_rename) \
     -e "s/^  assign read_enable = ~read_reset & /  assign read_enable = 1'b1 \& /"
 equiv_lines_read_enable_reset := 2 2
+
+equiv_unit_ram_1_write_high := rob
+equiv_task_ram_1_write_high := invariant
+equiv_edit_ram_1_write_high = $(call ram_1_write_tied,1)
+equiv_lines_ram_1_write_high := 2 2
 
 # Not equivalent. After the reset the bit 2 timer reads nonzero for four cycles, and a
 # loss from the aligner can start it in the fourth.
@@ -45,12 +57,22 @@ equiv_edit_read_enable_empty := $(rx_fifo_rename) \
     -e "/^  assign read_enable = /s/ & ~empty & / \& 1'b1 \& /"
 equiv_lines_read_enable_empty := 2 2
 
+# macro 1 never written, so the first beat read takes a stale half
+equiv_unit_ram_1_write_low := rob
+equiv_task_ram_1_write_low := outputs
+equiv_edit_ram_1_write_low = $(call ram_1_write_tied,0)
+equiv_lines_ram_1_write_low := 2 2
+
 # unit outputs, as named in the miter assertions
 equiv_outputs_rx_regs := reg_rdata|rx_enable|resync|drop_flag|loss_flag
 equiv_outputs_rx_fifo := drop|fifo_valid|fifo_data|fifo_loss
+equiv_outputs_rob := write_ack|release_beat|beat_valid|beat_data|beat_last
 
-EQUIV_PROOFS := loss_timer_1 read_enable_reset
-EQUIV_FAILURES := loss_timer_2 loss_timer_1_alone read_enable_empty
+EQUIV_PROOFS := loss_timer_1 read_enable_reset ram_1_write_high
+EQUIV_FAILURES := loss_timer_2 loss_timer_1_alone read_enable_empty ram_1_write_low
+
+# guarantees that the assumptions of a proof rest on, proved on the unit that gives them
+EQUIV_GUARANTEES := parser_outstanding
 
 define equiv_newline
 
@@ -68,6 +90,16 @@ test "$$changed" = "$(equiv_lines_$(1))" || { echo "$(1): mutant changes $$chang
 @start=$$(date +%s); \
 EQUIV_MUTANT=$(EQUIV_BUILD)/$(1)/$(equiv_unit_$(1))_mutant.sv timeout $(EQUIV_TIMEOUT) \
     sby -f -d $(EQUIV_BUILD)/$(1)/sby tests/equiv/$(equiv_unit_$(1)).sby $(equiv_task_$(1)) \
+    > $(EQUIV_BUILD)/$(1)/sby.log 2>&1; \
+echo $$(($$(date +%s) - start)) > $(EQUIV_BUILD)/$(1)/seconds
+endef
+
+# sby run of guarantee $(1), on the committed RTL
+define equiv_check
+@rm -rf $(EQUIV_BUILD)/$(1)
+@mkdir -p $(EQUIV_BUILD)/$(1)
+@start=$$(date +%s); \
+timeout $(EQUIV_TIMEOUT) sby -f -d $(EQUIV_BUILD)/$(1)/sby tests/equiv/$(1).sby \
     > $(EQUIV_BUILD)/$(1)/sby.log 2>&1; \
 echo $$(($$(date +%s) - start)) > $(EQUIV_BUILD)/$(1)/seconds
 endef
@@ -105,11 +137,12 @@ equiv-tools:
 	done
 
 mutant-proofs: equiv-tools
+	$(foreach case,$(EQUIV_GUARANTEES),$(call equiv_check,$(case))$(equiv_newline))
 	$(foreach case,$(EQUIV_PROOFS),$(call equiv_run,$(case))$(equiv_newline))
 	@failed=0; \
-	$(foreach case,$(EQUIV_PROOFS),$(call equiv_proved,$(case))) \
-	if [ $$failed != 0 ]; then echo "MUTANT PROOFS FAIL: $$failed of $(words $(EQUIV_PROOFS)) not proved"; exit 1; fi
-	@echo "MUTANT PROOFS PASS: $(words $(EQUIV_PROOFS)) mutants equivalent to the RTL"
+	$(foreach case,$(EQUIV_GUARANTEES) $(EQUIV_PROOFS),$(call equiv_proved,$(case))) \
+	if [ $$failed != 0 ]; then echo "MUTANT PROOFS FAIL: $$failed of $(words $(EQUIV_GUARANTEES) $(EQUIV_PROOFS)) not proved"; exit 1; fi
+	@echo "MUTANT PROOFS PASS: $(words $(EQUIV_PROOFS)) mutants equivalent to the RTL, $(words $(EQUIV_GUARANTEES)) guarantee proved"
 
 mutant-proofs-test: equiv-tools
 	$(foreach case,$(EQUIV_FAILURES),$(call equiv_run,$(case))$(equiv_newline))
