@@ -71,12 +71,12 @@ Open, each with its figure and cause (signoff/pending holds the sign-off items):
 - The ECO adds hold buffers only at scan inputs. A hold miss on a functional path of the routed database stops it.
 - `signoff run signoff/flagtail_tsd.toml --release` has not been run, since nothing may be open for it, and three items are. No release tag is set.
 - The views are built and not committed, so the sign-off configuration lists no [[rebuilt]] view.
-- Three of the 30 mutants survive in sign-off's run, each with a written argument that it is equivalent to the RTL at the ports:
-  - The rx loss timer's bit 1 inverted (`u_rx_regs.loss_timer[1]`). After a loss the timer then reads 13, 14, 15, 12, 9, 10, 11, 8, 5, 6, 7, 4, 1, 2, 3 and 0 in place of 15 down to 0, so bit 3, which is the loss flag, and the return to zero fall in the same cycles. It differs only in the first two cycles after the rx reset, when it reads 2 and 3 in place of 0. No loss can start the timer then, because `loss_count` is reset with it and its next value needs a word registered after the reset.
-  - The FIFO read enabled during its read reset (`~read_reset` stuck at 1 in `u_fifo.read_enable`). The reset holds the pointers, `read_pending` and the queue count whatever the enable, so the extra reads change only the RAM read data and `read_loss`. These enter the prefetch queue only in a cycle with `read_pending` set, and that flag is set only by a read outside the reset, which loads both again at the same edge.
-  - The write enable of reorder buffer macro 1 stuck at 1 (`u_core.u_rob.u_ram_1.we`). The macro is enabled without a write only while `read_now` holds off every lane write, so the extra write puts zeros at `read_address`, the beat released in the cycle before. The read of that cycle returns the old word, since the macro reads before it writes, and the beat's pair flags were cleared at its release. Its address is next written for sequence numbers 1024 later, and the parser keeps fewer than 1024 outstanding because it stops above 1012 (Flagtail-TSD plan, Module boundaries). That write therefore comes after the zeros and replaces all 128 bits before the beat is read again.
-  - For the first two an equivalence run with sby was also made on the unit alone, outside the repository, and is not kept. The third rests on the argument alone.
-- Sign-off notes that the multicycle or false path inside one clock at constraints/shift.sdc line 36 needs the project's proof or assertion. Shift hold between domains is declared false on D pins there, since scan_en holds every scan flop on SI.
+- Three of the 30 mutants survive in sign-off's run. `make mutant-proofs` (SymbiYosys, in CI, about a minute) proves each equivalent to the RTL, and `make mutant-proofs-test` shows four mutants of the same lines that are not equivalent refuted by counterexamples:
+  - The rx loss timer's bit 1 inverted (`u_rx_regs.loss_timer[1]`), proved by PDR on rx_regs with the aligner that drives its loss count. At the ports of rx_regs alone it is not equivalent, since a loss count in the first cycle after the reset, which the aligner (reset with the timer) cannot give, tells the two apart.
+  - The FIFO read enabled during its read reset, proved by k-induction with the invariant that every register matches except the RAM read data and `read_loss` while `read_pending` is low.
+  - The write enable of reorder buffer macro 1 stuck at 1, proved by k-induction at the buffer's ports. It assumes that no lane write finds its pair flag set, which is the buffer's own assertion and holds in every testbench run but is not proved. The parser's bound on outstanding sequence numbers that it rests on is proved on the parser: at most 1,020, because the parser's room flag is registered (the margin to the 1,027 at which macro 1's slot is written again is 7).
+  - The macros are stand-ins that store nothing and return a free word on each read, the same word in both copies for the same address and cycle while both have written that address alike. This covers every content. The reorder buffer's proof needs the macro's read-before-write order, and fails with a write-first stand-in.
+- Sign-off notes that the false path inside one clock at constraints/shift.sdc line 36 needs the project's proof. Shift hold between domains is declared false there on the scan flops' D pins, and `make shift-proof` proves it exact: under the shift constraints' case analysis SE is at 1 on every scan flop that the exception names, and those are the flops of the chain description (in CI on the globally placed database, and after sign-off on the routed one; `make shift-proof-test` shows it failing on a cut enable).
 - The chain flush drives every domain from the one scan_clk and has no delays, so hold on the scan paths is not simulated. That no chain mixes domains is held by the floorplan check.
 - OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report, the ECO and the hold stage set those pins rising by case analysis.
 - Under a random initial state some RTL assertions (in rob, axis_out, ctx_sched and lane) fire in the first two cycles, because they are guarded only by the synchronised reset. The testbench starts from zeros and does not see this.
@@ -92,13 +92,13 @@ Open, each with its figure and cause (signoff/pending holds the sign-off items):
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit b3218cd with an empty HOME took 12 minutes (702 s) on this machine.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit b3218cd with an empty HOME took 12 minutes (702 s) on this machine.
 
 Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF, `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off run on the routed layout. In rows-3, synthesis and placement took 10 minutes, the tree and hold stages 20, global routing with repair 13, detailed routing 34 minutes at 12 threads with 38.6 GB of memory, the ECO 42 minutes and sign-off about 30 minutes, then the flush, clock and SLVT measurements.
 
 ## Tools
 
-The machine's `signoff` command, which is the project's sign-off, OpenROAD with ORFS ($FLOW_HOME, asap7 platform), Yosys, Verilator, Icarus Verilog 13 (the clock controller benches with routed delays), KLayout, rumur (for `make model`), ImageMagick (for `make routed-image`), GNU make and Python 3 with docutils.
+The machine's `signoff` command, which is the project's sign-off, OpenROAD with ORFS ($FLOW_HOME, asap7 platform), Yosys, Verilator, Icarus Verilog 13 (the clock controller benches with routed delays), SymbiYosys with Yices and ABC (the mutant proofs), KLayout, rumur (for `make model`), ImageMagick (for `make routed-image`), GNU make and Python 3 with docutils.
 
 ## Layout of the repository
 
@@ -109,7 +109,8 @@ The machine's `signoff` command, which is the project's sign-off, OpenROAD with 
 | model/ | reference model (generates tests/cases/) and protocol models |
 | constraints/ | SDC for func, shift and capture, by clock and interface |
 | flow/ | flow settings and stage scripts (scan, macros, pins, grid, placement, clock tree, hold by mode, routing, ECO, views) |
-| scripts/ | utilization, cells by unit, placed timing, floorplan check, chain flush, clock, SLVT and capture measurements, scan description, slack table, pictures |
+| tests/ | testbench cases generated by the reference model (cases/), equivalence proofs of the surviving mutants (equiv/) |
+| scripts/ | utilization, cells by unit, placed timing, floorplan check, chain flush, clock, SLVT and capture measurements, shift exception proof, scan description, slack table, pictures |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | plan, interface, design review, protocol models, integration notes |
 | runs/ | run table, run records, sign-off figures and pictures |
