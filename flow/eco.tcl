@@ -280,11 +280,12 @@ if {[env_var_equals ECO_APPLY 1]} {
     global_connect
     utl::info FLW 979 "$mode: [llength $splits] nets split and [llength $delays] inputs delayed, [wired_nets] routed nets"
 
-    # The new routing moves wires all over the block, so a miss may appear anywhere. The
-    # next round repairs it from this database, and only the last round stops on one.
+    # Extraction re-encodes every wire without the router's patch shapes, so the database
+    # is written before it. The new routing moves wires all over the block, so a miss may
+    # appear anywhere. The next round repairs it, and only the last round stops on one.
+    log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     extract ${stem}_after
     set after [report_slack after]
-    log_cmd write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
     set misses {}
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
         lappend misses "slew or capacitance"
