@@ -176,3 +176,10 @@ power at TT                121.1 mW             121.3 mW
 database (README, table of targets). The fix for the rest is to make the ECO's edits (here one split and one hold
 buffer) on the global-route database and run the router in full, so that the edits get the router's own patches and
 writer. It costs one detailed route (34 minutes here) and has not been run.
+
+Later finding
+-------------
+
+The cause given above is wrong. The ECO's routing round ran ``extract_parasitics`` before it wrote its database, and
+extraction re-encodes every wire without the router's patch shapes. The router itself had written them (record
+eco-2).

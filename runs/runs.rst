@@ -28,6 +28,7 @@ rows-1       be6a43b   detailed route                     -60.1     -6.33     +2
 eco-1        5e22155   ECO by Vt swaps, func to shift     -0.0      --        +2.7    0           0       427 Vt swaps
 rows-3       729d5a7   detailed route                     -40.4     --        -0.4    0           0       806,089 um of wire
 rows-3       729d5a7   ECO, patches and sign-off          +3.2      --        +6.9    0           0       342 Vt swaps, 2 buffers
+eco-2        ca60e4d   ECO routed in full, sign-off       +3.1      --        +6.3    0           38,491  308 Vt swaps, 2 buffers
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -38,4 +39,5 @@ and rows-2 rows give the flow's figures after its global-route repair, with the 
 parasitics. The second rows-1 row and
 the eco-1 row give the worst setup at SS and hold at FF of the three modes on the extracted parasitics, before and
 after the ECO. The first rows-3 row gives the same for its routed database, and the second sign-off's worst setup
-and hold over every mode and corner.
+and hold over every mode and corner, as do the eco rows. The DRC figure of eco-2 counts sign-off's DRC markers in its
+sampled windows, all from the patch shapes that extraction had dropped.
