@@ -50,17 +50,17 @@ after the first pass, then 6,975, 5,682, 219, 20, 3, 3 and 0), with 806,061 um o
 first routing. Setup at SS moved by 1.8 ps, which the next func round repaired by Vt swaps. The whole ECO took 67
 minutes, against 42 in rows-3.
 
-==========================  ======================  ======================
-figure (flow's extraction)  rows-3 ECO              eco-2
-==========================  ======================  ======================
-setup SS, func and capture  +3.0 ps                 +3.0 ps
-setup SS, shift             +51.5 ps                +48.3 ps
-hold FF, func and capture   +5.4 ps                 +4.7 ps
-hold FF, shift              +8.2 ps                 +9.2 ps
-edits                       342 Vt swaps, 2 buffers 308 Vt swaps, 2 buffers
-routing after the edits     7 nets, in place        every net, in full
-patch shapes                190,122 put back        the router's own
-==========================  ======================  ======================
+==========================  =======================  ===========================
+figure (flow's extraction)  rows-3 ECO               eco-2
+==========================  =======================  ===========================
+setup SS, func and capture  +3.0 ps                  +3.0 ps
+setup SS, shift             +51.5 ps                 +48.3 ps
+hold FF, func and capture   +5.4 ps                  +4.7 ps
+hold FF, shift              +8.2 ps                  +9.2 ps
+edits                       342 Vt swaps, 2 buffers  308 Vt swaps, 2 buffers
+routing after the edits     7 nets, in place         every net, in full
+patch shapes                190,122 put back         9 (extraction dropped them)
+==========================  =======================  ===========================
 
 Sign-off
 --------
