@@ -389,11 +389,10 @@ Known weaknesses and open items
   report sets those edges by case analysis for its measurement only, and the flow's own timing leaves such registers
   untimed. A chip-level analysis with the same timer will see the same.
 - The ECO stage repairs setup by Vt swaps, which keep every routed wire. A slew miss that a faster driver can't
-  clear is split behind a new buffer, and a hold miss at a scan input gets a buffer in front of the pin; both are
-  routed again in place, and a later stage puts back the router's patch shapes that this second routing drops
-  (record rows-3). A hold miss anywhere else still stops the stage, since the flow has no hold buffering on
-  functional paths of the routed database. The few nets that the second routing changed carry no patches at their
-  new vias.
+  clear is split behind a new buffer, and a hold miss gets a buffer in front of the input (at a functional input
+  only where setup has 40 ps of room). A round that adds a buffer routes the whole block again (record eco-2).
+  Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so any script that extracts
+  parasitics from a routed database must not write that database back.
 - The requirements hold the capture pulse count in a scan-loaded register, and the block's count registers are not
   on any chain. They load 2 on ``scan_clk`` outside test mode (step 1 of Shift and capture), so a tester can set only
   2, or 1 with ``scan_en`` high, and no other count. Putting the registers on their domain's chains needs a new scan
