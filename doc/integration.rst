@@ -258,7 +258,7 @@ VDD pins                          26 straps at x = 5.248 + 10.8 k um (k = 0 to 2
 feed points                       each M7 pin of both rails at y = 25, 70, 115 and 160 um, 104 points a rail,
                                   from which the drop is measured
 workload                          func, typical corner, from the testbench's sustained workload
-block power                       121.3 mW in rows-3 (estimate), about 173 mA on each rail at 0.7 V, or
+block power                       121.3 mW in eco-2 (estimate), about 173 mA on each rail at 0.7 V, or
                                   1.7 mA a feed point on average
 macro power (estimates)           2.0 mW for each of the 12 fakeram7_64x256 and fakeram_256x64,
                                   3.0 mW for each of the 2 fakeram_256x128, 1.5 mW for each of the
@@ -355,25 +355,23 @@ The count registers are in no chain, so their chain is given as ``none``. Each i
 Release run
 ~~~~~~~~~~~
 
-The views of this hand-off were built by ``make views`` from the final database of ``make signoff`` on commit
-729d5a7 (run rows-3). That run ended in SIGNOFF FAIL, with routing, DRC and LVS failing on the nets that the ECO
-routed again (section Known weaknesses and open items), so the block is handed off unsigned and no release run has
-been made. On the same database the clock controllers pass their testbench with routed delays at SS and FF
-(``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest phase 47.2% of the period).
+The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
+2a7201c (run eco-2), which gave SIGNOFF PASS with 28 checks passed. On the same database the clock controllers pass
+their testbench with routed delays at SS and FF (``make occ-gate``: 18 of 18 captures with two pulses in each
+controller, narrowest phase 47.2% of the period). The release run (``signoff run --release``) has not been made on
+it yet.
 
 Known weaknesses and open items
 -------------------------------
 
-- The block is not signed off. ``make signoff`` on commit 729d5a7 (rows-3) passes 25 checks, timing, clocks and
-  electrical among them, with a worst setup slack of +3.2 ps at SS and a worst hold slack of +6.9 ps at FF. It fails
-  routing, DRC and LVS: the ECO's second routing left its 7 rerouted nets without patch shapes at their new vias
-  (35 router-checker and 13 DRC markers, all on those nets), and 18 M2 shapes of the database are missing from the
-  GDS, among them short M2 pieces at path ends that the same routing wrote. A chip DRC run over the merged GDS will report these markers.
+- ``make signoff`` on commit 2a7201c (eco-2) passes every check, with a worst setup slack of +3.1 ps at SS and a
+  worst hold slack of +6.3 ps at FF. The margins are small, so a chip-level analysis with other parasitics or
+  derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
-  the routed database ``clk_core`` has 52.9 ps of skew and 315.8 ps of insertion in func, and ``clk_rx`` 18.8 ps and
-  238.6 ps. In shift, which has no insertion limit, the insertion is 404.9 ps on ``clk_core``.
+  the routed database ``clk_core`` has 52.3 ps of skew and 314.9 ps of insertion in func, and ``clk_rx`` 19.0 ps and
+  238.0 ps. In shift, which has no insertion limit, the insertion is 404.0 ps on ``clk_core``.
 - The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
-  the port registers' spread about that mean, pass on rows-3.
+  the port registers' spread about that mean, pass on eco-2.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.
@@ -391,7 +389,7 @@ Known weaknesses and open items
 - The ECO stage repairs setup by Vt swaps, which keep every routed wire. A slew miss that a faster driver can't
   clear is split behind a new buffer, and a hold miss gets a buffer in front of the input (at a functional input
   only where setup has 40 ps of room). A round that adds a buffer routes the whole block again (record eco-2).
-  Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so any script that extracts
+  Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
 - The requirements hold the capture pulse count in a scan-loaded register, and the block's count registers are not
   on any chain. They load 2 on ``scan_clk`` outside test mode (step 1 of Shift and capture), so a tester can set only

@@ -91,3 +91,37 @@ the ECO that dropped the patches, in rows-3 either, and the short M2 path ends t
 re-encoding's.
 
 Commit 1c010e9 writes the database before the extraction. The full routing of the round is kept.
+
+Sign-off after the fix
+----------------------
+
+With commit 1c010e9 the ECO was run again from the same routed database and gave the same edits and figures. The
+round's database holds 190,562 patch shapes, and the Vt-swap rounds keep them. ``make signoff`` on commit a7282f0
+failed only because nothing failed under the three pending rows for routing, DRC and LVS. With the rows removed,
+``make signoff`` on commit 2a7201c gave:
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  routing      5 of 5 items passed
+    SIGNOFF PASS flagtail_tsd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off run took 17 minutes, then 10 minutes for the flush, clock, SLVT and shift-proof measurements, which all
+pass (README, table of targets). Worst slack by mode and corner is in runs/signoff_slack.md.
+
+==========================  ===================  ===================
+figure (sign-off)           rows-3               eco-2
+==========================  ===================  ===================
+verdict                     FAIL, 25 passed      PASS, 28 passed
+worst setup, SS             +3.2 ps              +3.1 ps
+worst hold, FF              +6.9 ps              +6.3 ps
+DRC, routing, LVS           48 markers, 18       none
+                            shapes missing
+skew, clk_core              52.9 ps              52.3 ps
+insertion, clk_core, func   315.8 ps             314.9 ps
+wire                        806,105 um           806,062 um
+power at TT                 121.3 mW             121.3 mW
+IR drop                     2.24%                2.24%
+==========================  ===================  ===================

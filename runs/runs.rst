@@ -29,6 +29,8 @@ eco-1        5e22155   ECO by Vt swaps, func to shift     -0.0      --        +2
 rows-3       729d5a7   detailed route                     -40.4     --        -0.4    0           0       806,089 um of wire
 rows-3       729d5a7   ECO, patches and sign-off          +3.2      --        +6.9    0           0       342 Vt swaps, 2 buffers
 eco-2        ca60e4d   ECO routed in full, sign-off       +3.1      --        +6.3    0           38,491  308 Vt swaps, 2 buffers
+eco-2        2a7201c   ECO written before extraction,     +3.1      --        +6.3    0           0       308 Vt swaps, 2 buffers
+                       SIGNOFF PASS
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
