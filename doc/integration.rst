@@ -358,8 +358,8 @@ Release run
 The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
 2a7201c (run eco-2), which gave SIGNOFF PASS with 28 checks passed. On the same database the clock controllers pass
 their testbench with routed delays at SS and FF (``make occ-gate``: 18 of 18 captures with two pulses in each
-controller, narrowest phase 47.2% of the period). The release run (``signoff run --release``) has not been made on
-it yet.
+controller, narrowest phase 47.2% of the period). The release run (``signoff run --release``) on the same database
+gives SIGNOFF PASS with 29 checks passed, the comparison with the recorded figures among them.
 
 Known weaknesses and open items
 -------------------------------

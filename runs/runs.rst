@@ -31,6 +31,8 @@ rows-3       729d5a7   ECO, patches and sign-off          +3.2      --        +6
 eco-2        ca60e4d   ECO routed in full, sign-off       +3.1      --        +6.3    0           38,491  308 Vt swaps, 2 buffers
 eco-2        2a7201c   ECO written before extraction,     +3.1      --        +6.3    0           0       308 Vt swaps, 2 buffers
                        SIGNOFF PASS
+release-1    49e7197   sign-off --release on eco-2        +3.1      --        +6.3    0           0       308 Vt swaps, 2 buffers
+                       database, SIGNOFF PASS
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from

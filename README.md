@@ -8,7 +8,7 @@ The picture is the routed block of run eco-2 (`make final` and `make routed-imag
 
 ## Status
 
-The block is **signed off**. `make signoff` on commit 2a7201c gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own scripts pass on the same database: clock skew and insertion, SLVT share, chain flush, the shift exception's proof, capture bounds and the controller pulses with routed delays. The database is rows-3's routed layout with the ECO of eco-2 (records runs/rows-3.rst and runs/eco-2.rst). Its synthesis, placement, tree and routing stages were built from an empty build folder at commit 97d4bac and are unchanged since (each stage reruns only when its inputs' content changes), and the ECO and final stages ran at commit 1c010e9. `signoff run --release` has not been run yet, and no release tag is set.
+The block is **signed off**. `make signoff` on commit 2a7201c gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own scripts pass on the same database: clock skew and insertion, SLVT share, chain flush, the shift exception's proof, capture bounds and the controller pulses with routed delays. The database is rows-3's routed layout with the ECO of eco-2 (records runs/rows-3.rst and runs/eco-2.rst). Its synthesis, placement, tree and routing stages were built from an empty build folder at commit 97d4bac and are unchanged since (each stage reruns only when its inputs' content changes), and the ECO and final stages ran at commit 1c010e9. `signoff run signoff/flagtail_tsd.toml --release` on the same database gives SIGNOFF PASS with 29 checks passed, the record among them (frozen, antenna, rebuilt, levels and faults not applicable). No release tag is set yet.
 
 ## Targets
 
@@ -64,7 +64,7 @@ Closed on this database:
 
 Open, each with its figure and cause:
 
-- `signoff run signoff/flagtail_tsd.toml --release` has not been run on this database, and no release tag is set.
+- No release tag is set.
 - The controllers' pulse-count registers are on no scan chain. The requirements hold the count in a scan-loaded register, and the block's registers load 2 on scan_clk outside test mode (1 with scan_en high), so a tester can set no other count. The fix needs a new scan insertion and layout.
 - The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets. The hold stage pads those ports, and a delay on the hclk controller's scan leg, which would fix the cause, has not been made.
 - The clk_core trunk routes at the default rule on M4 to M7 like the rest of the tree, not on M6 and M7 at twice the width and spacing, because the global router takes every clock net into one layer range and counted 200 tracks of use for any net with a non-default rule.
