@@ -140,7 +140,8 @@ if {[env_var_equals ECO_APPLY 1]} {
     set handle [open $delays_file]
     set delays [split [read -nonewline $handle] \n]
     close $handle
-    if {[llength $splits] == 0 && [llength $delays] == 0} {
+    set scan_counts [env_var_equals ECO_SCAN_COUNTS 1]
+    if {[llength $splits] == 0 && [llength $delays] == 0 && !$scan_counts} {
         foreach corner $::env(CORNERS) {
             read_spef -corner $corner $spef
         }
@@ -163,6 +164,10 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
     set touched {}
     set count 0
+    if {$scan_counts} {
+        source [file join $::env(FLOW_SCRIPTS) scan_counts.tcl]
+        lappend touched {*}$touched_by_counts
+    }
     foreach name $splits {
         set net [$block findNet $name]
         set driver [$net getFirstOutput]

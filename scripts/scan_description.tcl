@@ -212,7 +212,10 @@ foreach chain [lsort -integer [array names stitched]] {
         }
         set holder($name) [list $chain [llength $flops] [expr {$parity ? "inverted" : "true"}]]
         lappend flops [list $name [expr {$parity ? "inverted" : "true"}]]
-        dict set domains [flop_domain $object] 1
+        # a count register runs on scan_clk alone and belongs to no functional domain
+        if {![regexp {^u_occ_[a-z]+\.pulse_count\[} $name]} {
+            dict set domains [flop_domain $object] 1
+        }
         set net [[$object findITerm QN] getNet]
         if {$net eq "NULL"} {
             fail "chain $chain: $name has no QN net"
@@ -264,6 +267,11 @@ if {![llength $counts]} {
     fail "no controller pulse count register (u_occ_*.pulse_count) in $database"
 }
 set counts [lsort -index 0 [lsort -integer -index 1 $counts]]
+foreach count $counts {
+    if {![info exists holder([lindex $count 2])]} {
+        fail "count register [lindex $count 2] is on no chain"
+    }
+}
 
 # the description
 file mkdir [file dirname $output]
@@ -278,16 +286,10 @@ foreach chain $description {
 }
 puts $handle ""
 puts $handle [format "%-11s %-9s %-4s %-38s %-9s %-6s %-9s %s" controller domain bit flop clock chain position polarity]
-set outside {}
 foreach count $counts {
     lassign $count controller bit name inst
     set clock [lindex [flop_domain $inst] 0]
-    if {[info exists holder($name)]} {
-        lassign $holder($name) chain position polarity
-    } else {
-        lassign {none - -} chain position polarity
-        lappend outside $name
-    }
+    lassign $holder($name) chain position polarity
     puts $handle [format "%-11s %-9s %-4s %-38s %-9s %-6s %-9s %s" $controller [controller_domain $controller] \
         $bit $name $clock $chain $position $polarity]
 }
@@ -308,6 +310,3 @@ foreach chain $description {
     incr total [lindex $chain 5]
 }
 puts "scan description: [llength $description] chains, $total flops, traced in $database, written to $output"
-foreach name $outside {
-    puts "note: $name is on no chain"
-}
