@@ -31,7 +31,7 @@ verify:
 # then the project's own checks on the routed database. It takes hours, outside CI.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
-	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb || status=1; \
+	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb FLUSH_CHAINS=build/flow/results/scan_chains_final.txt || status=1; \
 	$(MAKE) clock-report vt-share shift-proof || status=1; \
 	exit $$status
 

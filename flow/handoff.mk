@@ -3,7 +3,7 @@
 # views for chip integration
 # handoff takes the flow to its final database first, views only reads what is there
 HANDOFF := $(BUILD)/handoff
-FINAL_FILES := $(addprefix $(RESULTS)/,6_final.odb 6_final.v 6_final.spef 6_final.gds scan_chains.txt)
+FINAL_FILES := $(addprefix $(RESULTS)/,6_final.odb 6_final.v 6_final.spef 6_final.gds scan_chains_final.txt)
 HANDOFF_SDC := $(addprefix constraints/,func.sdc shift.sdc capture.sdc clocks.sdc ports.sdc scan.sdc)
 VIEWS_RUN = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(HANDOFF)
 
@@ -23,6 +23,6 @@ views:
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(HANDOFF)/
 	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
 
-	SCAN_DB=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains.txt SCAN_OUTPUT=$(HANDOFF)/scan_chains.txt \
+	SCAN_DB=$(RESULTS)/6_final.odb SCAN_CHAINS=$(RESULTS)/scan_chains_final.txt SCAN_OUTPUT=$(HANDOFF)/scan_chains.txt \
 	    $(OPENROAD) scripts/scan_description.tcl
 	ls -l $(HANDOFF) $(HANDOFF)/constraints

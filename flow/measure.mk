@@ -5,6 +5,10 @@ MEASURE_THREADS := 4
 MEASURE_OPENROAD := openroad -no_init -no_splash -threads $(MEASURE_THREADS) -exit
 MEASURE_PYTHON := openroad -no_init -no_splash -python -exit
 
+# The ECO puts the count registers on the chains, so the databases after it take the
+# final chain description.
+chains_of = $(CURDIR)/build/flow/results/$(if $(filter %/6_final.odb %/5_route.odb,$(1)),scan_chains_final.txt,scan_chains.txt)
+
 # the routed database reads its extracted parasitics, any other is estimated from placement
 CLOCK_DB ?= $(CURDIR)/build/flow/results/6_final.odb
 CLOCK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/6_final.odb,$(CLOCK_DB)))
@@ -58,7 +62,9 @@ measure-test:
 # scan_en to every scan flop's enable, at SS and at FF, one corner a session
 CAPTURE_DB ?= $(CLOCK_DB)
 CAPTURE_SPEF ?= $(CLOCK_SPEF)
-CAPTURE_REPORT = CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) $(MEASURE_OPENROAD) scripts/capture_report.tcl
+CAPTURE_CHAINS ?= $(call chains_of,$(CAPTURE_DB))
+CAPTURE_REPORT = CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SPEF=$(CAPTURE_SPEF) CAPTURE_CHAINS=$(CAPTURE_CHAINS) \
+	$(MEASURE_OPENROAD) scripts/capture_report.tcl
 
 capture-report:
 	@mkdir -p $(MEASURE)
@@ -75,7 +81,8 @@ capture-test:
 
 # shift's hold exception on D between domains holds only while SE is 1 on every scan flop
 PROOF_DB ?= $(CLOCK_DB)
-PROOF_RUN = PROOF_DB=$(PROOF_DB) $(MEASURE_OPENROAD) scripts/shift_hold_proof.tcl
+PROOF_CHAINS ?= $(call chains_of,$(PROOF_DB))
+PROOF_RUN = PROOF_DB=$(PROOF_DB) PROOF_CHAINS=$(PROOF_CHAINS) $(MEASURE_OPENROAD) scripts/shift_hold_proof.tcl
 
 shift-proof:
 	@mkdir -p $(MEASURE)

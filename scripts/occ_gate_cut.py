@@ -64,6 +64,13 @@ SEQUENTIAL = {
   specify
     (CLK => QN) = 0;
   endspecify""",
+    "SDFH": """  reg state;
+  always @(posedge CLK)
+    state <= SE ? SI : D;
+  assign QN = ~state;
+  specify
+    (CLK => QN) = 0;
+  endspecify""",
 }
 
 
@@ -206,13 +213,17 @@ def buffers_between(netlist, start, end):
     return depth
 
 
+# The count registers sit at the ends of scan chains, so the flop ahead of each join is
+# left out and its output becomes an input of the cut (chain_in), which the testbench
+# drives in shift. Any other register outside the controllers is an error.
 def cone(netlist, targets):
     members = set()
     assigns = {}
-    stack = list(targets)
+    chain_inputs = []
+    stack = [(net, False) for net in targets]
     seen = set()
     while stack:
-        net = stack.pop()
+        net, scan_path = stack.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -225,14 +236,20 @@ def cone(netlist, targets):
             raise CutError(f"net {net} has no driver that the kit models describe")
         if isinstance(source, tuple):
             assigns[net] = source[1]
-            stack.append(source[1])
+            stack.append((source[1], scan_path))
             continue
-        cell_type = netlist.cells[source][0]
-        if re.match(r"(DFF|SDF|ICG)", base(cell_type)) and not any(source.startswith(prefix + ".") for prefix in CONTROLLERS):
-            raise CutError(f"the controllers depend on {cell_type} {source}")
+        cell_type, connected = netlist.cells[source]
+        inside = any(source.startswith(prefix + ".") for prefix in CONTROLLERS)
+        if re.match(r"(DFF|SDF|ICG)", base(cell_type)) and not inside:
+            if not scan_path:
+                raise CutError(f"the controllers depend on {cell_type} {source}")
+            chain_inputs.append(net)
+            continue
         members.add(source)
-        stack.extend(netlist.inputs_of(source))
-    return members, assigns
+        for pin, input_net in connected.items():
+            if not netlist.is_output(cell_type, pin):
+                stack.append((input_net, pin == "SI" if base(cell_type).startswith("SDF") else scan_path))
+    return members, assigns, sorted(chain_inputs)
 
 
 def cell_model(netlist, kind):
@@ -263,7 +280,7 @@ def cell_model(netlist, kind):
     return lines
 
 
-def write_cut(netlist, path, header, members, assigns, leaves, outlets):
+def write_cut(netlist, path, header, members, assigns, leaves, outlets, chain_inputs):
     nets = set()
     for name in members:
         nets.update(netlist.cells[name][1].values())
@@ -271,13 +288,18 @@ def write_cut(netlist, path, header, members, assigns, leaves, outlets):
     nets.update(assigns.values())
     nets.update(net for _, net, _ in leaves)
     nets.update(outlets)
+    nets.update(chain_inputs)
     wires = sorted(nets - set(INPUTS))
     width = len(CONTROLLERS) - 1
+    chain_width = max(len(chain_inputs), 1)
 
-    lines = ["`timescale 1ps / 1fs", "", f"module occ_gate ({', '.join(INPUTS)}, clk_out, leaf_clk);"]
+    lines = ["`timescale 1ps / 1fs", "", f"module occ_gate ({', '.join(INPUTS)}, chain_in, clk_out, leaf_clk);"]
     lines += [f"  input {port};" for port in INPUTS]
+    lines += [f"  input [{chain_width - 1}:0] chain_in;"]
     lines += [f"  output [{width}:0] clk_out;", f"  output [{width}:0] leaf_clk;"]
     lines += [f"  wire {verilog_name(net)};" for net in wires]
+    for index, net in enumerate(chain_inputs):
+        lines.append(f"  assign {verilog_name(net)} = chain_in[{index}];")
     for name in sorted(members):
         cell_type, connected = netlist.cells[name]
         connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in sorted(connected.items()))
@@ -297,7 +319,8 @@ def write_cut(netlist, path, header, members, assigns, leaves, outlets):
         lines += cell_model(netlist, kind)
     open(path, "w").write("\n".join(lines) + "\n")
 
-    lines = ["function automatic string leaf_name(input int i);", "  case (i)"]
+    lines = [f"localparam int CHAIN_INPUTS = {chain_width};", "",
+             "function automatic string leaf_name(input int i);", "  case (i)"]
     lines += [f'    {index}: leaf_name = "{name}";' for index, (name, _, _) in enumerate(leaves)]
     lines += ['    default: leaf_name = "";', "  endcase", "endfunction", "",
               "function automatic int leaf_buffers(input int i);", "  case (i)"]
@@ -329,17 +352,19 @@ def cut_netlist(arguments):
             name, depth = find_leaf(netlist, outlet)
         leaves.append((name, netlist.cells[name][1]["CLK"], depth))
 
-    members, assigns = cone(netlist, outlets + [net for _, net, _ in leaves])
+    members, assigns, chain_inputs = cone(netlist, outlets + [net for _, net, _ in leaves])
     names = collections.Counter(simple(name) for name in list(members) + [name for name, _, _ in leaves])
     clashes = [name for name, count in names.items() if count > 1]
     if clashes:
         raise CutError(f"{len(clashes)} instance names of the cut clash once simplified, first {clashes[0]}")
-    write_cut(netlist, arguments.cut, arguments.header, members, assigns, leaves, outlets)
+    write_cut(netlist, arguments.cut, arguments.header, members, assigns, leaves, outlets, chain_inputs)
     kinds = collections.Counter(base(netlist.cells[name][0]) for name in members)
     print(f"occ_gate_cut: {len(members)} of {len(netlist.cells)} cells, "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     for prefix, outlet, (name, net, depth) in zip(CONTROLLERS, outlets, leaves):
         print(f"occ_gate_cut: {prefix} drives {outlet}, leaf {name} on {net} after {depth} buffers")
+    for index, net in enumerate(chain_inputs):
+        print(f"occ_gate_cut: chain_in[{index}] drives {net}, the output of {netlist.driver[net]}")
 
 
 def unescape(name):
@@ -428,8 +453,9 @@ def cut_sdf(arguments):
                 wire = re.match(r"^\s*\(INTERCONNECT (\S+) (\S+)( \([-0-9.:]*\))+\)$", line)
                 if wire:
                     source = split_pin(wire.group(1))[0]
-                    sink = split_pin(wire.group(2))[0]
-                    if (source == "" or source in instances) and sink in instances:
+                    sink, sink_pin = split_pin(wire.group(2))
+                    # a leaf keeps its clock pin alone
+                    if (source == "" or source in instances) and sink in instances and (sink not in leaves or sink_pin == "CLK"):
                         lines.append(line.replace(wire.group(1), simple_pin(wire.group(1)), 1)
                                          .replace(wire.group(2), simple_pin(wire.group(2)), 1))
                         wires += 1

@@ -20,11 +20,15 @@ foreach file [list $database $chains] {
     }
 }
 
-# scan flops of the chain description
+# scan flops of the chain description; the controllers' count registers run on scan_clk
+# alone, so the exception between domains does not name them
 set described 0
+set counts {}
 set handle [open $chains]
 while {[gets $handle line] >= 0} {
-    if {[regexp {^  [0-9]+ (true|inverted) \S+$} $line]} {
+    if {[regexp {^  [0-9]+ (true|inverted) (u_occ_[a-z]+\.pulse_count\S+)$} $line -> polarity name]} {
+        lappend counts $name
+    } elseif {[regexp {^  [0-9]+ (true|inverted) \S+$} $line]} {
         incr described
     }
 }
@@ -87,6 +91,14 @@ foreach controller {u_occ_core u_occ_rx u_occ_hclk} {
         }
     }
 }
+foreach name $counts {
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/SE"]
+    if {$pin eq ""} {
+        lappend open "count register $name has no SE"
+    } elseif {[sta::pin_sim_logic_value $pin] ne "1"} {
+        lappend open "[get_full_name $pin] at [sta::pin_sim_logic_value $pin]"
+    }
+}
 if {$named != $described} {
     fail "the exception names $named scan flops, the chains hold $described"
 }
@@ -94,4 +106,4 @@ if {[llength $open]} {
     puts "FAIL [llength $open] of $named scan flops not held on SI in shift: [lrange $open 0 9]"
     exit 1
 }
-puts "shift hold proof: pass, SE at 1 on $named of $described scan flops"
+puts "shift hold proof: pass, SE at 1 on $named of $described scan flops and on [llength $counts] count registers"

@@ -56,13 +56,15 @@ occ-gate-corner-%: occ-gate-netlist occ-gate-sdf-%
 
 # broken copies, each at SS, that must fail on their own controller alone and for the
 # reason given
-OCC_GATE_BREAKS := counter narrow undelayed
+OCC_GATE_BREAKS := counter narrow undelayed count
 occ_gate_failing_counter := clk_core
 occ_gate_reason_counter := clk_core output: rising edge from func_clk sent in shift
 occ_gate_failing_narrow := clk_rx
 occ_gate_reason_narrow := clk_rx output: runt: high for [0-9.]+ ps, limit 576.0 ps
 occ_gate_failing_undelayed := clk_core clk_rx hclk
 occ_gate_reason_undelayed := hclk leaf: func_clk rise latency 0.0 ps: the path delays are not applied
+occ_gate_failing_count := clk_core clk_rx hclk
+occ_gate_reason_count := clk_core output: capture 0 passed 1 pulses, not 2
 
 occ-gate-test: occ-gate $(addprefix occ-gate-break-,$(OCC_GATE_BREAKS)) occ-gate-missing occ-gate-timeout
 	@echo "OCC GATE TEST PASS: $(words $(OCC_GATE_BREAKS)) broken copies, missing inputs and a time-out are rejected"
@@ -86,6 +88,13 @@ $(OCC_GATE_BUILD)/undelayed/occ_gate.v: occ-gate
 	cp $(OCC_GATE_BUILD)/occ_gate.v $@
 	sed -n '1,/(TIMESCALE /p' $(OCC_GATE_BUILD)/occ_gate_SS.sdf > $(@D)/occ_gate.sdf
 	echo ')' >> $(@D)/occ_gate.sdf
+
+# every chain input inverted, so each shift leaves a count of 1 in every controller
+$(OCC_GATE_BUILD)/count/occ_gate.v: occ-gate
+	mkdir -p $(@D)
+	sed -E 's/^(  assign .* = )(chain_in\[[0-9]+\]);$$/\1~\2;/' $(OCC_GATE_BUILD)/occ_gate.v > $@
+	grep -q ' = ~chain_in\[' $@
+	cp $(OCC_GATE_BUILD)/occ_gate_SS.sdf $(@D)/occ_gate.sdf
 
 .PHONY: $(addprefix $(OCC_GATE_BUILD)/,$(addsuffix /occ_gate.v,$(OCC_GATE_BREAKS)))
 

@@ -75,6 +75,9 @@ module occ_gate_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [CONTROLLERS-1:0] func_clk = '0;
+  // Held at 0 through a shift, a chain's end leaves 0 in each count register's bit 0 and 1
+  // in its bit 1 (every scan flop feeds the next SI from QN), a count of 2.
+  logic [CHAIN_INPUTS-1:0] chain_in = '0;
   wire [CONTROLLERS-1:0] clk_out;
   wire [CONTROLLERS-1:0] leaf_clk;
   wire [PROBES-1:0] probe = {leaf_clk, clk_out};
@@ -86,6 +89,7 @@ module occ_gate_tb;
     .scan_clk  (scan_clk),
     .scan_en   (scan_en),
     .test_mode (test_mode),
+    .chain_in  (chain_in),
     .clk_out   (clk_out),
     .leaf_clk  (leaf_clk)
   );
@@ -451,8 +455,9 @@ module occ_gate_tb;
     end
   endtask
 
-  // The count register is not on a chain. It takes 2 at a scan_clk pulse outside test
-  // mode with scan_en low, and the functional clocks must pass unchanged meanwhile.
+  // The count registers take 2 at a scan_clk pulse outside test mode with scan_en low,
+  // and the functional clocks must pass unchanged meanwhile. Each shift loads them again
+  // from chain_in.
   task automatic load_count();
     for (int n = 0; n < LOAD_PULSES; n++) begin
       scan_clk = 1'b1;
