@@ -118,11 +118,13 @@ functional clock, detects the edge and then opens the functional leg for the cou
 capture). The lane and bank clock gates take ``test_mode`` on their test enable, so they stay open in shift and
 capture. The capture constraints time launch and capture at each domain's functional period.
 
-Each count register is a two-bit register on ``scan_clk`` that is kept out of the scan chains, because a chain must
-not load the circuit that clocks it. It has no reset. It takes the value 2 on a rising edge of ``scan_clk`` while
-``test_mode`` is low and ``scan_en`` has been low for at least two cycles of the controller's functional clock, and
-it holds its value while ``test_mode`` is high. The tester therefore loads it with one ``scan_clk`` pulse in
-functional use before the first capture (step 1 below). That pulse reaches only the three count registers.
+Each count register is a two-bit register on ``scan_clk``, without reset, at the end of a ``clk_core`` chain
+(section Scan chains). It shifts with its chain while ``scan_en`` is high and holds its value while ``test_mode`` is
+high and ``scan_en`` low, so the tester loads the count in every shift. A count of 0 gives no pulse, and 1 to 3 give
+that many. Capture is timed for 2. The controller reads the count only when the synchronised ``scan_en`` falls, and
+holds its functional leg closed while ``scan_en`` is high, so shifting the count never disturbs the clock that the
+controller drives. A rising edge of ``scan_clk`` while ``test_mode`` and ``scan_en`` are low also loads 2, once
+``scan_en`` has been low for two cycles of the controller's functional clock.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -137,12 +139,11 @@ capture  1              falls, then stays low  low                running, two p
 
 A tester runs the block as follows. The times in parentheses are those that the controller testbench uses.
 
-#. With ``test_mode`` and ``scan_en`` low and the functional clocks running, give one ``scan_clk`` pulse to load
-   each count register with 2.
 #. Raise ``scan_en`` and then ``test_mode`` (10.4 ns later), both with ``scan_clk`` low. A functional leg closes at
    its clock's next low phase, so the first ``scan_clk`` pulse must come at least one ``hclk`` period (4 ns) after
    ``test_mode`` rises (20 ns).
-#. Shift with ``scan_en`` high and ``scan_clk`` pulsing at up to 100 MHz.
+#. Shift with ``scan_en`` high and ``scan_clk`` pulsing at up to 100 MHz. The shift also loads each count register:
+   for a count of 2 its bit 0 takes 0 and its bit 1 takes 1.
 #. After the last shift pulse, with ``scan_clk`` low, lower ``scan_en``. Each controller gives its two pulses on
    consecutive edges of its functional clock. The first comes no earlier than the third functional edge after the
    fall, and the last ends within five and a half functional periods of it (22 ns for ``hclk``). ``scan_en`` must
@@ -152,14 +153,14 @@ A tester runs the block as follows. The times in parentheses are those that the 
 
 The chip must guarantee the following.
 
-- ``test_mode``, ``scan_en`` and ``scan_clk`` are held low in functional use, apart from the pulse of step 1.
+- ``test_mode``, ``scan_en`` and ``scan_clk`` are held low in functional use.
   ``scan_en`` drives the SE pins of the scan flops directly, so a high ``scan_en`` selects the chains whatever the
   mode.
 - ``scan_clk`` is low whenever ``scan_en`` or ``test_mode`` changes, and through the whole capture, because the scan
   leg takes its enable from the pins.
 - The functional clocks run at their rates through shift and capture, because each controller synchronises
   ``scan_en`` and counts its pulses on them.
-- ``scan_en`` stays low in capture until the last pulse has ended, as in step 4.
+- ``scan_en`` stays low in capture until the last pulse has ended, as in step 3.
 
 While ``test_mode`` is high the synchronised resets are held inactive, so the reset pins have no effect in shift and
 capture. Paths between the fast domains are not captured at speed.
@@ -183,7 +184,14 @@ from ``scan_in`` holds the bit shifted in and one at an odd position its complem
 ``scan_out`` makes each chain pass its input unchanged. The scan-chain description in the hand-off contains one line
 per chain (index, clock, scan input, scan output and length) followed by the flops of each chain in order from
 ``scan_in``, each marked true or inverted. The chain lengths follow from the placed design and are given only there.
-The count registers and the other flops of the controllers are in no chain, so they do not appear in the description.
+The controllers' count registers are added at the ends of ``clk_core`` chains by the ECO stage, after routing.
+Those of ``u_occ_core`` end the chain whose last flop lies nearest them (chain 4 in this layout), and those of
+``u_occ_rx`` and ``u_occ_hclk``, in that order, end chain 0. Bit 0 of each register comes before bit 1. The registers
+run on ``scan_clk`` alone, on a branch that the tree balanced with the arrival of ``scan_clk`` at the ``clk_core``
+flops in shift, so they belong to no functional domain. The ``clk_rx`` and ``hclk`` chains are clocked 90 and
+180 ps earlier in shift and would need that much delay at the join. Five delay buffers at each join cover the up to
+60 ps by which the chain's last flop is clocked ahead of the registers. The other flops of the controllers (the
+``scan_en`` synchronisers and the pulse counters) are in no chain.
 
 Resets
 ------
@@ -339,8 +347,8 @@ Scan-chain description
 
 The description is written by scripts/scan_description.tcl. It traces every chain in the final database from its
 ``scan_in`` port to its ``scan_out`` port, through any buffer that the flow has added, and fails when the order, a
-length or a domain differs from the record that the flow wrote at stitching, when a chain mixes domains, or when a
-scan flop is on no chain. The file has three parts:
+length or a domain differs from the record that the flow wrote at stitching and the ECO completed, when a chain
+mixes domains, or when a scan flop or a count register is on no chain. The file has three parts:
 
 - one line per chain: index, domain, controller, ``scan_in`` and ``scan_out`` port, length, and whether
   ``scan_out`` gives the bit shifted in (true) or its complement (inverted),
@@ -349,8 +357,8 @@ scan flop is on no chain. The file has three parts:
 - the flops of each chain from ``scan_in``, position 0 first, each marked true when it holds the bit shifted in and
   inverted when it holds its complement.
 
-The count registers are in no chain, so their chain is given as ``none``. Each is loaded on ``scan_clk`` while
-``test_mode`` is low (section Clock controllers), not by shifting.
+A count register's flop holds the bit of the count itself, so a count of 2 is loaded by shifting 0 into bit 0
+and 1 into bit 1, each through the polarity that its position gives.
 
 Release run
 ~~~~~~~~~~~
@@ -378,9 +386,10 @@ Known weaknesses and open items
 - In shift the hold of ``scan_out[14]`` and ``scan_out[15]`` is set by the mean arrival of ``scan_clk``, which the
   long ``clk_core`` tree sets. The hold stage pads these two ports. A delay on the scan leg of the ``hclk``
   controller would remove the cause and has not been made.
-- The count register load of step 1 follows from the controller RTL and has not been simulated. The controller
-  testbench writes the register directly, and no bench drives the load through the ports. The same load with
-  ``scan_en`` high gives a count of 1, and no other count can be set from the ports.
+- The count registers join the chains in the ECO stage on the routed database, not at stitching. The controller
+  testbench on the final netlist loads them by shift with each chain end held at 0 (a count of 2), and a broken copy
+  with the chain ends inverted must give one pulse in every controller. Counts of 0 and 3 are not simulated, and
+  capture is timed for two pulses only.
 - The chain flush drives all domains from the one ``scan_clk`` and has no delays, so hold on the scan paths is not
   simulated. That no chain mixes domains is held by the floorplan check.
 - OpenSTA passes no rising clock edge through a clock gate whose enable or test enable is held at 1. The clock
@@ -391,10 +400,6 @@ Known weaknesses and open items
   only where setup has 40 ps of room). A round that adds a buffer routes the whole block again (record eco-2).
   Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
-- The requirements hold the capture pulse count in a scan-loaded register, and the block's count registers are not
-  on any chain. They load 2 on ``scan_clk`` outside test mode (step 1 of Shift and capture), so a tester can set only
-  2, or 1 with ``scan_en`` high, and no other count. Putting the registers on their domain's chains needs a new scan
-  insertion and layout.
 - From a random initial state some RTL assertions (in the reorder buffer, the egress, the scheduler and the lanes)
   fire in the first two cycles, because they are guarded only by the synchronised reset. A chip-level simulation
   that starts from random values will see them. The block's testbench starts from zeros.

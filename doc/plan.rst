@@ -223,14 +223,17 @@ Test structure
 Every flop outside the controllers is replaced by its scan twin (SDFH) after synthesis, and no flop has an
 asynchronous reset. The chains are stitched by location after global placement and never mix domains: 12 chains on
 ``clk_core`` of about 1,068 flops, two on ``clk_rx`` of 460 and two on ``hclk`` of 62. The flow writes the chains,
-their ports, lengths and order to ``scan_chains.txt`` beside its results. The controllers' ``scan_en`` synchronisers,
-their pulse counters and the capture count registers stay out of the chains. The clock gates of the lanes and banks
-take ``test_mode`` on their test enable.
+their ports, lengths and order to ``scan_chains.txt`` beside its results. The controllers' ``scan_en`` synchronisers
+and pulse counters stay out of the chains. The capture count registers run on ``scan_clk`` alone and are added at
+the ends of ``clk_core`` chains by the ECO stage after routing (``flow/scan_counts.tcl``), where the tree's branch
+to them arrives with the ``clk_core`` flops in shift. Five delay buffers at each join cover the up to 60 ps by which
+a chain end is clocked ahead of them, and the completed description is ``scan_chains_final.txt``. The clock gates of
+the lanes and banks take ``test_mode`` on their test enable.
 
 Each controller (``occ``) joins two legs with an OR gate. The scan leg is an ICG whose enable is ``scan_en`` and
 ``test_mode``, so it opens and closes while ``scan_clk`` is low. The functional leg is an ICG whose enable is high in
 func and, in test mode, opens for ``COUNT`` functional edges once the synchronised ``scan_en`` has fallen. ``COUNT``
-is 2 (launch and capture) and is loaded on ``scan_clk``.
+is 2 (launch and capture) and is shifted into the count register with its chain.
 
 The controller testbench runs the three controllers from free-running clocks of 888.9, 1280 and 4000 ps at unrelated
 phases, with ``scan_clk`` pulsing only in shift, through a functional window, 18 shift and capture cycles and a
@@ -238,8 +241,9 @@ second functional window. It checks that the output follows the functional clock
 reaches it, that no edge appears while ``scan_en`` is high and ``scan_clk`` is idle, and that each capture gives
 exactly the count held in the register (2, and once each 3 and 1) on consecutive functional edges, no earlier than
 the third edge after ``scan_en`` falls. No high or low phase, the switches included, may be shorter than 45% of its
-clock's period, and ``scan_en`` must have fallen in every eighth of each functional period. The count register is
-written by the testbench at the last shift pulse, because the chains are stitched only in the layout. ``make
+clock's period, and ``scan_en`` must have fallen in every eighth of each functional period. In the RTL bench the
+count register is written by the testbench at the last shift pulse, because the chains are stitched only in the
+layout. On the final netlist (``make occ-gate``) the count is shifted in from the chain ends. ``make
 occ-test`` also builds four broken controllers (three pulses, ``scan_en`` unsynchronised, an AND gate in place of the
 functional ICG, a scan leg enabled through the synchroniser) and passes only when the testbench rejects each one.
 
