@@ -49,27 +49,45 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Whether a net reaches the port through buffers and inverters only, the way the stitch
-# and the later repairs drive scan_out.
-proc reaches_port {net port depth} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return 1
+# Inversions on the way from a net back to the chain's last flop, through the buffers and
+# inverters that the stitch and the later repairs put ahead of scan_out. Those may also
+# drive functional loads, so the chain is taken off at the port and not at the flop.
+proc inversions_back {net tail port} {
+    set inversions 0
+    for {set depth 0} {$net ne $tail} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$depth > 16 || $driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            error "scan counts: $port is not driven from [$tail getName] through buffers and inverters"
         }
-    }
-    if {$depth == 0} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            continue
+        if {$kind eq "INV"} {
+            incr inversions
         }
-        set output [[$iterm getInst] findITerm Y]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port [expr {$depth - 1}]]} {
-            return 1
-        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    return 0
+    return $inversions
+}
+
+# the cells left without a load once the port is taken off
+proc remove_unloaded {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            return
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return
+        }
+        set input [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        set net $input
+    }
 }
 
 set stitched_last $chain_last
@@ -108,25 +126,10 @@ foreach controller $controllers {
     set port "scan_out\[$chain\]"
     set tail [[$last findITerm QN] getNet]
 
-    # the pin on the last flop's net that leads to scan_out
-    set stages {}
-    foreach bterm [$tail getBTerms] {
-        if {[$bterm getName] eq $port} {
-            lappend stages $bterm
-        }
-    }
-    foreach iterm [$tail getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] ne "NULL" && [reaches_port [$output getNet] $port 8]} {
-                lappend stages $iterm
-            }
-        }
-    }
-    if {[llength $stages] != 1} {
-        error "scan counts: [llength $stages] paths from [$last getName] to $port, expected 1"
-    }
-    set stage [lindex $stages 0]
+    # the port and the inversions between it and the last flop
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set inversions [inversions_back $port_net $tail $port]
 
     # the scan enable of the nearest scan flop
     set enable ""
@@ -185,8 +188,19 @@ foreach controller $controllers {
         set net [dict get $pins QN]
         lappend names $name
     }
-    $stage disconnect
-    $stage connect $net
+    # a new driver with the old path's polarity takes the port from the last register
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster \
+        [expr {$inversions % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]] "scan_count_out_${chain}_$controller"]
+    [$driver findITerm A] connect $net
+    set out_net [odb::dbNet_create $block "scan_count_out_${chain}_${controller}_net"]
+    [$driver findITerm Y] connect $out_net
+    lassign [centre [dict get $by_name [lindex $names end]]] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    $bterm disconnect
+    $bterm connect $out_net
+    remove_unloaded $port_net
+    lappend touched_by_counts $out_net
     lappend touched_by_counts $tail $enable
     dict lappend appended $chain {*}$names
     set after [dict get $chain_last $chain]

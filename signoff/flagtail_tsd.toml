@@ -156,14 +156,6 @@ from = ["u_occ_core.pulse_count", "u_occ_rx.pulse_count", "u_occ_hclk.pulse_coun
 modes = ["capture"]
 reason = "loaded on scan_clk in shift, and steady in capture, where scan_clk is held low"
 
-# the count registers end clk_core chains, so a chain's last flop feeds one's SI
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_occ_core.pulse_count", "u_occ_rx.pulse_count", "u_occ_hclk.pulse_count"]
-modes = ["capture"]
-reason = "a count register takes SI only in shift, where scan_clk clocks the chain flop ahead of it too, and in capture scan_clk is held low"
-
 # any flop may end a chain, so the whole block is named here
 [[crossing]]
 scheme = "other"
