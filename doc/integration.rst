@@ -266,7 +266,7 @@ VDD pins                          26 straps at x = 5.248 + 10.8 k um (k = 0 to 2
 feed points                       each M7 pin of both rails at y = 25, 70, 115 and 160 um, 104 points a rail,
                                   from which the drop is measured
 workload                          func, typical corner, from the testbench's sustained workload
-block power                       121.3 mW in eco-2 (estimate), about 173 mA on each rail at 0.7 V, or
+block power                       121.3 mW in eco-3 (estimate), about 173 mA on each rail at 0.7 V, or
                                   1.7 mA a feed point on average
 macro power (estimates)           2.0 mW for each of the 12 fakeram7_64x256 and fakeram_256x64,
                                   3.0 mW for each of the 2 fakeram_256x128, 1.5 mW for each of the
@@ -364,22 +364,23 @@ Release run
 ~~~~~~~~~~~
 
 The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
-2a7201c (run eco-2), which gave SIGNOFF PASS with 28 checks passed. On the same database the clock controllers pass
-their testbench with routed delays at SS and FF (``make occ-gate``: 18 of 18 captures with two pulses in each
-controller, narrowest phase 47.2% of the period). The release run (``signoff run --release``) on the same database
-gives SIGNOFF PASS with 29 checks passed, the comparison with the recorded figures among them.
+679d929 (run eco-3), which gave SIGNOFF PASS with 28 checks passed. On the same database the clock controllers pass
+their testbench with routed delays at SS and FF, with the count shifted in from the chains (``make occ-gate``: 18 of
+18 captures with two pulses in each controller, narrowest phase 47.1% of the period). The release run
+(``signoff run --release``) on the same database gives SIGNOFF PASS with 29 checks passed, the comparison with the
+recorded figures among them, and release 1.0 is tagged ``v1.0`` on commit 679d929.
 
 Known weaknesses and open items
 -------------------------------
 
-- ``make signoff`` on commit 2a7201c (eco-2) passes every check, with a worst setup slack of +3.1 ps at SS and a
-  worst hold slack of +6.3 ps at FF. The margins are small, so a chip-level analysis with other parasitics or
+- ``make signoff`` on commit 679d929 (eco-3) passes every check, with a worst setup slack of +3.2 ps at SS and a
+  worst hold slack of +5.6 ps at FF. The margins are small, so a chip-level analysis with other parasitics or
   derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
-  the routed database ``clk_core`` has 52.3 ps of skew and 314.9 ps of insertion in func, and ``clk_rx`` 19.0 ps and
-  238.0 ps. In shift, which has no insertion limit, the insertion is 404.0 ps on ``clk_core``.
+  the routed database ``clk_core`` has 53.9 ps of skew and 316.4 ps of insertion in func, and ``clk_rx`` 18.5 ps and
+  238.8 ps. In shift, which has no insertion limit, the insertion is 406.4 ps on ``clk_core``.
 - The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
-  the port registers' spread about that mean, pass on eco-2.
+  the port registers' spread about that mean, pass on eco-3.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.
@@ -398,6 +399,8 @@ Known weaknesses and open items
 - The ECO stage repairs setup by Vt swaps, which keep every routed wire. A slew miss that a faster driver can't
   clear is split behind a new buffer, and a hold miss gets a buffer in front of the input (at a functional input
   only where setup has 40 ps of room). A round that adds a buffer routes the whole block again (record eco-2).
+  The first round also puts the count registers on the chains, and a last func round after shift repairs the
+  lane and bank clock gates' enables, which capture's case analysis leaves untimed (record eco-3).
   Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
 - From a random initial state some RTL assertions (in the reorder buffer, the egress, the scheduler and the lanes)

@@ -33,6 +33,13 @@ eco-2        2a7201c   ECO written before extraction,     +3.1      --        +6
                        SIGNOFF PASS
 release-1    49e7197   sign-off --release on eco-2        +3.1      --        +6.3    0           0       308 Vt swaps, 2 buffers
                        database, SIGNOFF PASS
+eco-3        ec1a86a   count registers on chains,         +3.1      --        +5.6    0           0       equiv, rtl, gatesim fail
+                       sign-off FAIL
+eco-3        3eadc82   chains taken off at the port,      -19.7     -0.04     +5.6    0           0       3 gate enables miss
+                       sign-off FAIL
+eco-3        679d929   last func round, SIGNOFF PASS      +3.2      --        +5.6    0           0       284 Vt swaps, 4 buffers
+release-2    efbe0e5   sign-off --release on eco-3        +3.2      --        +5.6    0           0       284 Vt swaps, 4 buffers
+                       database, SIGNOFF PASS
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
