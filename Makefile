@@ -28,11 +28,17 @@ verify:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out build/signoff/mutants
 
 # Full sign-off from a clean checkout: the layout to GDS, the command with its record,
-# then the project's own checks on the routed database. It takes hours, outside CI.
+# then every own check that the targets rest on, on the final database where there is
+# one. It takes hours, outside CI, and fails when any part fails.
+FINAL_DB := build/flow/results/6_final.odb
+FINAL_CHAINS := build/flow/results/scan_chains_final.txt
+
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
-	$(MAKE) flush FLUSH_DB=build/flow/results/6_final.odb FLUSH_CHAINS=build/flow/results/scan_chains_final.txt || status=1; \
-	$(MAKE) clock-report vt-share shift-proof || status=1; \
+	$(MAKE) flush FLUSH_DB=$(FINAL_DB) FLUSH_CHAINS=$(FINAL_CHAINS) || status=1; \
+	for target in clock-report vt-share shift-proof capture-report occ-gate check reset-x occ-test mutant-proofs; do \
+	    $(MAKE) $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # worst slack by mode and corner of the last sign-off run, for the README
