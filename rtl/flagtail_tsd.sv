@@ -61,32 +61,21 @@ module flagtail_tsd #(
     .clk_out   (reg_clk)
   );
 
-  // reset synchronisers, held inactive in test mode
+  // Each reset pin is sampled in one domain only, and reaches the other
+  // domains by handshake, so a pulse acts in all of them or in none.
   logic rx_rst_n_rx_sync;
-  logic core_rst_n_rx_sync;
   logic core_rst_n_core_sync;
-  logic rx_rst_n_core_sync;
   logic hresetn_sync;
-  logic rx_rst_n_h_sync;
-  logic core_rst_n_h_sync;
   logic rx_rst_n_rx;
-  logic core_rst_n_rx;
   logic core_rst_n_core;
-  logic rx_rst_n_core;
   logic hresetn_h;
-  logic rx_rst_n_h;
-  logic core_rst_n_h;
+  logic rx_reset_h;
+  logic core_reset_h;
 
   sync_2ff u_rx_reset_rx (
     .clk (rx_clk),
     .d   (rx_rst_n),
     .q   (rx_rst_n_rx_sync)
-  );
-
-  sync_2ff u_core_reset_rx (
-    .clk (rx_clk),
-    .d   (core_rst_n),
-    .q   (core_rst_n_rx_sync)
   );
 
   sync_2ff u_core_reset_core (
@@ -95,43 +84,41 @@ module flagtail_tsd #(
     .q   (core_rst_n_core_sync)
   );
 
-  sync_2ff u_rx_reset_core (
-    .clk (core_clk),
-    .d   (rx_rst_n),
-    .q   (rx_rst_n_core_sync)
-  );
-
   sync_2ff u_hreset_hclk (
     .clk (reg_clk),
     .d   (hresetn),
     .q   (hresetn_sync)
   );
 
-  sync_2ff u_rx_reset_hclk (
-    .clk (reg_clk),
-    .d   (rx_rst_n),
-    .q   (rx_rst_n_h_sync)
-  );
-
-  sync_2ff u_core_reset_hclk (
-    .clk (reg_clk),
-    .d   (core_rst_n),
-    .q   (core_rst_n_h_sync)
-  );
-
+  // held inactive in test mode
   assign rx_rst_n_rx = rx_rst_n_rx_sync | test_mode;
-  assign core_rst_n_rx = core_rst_n_rx_sync | test_mode;
   assign core_rst_n_core = core_rst_n_core_sync | test_mode;
-  assign rx_rst_n_core = rx_rst_n_core_sync | test_mode;
   assign hresetn_h = hresetn_sync | test_mode;
-  assign rx_rst_n_h = rx_rst_n_h_sync | test_mode;
-  assign core_rst_n_h = core_rst_n_h_sync | test_mode;
+
+  reset_handshake u_rx_reset_hclk (
+    .src_clk   (rx_clk),
+    .src_reset (~rx_rst_n_rx),
+    .src_busy  (),
+    .dst_clk   (reg_clk),
+    .dst_init  (~hresetn_h),
+    .dst_reset (rx_reset_h)
+  );
+
+  reset_handshake u_core_reset_hclk (
+    .src_clk   (core_clk),
+    .src_reset (~core_rst_n_core),
+    .src_busy  (),
+    .dst_clk   (reg_clk),
+    .dst_init  (~hresetn_h),
+    .dst_reset (core_reset_h)
+  );
 
   // ingress
   logic         rx_enable;
   logic         resync;
   logic         align_valid;
   logic [127:0] align_data;
+  logic         align_mark;
   logic         word_taken;
   logic [1:0]   loss_count;
   logic         locked;
@@ -149,6 +136,7 @@ module flagtail_tsd #(
     .resync     (resync),
     .out_valid  (align_valid),
     .out_data   (align_data),
+    .out_mark   (align_mark),
     .word_taken (word_taken),
     .loss_count (loss_count),
     .locked     (locked)
@@ -163,13 +151,12 @@ module flagtail_tsd #(
   rx_fifo u_fifo (
     .clk_rx        (rx_clk),
     .rx_rst_n      (rx_rst_n_rx),
-    .core_rst_n_rx (core_rst_n_rx),
     .write_valid   (align_valid),
     .write_data    (align_data),
+    .write_mark    (align_mark),
     .drop          (drop),
     .clk_core      (core_clk),
     .core_rst_n    (core_rst_n_core),
-    .rx_rst_n_core (rx_rst_n_core),
     .test_mode     (test_mode),
     .fifo_valid    (fifo_valid),
     .fifo_ready    (fifo_ready),
@@ -258,8 +245,8 @@ module flagtail_tsd #(
   ahb_regs u_ahb (
     .hclk             (reg_clk),
     .rst_n            (hresetn_h),
-    .rx_in_reset      (~rx_rst_n_h),
-    .core_in_reset    (~core_rst_n_h),
+    .rx_in_reset      (rx_reset_h & ~test_mode),
+    .core_in_reset    (core_reset_h & ~test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),

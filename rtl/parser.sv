@@ -187,7 +187,8 @@ module parser #(
       seen <= '0;
     end else begin
       room <= (11'(issue_seq - {release_beat, 2'b00}) <= 11'd1012);
-      if (fifo_valid)
+      // PAD and SYNC packets keep no burst open
+      if (valid_0 || valid_1 || (fifo_valid && !fifo_ready))
         idle_count <= 5'd0;
       else if (idle_count != 5'd16)
         idle_count <= idle_count + 5'd1;

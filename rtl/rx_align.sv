@@ -8,6 +8,7 @@ module rx_align (
   input  logic         resync,
   output logic         out_valid,
   output logic [127:0] out_data,
+  output logic         out_mark,
   output logic         word_taken,
   output logic [1:0]   loss_count,
   output logic         locked
@@ -163,9 +164,19 @@ module rx_align (
   logic         held_valid_next;
   logic [63:0]  held_packet_next;
   logic         first_loss;
+  logic         found_word;
+  logic         hunt_pending;
+  logic         mark;
 
   assign flush = ~valid_q & held_valid & (idle_cycles == 6'd31);
   assign first_loss = valid_q & locked & (bad_a | bad_b);
+
+  // The first word written after a hunt is marked as a loss, since the
+  // packets hunted through may have changed a context's upper address bits.
+  // A word in the hunt's own cycle that holds only packets from before the
+  // bad one is not marked.
+  assign found_word = valid_q & hunt & first_found & ~first_index[3] & ~partner_bad;
+  assign mark = write & (hunt_pending | found_word);
 
   always_comb begin
     write = 1'b0;
@@ -221,12 +232,17 @@ module rx_align (
       phase           <= 3'd0;
       held_valid      <= 1'b0;
       restart_pending <= 1'b1;
+      hunt_pending    <= 1'b0;
       idle_cycles     <= 6'd0;
     end else begin
       locked          <= locked_next;
       phase           <= phase_next;
       held_valid      <= held_valid_next;
       restart_pending <= (restart_pending | resync) & ~valid_q;
+      if (valid_q && hunt && !found_word)
+        hunt_pending <= 1'b1;
+      else if (write)
+        hunt_pending <= 1'b0;
       if (valid_q)
         idle_cycles <= 6'd0;
       else if (idle_cycles != 6'd32)
@@ -237,6 +253,7 @@ module rx_align (
   always_ff @(posedge clk) begin
     held_packet <= held_packet_next;
     out_data    <= write_data;
+    out_mark    <= mark;
   end
 
   // output register

@@ -1,13 +1,12 @@
 module rx_fifo (
   input  logic         clk_rx,
   input  logic         rx_rst_n,
-  input  logic         core_rst_n_rx,
   input  logic         write_valid,
   input  logic [127:0] write_data,
+  input  logic         write_mark,
   output logic         drop,
   input  logic         clk_core,
   input  logic         core_rst_n,
-  input  logic         rx_rst_n_core,
   input  logic         test_mode,
   output logic         fifo_valid,
   input  logic         fifo_ready,
@@ -16,10 +15,11 @@ module rx_fifo (
 );
 
   logic       write_reset;
-  logic       write_reset_held;
   logic       read_reset;
-  logic       write_reset_seen;
-  logic       write_reset_core;
+  logic       write_busy;
+  logic       read_busy;
+  logic       read_request_rx;
+  logic       write_request_core;
   logic [7:0] write_pointer;
   logic [7:0] write_gray;
   logic [7:0] read_pointer;
@@ -29,24 +29,31 @@ module rx_fifo (
   logic [7:0] release_gray_rx;
   logic [7:0] write_gray_core;
 
-  // either reset holds both sides, and the read side also waits for the
-  // write side to leave reset so that its pointers never start ahead of the
-  // writer. words written while the read side is still in reset start at
-  // address 0 and are kept.
-  assign write_reset = ~rx_rst_n | ~core_rst_n_rx;
-  assign read_reset = ~core_rst_n | ~rx_rst_n_core | write_reset_core;
-
-  always_ff @(posedge clk_rx) begin
-    write_reset_held <= write_reset;
-  end
-
-  sync_2ff u_write_reset_sync (
-    .clk (clk_core),
-    .d   (write_reset_held),
-    .q   (write_reset_seen)
+  // Either reset holds both sides. Each side's reset is handed to the other
+  // side by handshake, and a side leaves reset only once the other side has
+  // acknowledged, so its pointers never start against stale ones. Words
+  // written while the read side is still in reset start at address 0 and are
+  // kept.
+  reset_handshake u_write_handshake (
+    .src_clk   (clk_rx),
+    .src_reset (~rx_rst_n),
+    .src_busy  (write_busy),
+    .dst_clk   (clk_core),
+    .dst_init  (~core_rst_n),
+    .dst_reset (write_request_core)
   );
 
-  assign write_reset_core = write_reset_seen & ~test_mode;
+  reset_handshake u_read_handshake (
+    .src_clk   (clk_core),
+    .src_reset (~core_rst_n),
+    .src_busy  (read_busy),
+    .dst_clk   (clk_rx),
+    .dst_init  (~rx_rst_n),
+    .dst_reset (read_request_rx)
+  );
+
+  assign write_reset = ~rx_rst_n | ((write_busy | read_request_rx) & ~test_mode);
+  assign read_reset = ~core_rst_n | ((read_busy | write_request_core) & ~test_mode);
 
   // write side
   logic         full;
@@ -91,7 +98,7 @@ module rx_fifo (
 
   always_ff @(posedge clk_rx) begin
     if (write_enable)
-      loss_marks[write_pointer[6:0]] <= loss_pending;
+      loss_marks[write_pointer[6:0]] <= loss_pending | write_mark;
   end
 
   // storage

@@ -113,12 +113,12 @@ reason = "NONSEQ and SEQ both start an access, so only htrans[1] is decoded"
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "core_rst_n", "hresetn"]
-reason = "asynchronous reset inputs, each synchronised in every domain that it resets"
+reason = "asynchronous reset inputs, each sampled by a two-stage synchroniser in one domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_fifo.write_reset_held"]
-reason = "write side reset of the FIFO, registered on clk_rx and synchronised to hold the read side"
+scheme = "synchroniser"
+from = ["u_fifo.u_write_handshake.request", "u_fifo.u_write_handshake.pending", "u_fifo.u_write_handshake.acknowledge", "u_fifo.u_read_handshake.request", "u_fifo.u_read_handshake.pending", "u_fifo.u_read_handshake.acknowledge", "u_rx_reset_hclk.request", "u_rx_reset_hclk.pending", "u_rx_reset_hclk.acknowledge", "u_core_reset_hclk.request", "u_core_reset_hclk.pending", "u_core_reset_hclk.acknowledge"]
+reason = "request and acknowledge of the reset handshakes, by which each reset pin sampled in one domain reaches the others"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,12 +3,11 @@ module rx_fifo_miter #(
 ) (
   input  logic         clk_rx,
   input  logic         rx_rst_n,
-  input  logic         core_rst_n_rx,
   input  logic         write_valid,
   input  logic [127:0] write_data,
+  input  logic         write_mark,
   input  logic         clk_core,
   input  logic         core_rst_n,
-  input  logic         rx_rst_n_core,
   input  logic         test_mode,
   input  logic         fifo_ready
 );
@@ -25,13 +24,12 @@ module rx_fifo_miter #(
   rx_fifo original (
     .clk_rx        (clk_rx),
     .rx_rst_n      (rx_rst_n),
-    .core_rst_n_rx (core_rst_n_rx),
     .write_valid   (write_valid),
     .write_data    (write_data),
+    .write_mark    (write_mark),
     .drop          (original_drop),
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
-    .rx_rst_n_core (rx_rst_n_core),
     .test_mode     (test_mode),
     .fifo_valid    (original_fifo_valid),
     .fifo_ready    (fifo_ready),
@@ -42,13 +40,12 @@ module rx_fifo_miter #(
   rx_fifo_mutant mutant (
     .clk_rx        (clk_rx),
     .rx_rst_n      (rx_rst_n),
-    .core_rst_n_rx (core_rst_n_rx),
     .write_valid   (write_valid),
     .write_data    (write_data),
+    .write_mark    (write_mark),
     .drop          (mutant_drop),
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
-    .rx_rst_n_core (rx_rst_n_core),
     .test_mode     (test_mode),
     .fifo_valid    (mutant_fifo_valid),
     .fifo_ready    (fifo_ready),
@@ -68,15 +65,24 @@ module rx_fifo_miter #(
 
   always_comb begin
     if (!rx_started)
-      assume (!rx_rst_n && !core_rst_n_rx);
+      assume (!rx_rst_n);
     if (!core_started)
-      assume (!core_rst_n && !rx_rst_n_core);
+      assume (!core_rst_n);
   end
 
   // same state before the reset, registers hold it until their own clock rises
   always_comb begin
     if (!rx_started) begin
-      assume (mutant.write_reset_held == original.write_reset_held);
+      assume (mutant.u_write_handshake.pending == original.u_write_handshake.pending);
+      assume (mutant.u_write_handshake.request == original.u_write_handshake.request);
+      assume (mutant.u_write_handshake.u_acknowledge_sync.stage_1 == original.u_write_handshake.u_acknowledge_sync.stage_1);
+      assume (mutant.u_write_handshake.u_acknowledge_sync.stage_2 == original.u_write_handshake.u_acknowledge_sync.stage_2);
+      assume (mutant.u_read_handshake.u_request_sync.stage_1 == original.u_read_handshake.u_request_sync.stage_1);
+      assume (mutant.u_read_handshake.u_pending_sync.stage_1 == original.u_read_handshake.u_pending_sync.stage_1);
+      assume (mutant.u_read_handshake.u_pending_sync.stage_2 == original.u_read_handshake.u_pending_sync.stage_2);
+      assume (mutant.u_read_handshake.u_request_sync.stage_2 == original.u_read_handshake.u_request_sync.stage_2);
+      assume (mutant.u_read_handshake.acknowledge_early == original.u_read_handshake.acknowledge_early);
+      assume (mutant.u_read_handshake.acknowledge == original.u_read_handshake.acknowledge);
       assume (mutant.write_pointer == original.write_pointer);
       assume (mutant.write_gray == original.write_gray);
       assume (mutant.loss_pending == original.loss_pending);
@@ -85,8 +91,16 @@ module rx_fifo_miter #(
       assume (mutant.u_release_gray_sync.stage_2 == original.u_release_gray_sync.stage_2);
     end
     if (!core_started) begin
-      assume (mutant.u_write_reset_sync.stage_1 == original.u_write_reset_sync.stage_1);
-      assume (mutant.u_write_reset_sync.stage_2 == original.u_write_reset_sync.stage_2);
+      assume (mutant.u_read_handshake.pending == original.u_read_handshake.pending);
+      assume (mutant.u_read_handshake.request == original.u_read_handshake.request);
+      assume (mutant.u_read_handshake.u_acknowledge_sync.stage_1 == original.u_read_handshake.u_acknowledge_sync.stage_1);
+      assume (mutant.u_read_handshake.u_acknowledge_sync.stage_2 == original.u_read_handshake.u_acknowledge_sync.stage_2);
+      assume (mutant.u_write_handshake.u_request_sync.stage_1 == original.u_write_handshake.u_request_sync.stage_1);
+      assume (mutant.u_write_handshake.u_pending_sync.stage_1 == original.u_write_handshake.u_pending_sync.stage_1);
+      assume (mutant.u_write_handshake.u_pending_sync.stage_2 == original.u_write_handshake.u_pending_sync.stage_2);
+      assume (mutant.u_write_handshake.u_request_sync.stage_2 == original.u_write_handshake.u_request_sync.stage_2);
+      assume (mutant.u_write_handshake.acknowledge_early == original.u_write_handshake.acknowledge_early);
+      assume (mutant.u_write_handshake.acknowledge == original.u_write_handshake.acknowledge);
       assume (mutant.u_write_gray_sync.stage_1 == original.u_write_gray_sync.stage_1);
       assume (mutant.u_write_gray_sync.stage_2 == original.u_write_gray_sync.stage_2);
       assume (mutant.read_pointer == original.read_pointer);
@@ -136,7 +150,16 @@ module rx_fifo_miter #(
   if (WITH_INVARIANT) begin : invariant
     always_comb begin
       write_side_match: assert (
-          mutant.write_reset_held == original.write_reset_held
+          mutant.u_write_handshake.pending == original.u_write_handshake.pending
+          && mutant.u_write_handshake.request == original.u_write_handshake.request
+          && mutant.u_write_handshake.u_acknowledge_sync.stage_1 == original.u_write_handshake.u_acknowledge_sync.stage_1
+          && mutant.u_write_handshake.u_acknowledge_sync.stage_2 == original.u_write_handshake.u_acknowledge_sync.stage_2
+          && mutant.u_read_handshake.u_request_sync.stage_1 == original.u_read_handshake.u_request_sync.stage_1
+          && mutant.u_read_handshake.u_pending_sync.stage_1 == original.u_read_handshake.u_pending_sync.stage_1
+          && mutant.u_read_handshake.u_pending_sync.stage_2 == original.u_read_handshake.u_pending_sync.stage_2
+          && mutant.u_read_handshake.u_request_sync.stage_2 == original.u_read_handshake.u_request_sync.stage_2
+          && mutant.u_read_handshake.acknowledge_early == original.u_read_handshake.acknowledge_early
+          && mutant.u_read_handshake.acknowledge == original.u_read_handshake.acknowledge
           && mutant.write_pointer == original.write_pointer
           && mutant.write_gray == original.write_gray
           && mutant.loss_pending == original.loss_pending
@@ -144,8 +167,16 @@ module rx_fifo_miter #(
           && mutant.u_release_gray_sync.stage_1 == original.u_release_gray_sync.stage_1
           && mutant.u_release_gray_sync.stage_2 == original.u_release_gray_sync.stage_2);
       read_side_match: assert (
-          mutant.u_write_reset_sync.stage_1 == original.u_write_reset_sync.stage_1
-          && mutant.u_write_reset_sync.stage_2 == original.u_write_reset_sync.stage_2
+          mutant.u_read_handshake.pending == original.u_read_handshake.pending
+          && mutant.u_read_handshake.request == original.u_read_handshake.request
+          && mutant.u_read_handshake.u_acknowledge_sync.stage_1 == original.u_read_handshake.u_acknowledge_sync.stage_1
+          && mutant.u_read_handshake.u_acknowledge_sync.stage_2 == original.u_read_handshake.u_acknowledge_sync.stage_2
+          && mutant.u_write_handshake.u_request_sync.stage_1 == original.u_write_handshake.u_request_sync.stage_1
+          && mutant.u_write_handshake.u_pending_sync.stage_1 == original.u_write_handshake.u_pending_sync.stage_1
+          && mutant.u_write_handshake.u_pending_sync.stage_2 == original.u_write_handshake.u_pending_sync.stage_2
+          && mutant.u_write_handshake.u_request_sync.stage_2 == original.u_write_handshake.u_request_sync.stage_2
+          && mutant.u_write_handshake.acknowledge_early == original.u_write_handshake.acknowledge_early
+          && mutant.u_write_handshake.acknowledge == original.u_write_handshake.acknowledge
           && mutant.u_write_gray_sync.stage_1 == original.u_write_gray_sync.stage_1
           && mutant.u_write_gray_sync.stage_2 == original.u_write_gray_sync.stage_2
           && mutant.read_pointer == original.read_pointer
