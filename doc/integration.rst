@@ -5,7 +5,7 @@ Flagtail-TSD is delivered as one flat hard block, ``flagtail_tsd``, in ASAP7. Th
 contains 16 SRAM macros. The block has four clock inputs, three asynchronous resets, full scan with a clock
 controller in each functional clock domain, and supply pins on M7. Its signals route on M2 to M7. What is seen at
 the ports and registers is specified in Flagtail-TSD interface, and the floorplan and clocking in Flagtail-TSD plan.
-The block has not passed sign-off (section Known weaknesses and open items).
+Section Release run gives the sign-off run on which this hand-off rests and its verdict.
 
 Pins
 ----
@@ -95,6 +95,17 @@ clock           rate        period    source            pin                  flo
 The three functional clocks are asynchronous to each other. Each path between them is a synchronised crossing that
 the block's constraints bound by the faster clock's period, so the chip needs no timing relation between them. The
 constraints add a setup uncertainty of 3% of each period and a hold uncertainty of 8 ps.
+
+Each rx event (a FIFO drop or an alignment loss) is held high for eight ``clk_rx`` cycles and then low for at least
+eight, and ``hclk`` samples it through a two-stage synchroniser. Every event is therefore flagged in IRQ_STATUS with
+``hclk`` at 125 MHz or faster, a period 2.24 ns shorter than eight ``clk_rx`` periods (10.24 ns). Events while
+``hclk`` is stopped or slower are counted in RX_DROPS and ALIGN_LOSS but may not be flagged, so ``hclk`` must run for
+IRQ_STATUS to record rx events.
+
+Register accesses complete within the 64-cycle time-out with ``clk_rx`` and ``clk_core`` at 30 MHz or faster. An access
+that follows another to the same domain takes up to six cycles of that domain's clock and five of ``hclk``, which is
+55 ``hclk`` cycles at 30 MHz. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
+stopped domain then ends with ERROR after 64 ``hclk`` cycles.
 
 Clock controllers
 ~~~~~~~~~~~~~~~~~
@@ -197,25 +208,30 @@ Resets
 ------
 
 ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` are active low and can be asserted and released asynchronously. Each is
-synchronised into the domains that it acts on and drives only synchronous resets there.
+sampled by a two-stage synchroniser in one clock domain only and reaches the other domains that it acts on by a
+four-phase request and acknowledge handshake. It drives only synchronous resets.
 
 ==============  ===================================  ===================================================================
-reset           synchronised on                      effect
+reset           sampled on                           effect
 ==============  ===================================  ===================================================================
-``rx_rst_n``    ``clk_rx``, ``clk_core``, ``hclk``   aligner back to hunting, rx counters and RX_CTRL to their reset
-                                                     values, both FIFO sides emptied. STATUS bit 0 reads 1 meanwhile
-``core_rst_n``  ``clk_core``, ``clk_rx``, ``hclk``   lanes, scheduler, reorder buffer, egress, core counters and
-                                                     CORE_CTRL cleared, both FIFO sides emptied, STATUS bit 1 at 1.
+``rx_rst_n``    ``clk_rx``, handed to ``clk_core``   aligner back to hunting, rx counters and RX_CTRL to their reset
+                and ``hclk``                         values, both FIFO sides emptied. STATUS bit 0 reads 1 meanwhile
+``core_rst_n``  ``clk_core``, handed to ``clk_rx``   lanes, scheduler, reorder buffer, egress, core counters and
+                and ``hclk``                         CORE_CTRL cleared, both FIFO sides emptied, STATUS bit 1 at 1.
                                                      All 256 contexts are then initialised in 256 cycles, and STATUS
                                                      bit 3 rises when this is done
 ``hresetn``     ``hclk``                             all ``hclk`` registers to their reset values, a register handshake
                                                      in flight abandoned. The rx and core domains keep running
 ==============  ===================================  ===================================================================
 
+A pulse that spans a rising edge of its synchronising clock with the flop's setup and hold always acts. At the rated
+clocks that is one period plus 0.1 ns: 1.4 ns on ``rx_rst_n``, 1.0 ns on ``core_rst_n`` and 4.1 ns on ``hresetn``. A
+shorter pulse acts in all its domains or in none.
+
 Each clock must run while its reset is low and for four cycles after it rises. Because either of ``rx_rst_n`` and
 ``core_rst_n`` holds both sides of the crossing FIFO, ``clk_rx`` and ``clk_core`` must both run while either of
-them is low. The reset check of Flagtail-TSD plan holds each reset low for 40 ns, and shorter pulses have not been
-simulated.
+them is low and until the FIFO's reset handshake has completed. The handshake takes up to five cycles of the reset's
+own clock and four of the other after the pin rises, at most 10 ns at the rated clocks.
 
 A reset of one domain alone is allowed at any time, also in mid-traffic. While a domain is in reset its ports behave
 as follows.
@@ -242,9 +258,10 @@ AHB-Lite access to an rx or core register  ERROR within two ``hclk`` cycles whil
                                            reset ends with ERROR
 =========================================  ===========================================================================
 
-When all three resets are asserted together they can be released in any order. The FIFO's read side leaves reset
-only after its write side, and the aligner starts hunting for SYNC once ``rx_rst_n`` has been synchronised. The core
-registers can be reached as soon as the core is out of reset, while the contexts are still being initialised.
+When all three resets are asserted together they can be released in any order. Each side of the FIFO leaves reset
+only once the other side has acknowledged the reset, and the aligner starts hunting for SYNC once ``rx_rst_n`` has
+been synchronised. The core registers can be reached as soon as the core is out of reset, while the contexts are
+still being initialised.
 Words that arrive during the initialisation are written to the FIFO but not read. The FIFO holds 128 words, so a
 source that sends a word in each ``clk_rx`` cycle (1280 ps) fills it before the 256 core cycles (228 ns) end, and the
 later words are dropped and counted. A source that waits for STATUS bit 3 avoids these drops.
@@ -259,24 +276,28 @@ The block's IR-drop analysis fed each rail only at those crossings, so the drop 
 included.
 
 ================================  ==========================================================================
-item                              value assumed by the IR analysis
+input                             value used by the IR analysis
 ================================  ==========================================================================
 VSS pins                          26 straps at x = 4.16 + 10.8 k um (k = 0 to 25)
 VDD pins                          26 straps at x = 5.248 + 10.8 k um (k = 0 to 25)
 feed points                       each M7 pin of both rails at y = 25, 70, 115 and 160 um, 104 points a rail,
                                   from which the drop is measured
-workload                          func, typical corner, from the testbench's sustained workload
-block power                       121.3 mW in eco-3 (estimate), about 173 mA on each rail at 0.7 V, or
-                                  1.7 mA a feed point on average
-macro power (estimates)           2.0 mW for each of the 12 fakeram7_64x256 and fakeram_256x64,
-                                  3.0 mW for each of the 2 fakeram_256x128, 1.5 mW for each of the
-                                  2 fakeregfile_128x64, 33.0 mW in all
+netlist and parasitics            final netlist of the hand-off database with its extracted parasitics
+activity                          the testbench's sustained workload (test ``workload``) simulated on that
+                                  netlist in func, with ``clk_core`` at 888.9 ps
+corner                            typical, 0.7 V
+macro power                       each macro's own Liberty power plus an estimate added to every instance:
+                                  2.0 mW for each of the 12 fakeram7_64x256 and fakeram_256x64, 3.0 mW for
+                                  each of the 2 fakeram_256x128, 1.5 mW for each of the 2
+                                  fakeregfile_128x64, 33.0 mW in all
+resistance                        the ASAP7 kit's layer and via resistances
 ================================  ==========================================================================
 
 The static IR-drop limit inside the block is 3% of the supply on each rail, from the M8 feed points down to the
 cells. The drop in the chip's grid above the feed points adds to it, so the chip must keep the drop of its grid down
-to the M8 straps within its total budget less the block's 3%. Rows-3 measured 2.24% (15.7 mV) with these feeds, with the macro
-power estimated, so the figure is an estimate.
+to the M8 straps within its total budget less the block's 3%. Sign-off of run eco-3 found 121.3 mW for the block,
+68.0 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.24%
+(15.7 mV). The macro power is estimated, so both figures are estimates.
 
 Hand-off views
 --------------
@@ -373,9 +394,8 @@ recorded figures among them, and release 1.0 is tagged ``v1.0`` on commit 679d92
 Known weaknesses and open items
 -------------------------------
 
-- ``make signoff`` on commit 679d929 (eco-3) passes every check, with a worst setup slack of +3.2 ps at SS and a
-  worst hold slack of +5.6 ps at FF. The margins are small, so a chip-level analysis with other parasitics or
-  derates may see misses inside the block.
+- The worst setup slack is +3.2 ps at SS and the worst hold slack +5.6 ps at FF. The margins are small, so a
+  chip-level analysis with other parasitics or derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
   the routed database ``clk_core`` has 53.9 ps of skew and 316.4 ps of insertion in func, and ``clk_rx`` 18.5 ps and
   238.8 ps. In shift, which has no insertion limit, the insertion is 406.4 ps on ``clk_core``.
@@ -408,7 +428,7 @@ Known weaknesses and open items
   that starts from random values will see them. The block's testbench starts from zeros.
 - The IR-drop result rests on chip M8 straps no more than 45 um apart over the block. A wider pitch has not been
   analysed.
-- DRC ran on a sample of 107 of the die's 532 windows, and 52,731 markers in 16 rules that stock blocks also break
+- DRC ran on a sample of 107 of the die's 532 windows, and 53,434 markers in rules that stock blocks also break
   were not judged. A DRC run of the chip over the merged GDS may report them.
 - The SRAM macros are the kit's fakeram models, with typical timing views, no layout and estimated power. Each
   figure that rests on them is an estimate.

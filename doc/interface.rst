@@ -39,8 +39,8 @@ scan_in              in     16      scan_clk   chain inputs
 scan_out             out    16      scan_clk   chain outputs (tied low in the RTL, stitched by the flow)
 ===================  =====  ======  =========  ===================================================================
 
-Every reset pin is synchronised into its own domain, so each clock must run while its reset is low and for
-four cycles after it rises. With ``test_mode`` high the synchronised resets are held inactive.
+Each reset pin is synchronised in one domain and reaches its other domains by handshake (section Resets). With
+``test_mode`` high the synchronised resets are held inactive.
 
 Packets
 -------
@@ -128,9 +128,10 @@ and each pair of packets forms one FIFO word, the SYNC packet in the low half of
 position always goes in bits 63:0 of the FIFO word.
 
 While locked, a packet of reserved type, or of type 1 that is not the SYNC pattern, is a loss of alignment: that
-FIFO word is not written, ALIGN_LOSS is incremented, IRQ_STATUS bit 1 is set, and the aligner hunts again from the next
-byte position. ``rx_sync`` high with ``rx_valid`` and a write of 1 to RX_CTRL bit 1 also start a new hunt (not counted
-as a loss), and the word of that cycle is hunted through. Words received while hunting are not written.
+FIFO word is not written, ALIGN_LOSS is incremented, IRQ_STATUS bit 1 is set, and the aligner hunts again from the byte
+after the first byte of the bad packet. ``rx_sync`` high with ``rx_valid`` and a write of 1 to RX_CTRL bit 1 also start
+a new hunt (not counted in ALIGN_LOSS), and the word of that cycle is hunted through. The hunt starts at byte 0 of that
+word, and bytes and a packet held from earlier words are dropped. Words received while hunting are not written.
 
 When the aligner holds one whole packet without its partner and no valid word arrives for 32 ``clk_rx`` cycles,
 it writes that packet to the FIFO with a PAD packet (all zero) in the high half, and the pairing then moves by one
@@ -140,23 +141,25 @@ Crossing FIFO
 -------------
 
 The FIFO holds 128 words. A word that arrives when the FIFO is full, or while the core side is in reset, is dropped
-and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. The next word written after any drop, and the first word written after a reset of the rx side, carries a
-loss mark, because that reset empties the FIFO and the aligner. At a
-loss mark the parser forgets which contexts are synced: the first packet of each context after the mark is decoded with
-synced cleared first. This keeps a short address after a gap from being joined to upper bits that may have changed in
-the lost words.
+and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. The next word written after any drop, the first word written
+after any hunt (a loss of alignment, rx_sync or a resync) and the first word written after a reset of the rx side carry
+a loss mark. A word written in the cycle of a loss that holds only packets from before the bad packet is not marked. At
+a loss mark the parser forgets which contexts are synced: the first packet of each context after the mark is decoded
+with synced cleared first. This keeps a short address after a gap from being joined to upper bits that may have changed
+in the lost words.
 
 Sequence, runs and pads
 -----------------------
 
 The parser reads one FIFO word a cycle and takes its packets in order, low half first. PAD and SYNC packets are
 discarded. Every other packet gets the next 10-bit sequence number and one record at that number. A run is a series
-of consecutive packets of one context. When a run ends after an odd number of sequence numbers, the next sequence number
-is filled with a pad record, so every run covers an even number.
+of consecutive packets of one context. PAD and SYNC packets neither end nor join a run. When a run ends after an odd
+number of sequence numbers, the next sequence number is filled with a pad record, so every run covers an even number.
 
-A burst ends when the FIFO has been empty for 16 consecutive ``clk_core`` cycles after packets were taken. The open
-run is then closed (with its pad, if odd), and the sequence number is rounded up to a multiple of four with pad
-records. The beat that holds the last sequence number of the burst has ``m_axis_tlast`` high. No other beat has it.
+A burst ends after 16 consecutive ``clk_core`` cycles in which the parser takes no packet that gets a sequence number
+(the FIFO is empty or offers only PAD and SYNC packets). The open run is then closed (with its pad, if odd), and the
+sequence number is rounded up to a multiple of four with pad records. The beat that holds the last sequence number of
+the burst has ``m_axis_tlast`` high. No other beat has it.
 
 Records leave in sequence order, four a beat, so the egress carries exactly the packets' records in stream order,
 with pad records where the rules above put them. A beat is sent only when its four records are written and its burst
@@ -189,9 +192,18 @@ hresetn      every hclk register to its reset value; a handshake in flight is ab
              domains keep running with their own registers.
 ===========  ============================================================================================
 
+Each reset pin is sampled by a two-stage synchroniser in its own domain only (``rx_rst_n`` in ``clk_rx``,
+``core_rst_n`` in ``clk_core``, ``hresetn`` in ``hclk``) and reaches the other domains that it acts on by a four-phase
+request and acknowledge handshake, so a pulse acts in all its domains or in none. Each clock must run while its reset
+is low and for four cycles after it rises, and ``clk_rx`` and ``clk_core`` must both run while either of ``rx_rst_n``
+and ``core_rst_n`` is low and until the FIFO's reset handshake has completed (Flagtail-TSD integration notes, section
+Resets).
+
 The slave takes AHB transfers from the third rising edge of ``hclk`` after ``hresetn`` rises, because the pin is
 synchronised first. A transfer whose address phase comes earlier is not taken: it completes with OKAY, read data zero
 and no effect. The system's bus master is expected to leave reset through its own synchroniser, so it starts none.
+A transfer in progress when ``hresetn`` falls is abandoned, and its write may or may not take effect. The aligner takes
+rx words from the second rising edge of ``clk_rx`` after ``rx_rst_n`` rises, because the pin is synchronised first.
 
 Either side of the FIFO in reset makes both sides reset, and the rx side drops and counts words until both sides
 are out of reset. No port accepts a transfer while the logic behind it is in reset: rx words are ignored while
@@ -211,7 +223,7 @@ address  name         access  domain    reset        fields
 0x000    ID           RO      hclk      0x5453_4401  block identifier
 0x004    STATUS       RO      hclk      see fields   0 rx domain in reset, 1 core domain in reset, 2 aligner locked, 3 context initialisation done
 0x008    IRQ_STATUS   W1C     hclk      0            0 FIFO drop, 1 alignment loss
-0x00C    IRQ_ENABLE   RW      hclk      0            bits 1:0; irq is the OR of IRQ_STATUS and IRQ_ENABLE
+0x00C    IRQ_ENABLE   RW      hclk      0            bits 1:0; irq is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE
 0x010    SCRATCH      RW      hclk      0            32 bits, no function
 0x100    RX_CTRL      RW      clk_rx    0x1          0 rx enable (rx_valid is ignored while 0), 1 resync (writes of 1 start a hunt, reads 0)
 0x104    RX_WORDS     RO      clk_rx    0            valid words taken while rx enable was 1
@@ -220,15 +232,21 @@ address  name         access  domain    reset        fields
 0x200    CORE_CTRL    RW      clk_core  0            0 clear the core counters (writes of 1, reads 0)
 0x204    PKTS_IN      RO      clk_core  0            packets given a sequence number
 0x208    RECORDS_OUT  RO      clk_core  0            non-pad records sent on the egress
-0x20C    FETCHES      RO      clk_core  0            context fetches
+0x20C    FETCHES      RO      clk_core  0            context fetches, one for each run whose context is not continued in the lane that queued
+                                                     its previous run. The count depends on the scheduler's timing.
 0x210    BEATS_OUT    RO      clk_core  0            beats sent on the egress
 =======  ===========  ======  ========  ===========  =============================================================================================
 
-Counters wrap. An access to an rx register while STATUS bit 0 is set, or to a core register while bit 1 is set, gets
-ERROR within two hclk cycles and starts no handshake. A handshake that is in flight when its far domain enters reset,
-or that has no acknowledge within 64 hclk cycles, ends with ERROR. A write ends only after the far domain has taken it.
-IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. If a write of 1 and a new
-event meet in one cycle, the bit stays set.
+Bits not listed read 0 and ignore writes. Counters wrap. An access to an rx register while STATUS bit 0 is set, or to
+a core register while bit 1 is set, gets ERROR within two hclk cycles and starts no handshake. A handshake that is in
+flight when its far domain enters reset, or that has no acknowledge within 64 hclk cycles, ends with ERROR. A write
+that ends with ERROR after the time-out may still take effect. A write that ends with OKAY ends only after the far
+domain has taken it.
+
+IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. Every event sets its bit while
+``hclk`` runs at 125 MHz or faster. Events while ``hclk`` is stopped or slower are counted but may not set it. An rx
+event shows in IRQ_STATUS within 16 clk_rx and 3 hclk cycles of the clk_rx edge at which it is counted. If a write of 1
+and a new event meet in one cycle, the bit stays set.
 
 Requests that meet
 ------------------

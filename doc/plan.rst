@@ -8,29 +8,35 @@ interface document.
 Units
 -----
 
-=============  ==========  ==================================================================  ===========================
-module         clock       function                                                            macros
-=============  ==========  ==================================================================  ===========================
-rx_align       clk_rx      input register, SYNC hunt at every byte position, rotation into
-                           FIFO words, loss detection, idle flush of a held packet
-rx_regs        clk_rx      RX_CTRL and the rx counters
-rx_fifo        both        two-clock FIFO, 128 x 128 bits, Gray pointers, loss mark per word    2 x fakeregfile_128x64
-decode_core    clk_core    parser, scheduler, lanes, reorder buffer, egress, core registers
-parser         clk_core    sequence numbers, runs, pads, idle flush, loss handling, header
-                           queue and packet queue
-ctx_sched      clk_core    binding table, lane choice, fetch pipeline, save register,          4 x fakeram7_64x256,
-                           forward, bank and history control, context initialisation           8 x fakeram_256x64
-lane           clk_core    lane queue, active and shadow slots, decode, record pairing
-rob            clk_core    reorder buffer of 1024 records, in-order release                    2 x fakeram_256x128
-axis_out       clk_core    egress register with a two-entry skid buffer
-core_regs      clk_core    CORE_CTRL and the core counters
-ahb_regs       hclk        AHB-Lite slave, hclk registers, handshakes to clk_rx and clk_core
-reg_bridge     far domain  far side of one register handshake
-occ            each        clock controller: functional leg, scan leg, capture pulse count
-=============  ==========  ==================================================================  ===========================
+===============  ==========  ==================================================================  ===========================
+module           clock       function                                                            macros
+===============  ==========  ==================================================================  ===========================
+rx_align         clk_rx      input register, SYNC hunt at every byte position, rotation into
+                             FIFO words, loss detection, idle flush of a held packet
+rx_regs          clk_rx      RX_CTRL and the rx counters
+rx_fifo          both        two-clock FIFO, 128 x 128 bits, Gray pointers, loss mark per word,  2 x fakeregfile_128x64
+                             a reset handshake from each side to the other
+decode_core      clk_core    parser, scheduler, lanes, reorder buffer, egress, core registers
+parser           clk_core    sequence numbers, runs, pads, idle flush, loss handling, header
+                             queue and packet queue
+ctx_sched        clk_core    binding table, lane choice, fetch pipeline, save register,          4 x fakeram7_64x256,
+                             forward, bank and history control, context initialisation           8 x fakeram_256x64
+lane             clk_core    lane queue, active and shadow slots, decode, record pairing
+rob              clk_core    reorder buffer of 1024 records, in-order release                    2 x fakeram_256x128
+axis_out         clk_core    egress register with a two-entry skid buffer
+core_regs        clk_core    CORE_CTRL and the core counters
+ahb_regs         hclk        AHB-Lite slave, hclk registers, handshakes to clk_rx and clk_core
+reg_bridge       far domain  far side of one register handshake
+reset_handshake  both        four-phase request and acknowledge that hands a reset sampled in
+                             one domain to another
+occ              each        clock controller: functional leg, scan leg, capture pulse count
+===============  ==========  ==================================================================  ===========================
 
 Wrappers hide every kit cell and macro: sram_64x256, sram_256x64, sram_256x128, fifo_ram_128x64, clock_gate, clock_mux
-and sync_2ff. No flop has an asynchronous reset.
+and sync_2ff. No flop has an asynchronous reset. Each reset pin is sampled by a sync_2ff in one domain only and
+reaches the other domains that it acts on through a reset_handshake (the hclk views of the rx and core resets, and
+each FIFO side to the other). Either reset resets both FIFO sides, and each side leaves reset only once the other side
+has acknowledged.
 
 Module boundaries
 -----------------
@@ -82,8 +88,8 @@ The parser holds the last packet of the open run until the next packet or the bu
 and then marks it with the fill and, at a flush, the pad pair that rounds the sequence to a multiple of four. The lane
 writes these pads itself. The parser stops reading (``fifo_ready`` low) when fewer than two header or packet queue
 entries are free, while the burst flush is due, and when more than 1012 sequence numbers are outstanding. Its idle
-count starts at the first cycle with ``fifo_valid`` low, and the flush is done in the cycle after the sixteenth such
-cycle.
+count is cleared in a cycle that takes a packet that gets a sequence number, or in which a word waits untaken, and
+counts every other cycle. The flush is done in the cycle after the sixteenth such cycle.
 
 A record leaves the lane's decode stage through a record register and is paired in the next cycle. A beat is read from
 the reorder buffer two cycles after its last pair is written and its burst has moved on, is registered, and reaches
@@ -478,11 +484,18 @@ recorded with that reason.
 
 Changes after the freeze:
 
-==========  ==========================================================================================================
-unit        change and reason
-==========  ==========================================================================================================
-axis_out    ``m_axis_tlast`` gets a synchronous reset to 0. The reset check (section Reset check) found it unknown after
-            every reset until the first beat, because it was loaded only with a beat. The testbench, the mutants and
-            coverage run again on the changed RTL in CI.
-==========  ==========================================================================================================
+=====================  ======================================================================================================
+unit                   change and reason
+=====================  ======================================================================================================
+axis_out               ``m_axis_tlast`` gets a synchronous reset to 0. The reset check (section Reset check) found it unknown
+                       after every reset until the first beat, because it was loaded only with a beat. The testbench, the
+                       mutants and coverage run again on the changed RTL in CI.
+flagtail_tsd, rx_fifo  Each reset pin is sampled in one domain only and handed to the others by handshake
+                       (reset_handshake), because a pin sampled separately in each domain lets a short pulse act in
+                       some domains and not in others.
+rx_align, rx_fifo      The first word written after each hunt carries a loss mark, because the packets hunted through
+                       may have changed a context's upper address bits.
+parser                 The burst end counts cycles without a packet that gets a sequence number, so that PAD and SYNC
+                       packets keep no burst open.
+=====================  ======================================================================================================
 
