@@ -2,6 +2,7 @@
   "top": "flagtail_tsd",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/reset_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/occ.sv",
@@ -25,21 +26,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_rx", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "flagtail_tsd_tb",
-    "files": ["tb/flagtail_tsd_tb.sv"],
+    "files": [
+      "tb/flagtail_tsd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,14 +86,31 @@
       "+test=core_reset",
       "+test=ahb",
       "+test=overflow",
-      "+test=realign"
+      "+test=realign",
+      "+test=reset_pulses,hunt_mark,pad_fill"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsd_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": 100.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": 100.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -77,6 +77,7 @@ class FifoWord:
     line: int
     extra: int
     region: str
+    mark: bool = False
 
 
 @dataclass
@@ -150,9 +151,12 @@ class Aligner:
         self.last_valid = None
         self.last_line = None
         self.last_region = None
+        self.hunt_mark = True
 
+    # the first word written after any hunt carries a loss mark
     def write(self, time, low, high, line, extra, region):
-        self.items.append(FifoWord(time, low, high, line, extra, region))
+        self.items.append(FifoWord(time, low, high, line, extra, region, self.hunt_mark))
+        self.hunt_mark = False
 
     def flush(self):
         if self.held is None:
@@ -177,6 +181,7 @@ class Aligner:
         self.held = None
         self.locked = False
         self.hunt_from = len(self.stream)
+        self.hunt_mark = True
 
     def word(self, time, line, data, sync, region):
         self.check_gap(time)
@@ -221,6 +226,7 @@ class Aligner:
                     self.held = None
                     self.locked = False
                     self.hunt_from = self.next_packet + 1
+                    self.hunt_mark = True
                     break
                 if self.held is None:
                     self.held = value
@@ -310,8 +316,14 @@ class Parser:
             self.previous_time = None
 
     def fifo_word(self, word):
-        if word.region == "dropped":
+        if word.mark or word.region == "dropped":
             self.loss_mark = True
+        if word.region == "dropped":
+            return
+
+        # a word of PAD and SYNC packets only takes no sequence number, so it neither keeps a burst open nor ends it
+        numbered = [value for value in (word.low, word.high) if packet_type(value) != PAD and value != SYNC]
+        if not numbered:
             return
 
         region = "exact" if word.region == "exact" else "lossy"
@@ -331,10 +343,8 @@ class Parser:
                 state.synced = False
             self.loss_mark = False
 
-        for value in (word.low, word.high):
+        for value in numbered:
             kind = packet_type(value)
-            if kind == PAD or value == SYNC:
-                continue
             context = packet_context(value)
             self.burst_open = True
             self.last_write = word

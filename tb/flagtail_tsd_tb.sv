@@ -5,7 +5,7 @@ module flagtail_tsd_tb;
   localparam int MAX_LINES = 8192;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_CANDIDATES = 8192;
-  localparam int MAX_RECEIVED = 8192;
+  localparam int MAX_RECEIVED = 16384;
 
   localparam logic [3:0] OP_WORD = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
@@ -604,6 +604,8 @@ module flagtail_tsd_tb;
   int expected_total = 0;
   int packets_sent = 0;
   int word_gap = 0;
+  int words_sent = 0;
+  realtime word_time = 0.0;
   logic [63:0] low_packet;
   bit low_waiting = 1'b0;
   bit sync_next = 1'b0;
@@ -704,6 +706,8 @@ module flagtail_tsd_tb;
 
   task automatic send_word(input logic [127:0] data);
     @(posedge clk_rx);
+    word_time = $realtime;
+    words_sent++;
     rx_data <= data;
     rx_valid <= 1'b1;
     rx_sync <= sync_next;
@@ -1398,9 +1402,665 @@ module flagtail_tsd_tb;
       fail($sformatf("%0d beats after the core resets, %0d expected", received, meta[0]));
   endtask
 
+  // the first word written after a hunt carries a loss mark, so a short address in it is unsynced
+  localparam logic [7:0] HUNT_OTHER = 8'h5E;
+  localparam logic [47:0] HUNT_KEPT = 48'h1111_4000_0000;
+  localparam logic [47:0] HUNT_LOST = 48'h2222_0000_0000;
+  localparam logic [23:0] HUNT_LOW = 24'h12_3456;
+  localparam logic [47:0] HUNT_JOINED = {HUNT_KEPT[47:24], HUNT_LOW};
+
+  function automatic logic [63:0] short_address(input int context_id, input logic [1:0] size, input logic [23:0] low);
+    return make_packet(context_id, 4'd3, {2'b00, size, 24'd0, low});
+  endfunction
+
+  task automatic check_address(input int context_id, input logic [3:0] flags, input logic [47:0] address,
+                               input string after);
+    int slot;
+    logic [63:0] value;
+    slot = find_record(context_id, 4'd1);
+    if (slot < 0) begin
+      fail($sformatf("no address record of context %0d after %s", context_id, after));
+      return;
+    end
+    value = record_of(received_data[slot / 4], slot % 4);
+    if (value !== {8'(context_id), 4'd1, flags, address})
+      fail($sformatf("short address of context %0d after %s gave %016h, expected flags %04b and value %012h",
+                     context_id, after, value, flags, address));
+  endtask
+
+  task automatic run_hunt_mark();
+    states_clear();
+    clear_received();
+    word_gap = 0;
+
+    // a reserved type, then a full address hunted through before the pattern
+    start_stream();
+    put(make_packet(8'h31, 4'd2, {4'd0, HUNT_KEPT}));
+    put(make_packet(HUNT_OTHER, 4'd6, 52'h77), NEVER);
+    put(make_packet(8'h6D, 4'd9, 52'h3333_3333_3333));
+    put(make_packet(8'h31, 4'd2, {4'd0, HUNT_LOST}), NEVER);
+    put(SYNC_PACKET);
+    states_unsync();
+    put(short_address(8'h31, 2'd1, HUNT_LOW));
+    end_stream(100);
+    wait_quiet(200);
+    check_address(8'h31, 4'b0101, HUNT_JOINED, "a loss of alignment");
+    reg_check(ALIGN_LOSS, 32'd1);
+
+    // rx_sync on the word of the lost address
+    start_stream();
+    states_unsync();
+    put(make_packet(8'h32, 4'd2, {4'd0, HUNT_KEPT}));
+    put(make_packet(HUNT_OTHER, 4'd6, 52'h77), NEVER);
+    sync_next = 1'b1;
+    put(make_packet(8'h32, 4'd2, {4'd0, HUNT_LOST}), NEVER);
+    put(SYNC_PACKET);
+    states_unsync();
+    put(short_address(8'h32, 2'd1, HUNT_LOW));
+    end_stream(100);
+    wait_quiet(200);
+    check_address(8'h32, 4'b0101, HUNT_JOINED, "rx_sync");
+
+    // resync written while the stream is idle
+    start_stream();
+    states_unsync();
+    put(make_packet(8'h33, 4'd2, {4'd0, HUNT_KEPT}));
+    put(make_packet(HUNT_OTHER, 4'd6, 52'h77));
+    end_stream(60);
+    reg_write(RX_CTRL, 32'h3);
+    put(make_packet(8'h33, 4'd2, {4'd0, HUNT_LOST}), NEVER);
+    put(SYNC_PACKET);
+    states_unsync();
+    put(short_address(8'h33, 2'd1, HUNT_LOW));
+    end_stream(100);
+    wait_quiet(200);
+    check_address(8'h33, 4'b0101, HUNT_JOINED, "a resync");
+
+    // a loss in the high half. the word written in the same cycle holds only packets from before it, so its short
+    // address is still synced
+    put(64'h0);
+    start_stream();
+    states_unsync();
+    put(make_packet(8'h34, 4'd2, {4'd0, HUNT_KEPT}));
+    put(make_packet(HUNT_OTHER, 4'd6, 52'h77));
+    put(short_address(8'h34, 2'd0, 24'h00_BEEF));
+    put(make_packet(8'h6D, 4'd9, 52'h3333_3333_3333));
+    put(make_packet(8'h34, 4'd2, {4'd0, HUNT_LOST}), NEVER);
+    put(SYNC_PACKET);
+    states_unsync();
+    put(short_address(8'h34, 2'd1, HUNT_LOW));
+    end_stream(100);
+    wait_quiet(200);
+    check_address(8'h34, 4'b0101, HUNT_JOINED, "a loss in the high half");
+
+    check_lossy(0, received, 1'b1, expected_total);
+    reg_check(ALIGN_LOSS, 32'd2);
+    reg_check(RX_DROPS, 32'd0);
+    reg_check(PKTS_IN, nonpad_in(0, received));
+  endtask
+
+  // PAD packets of any context and payload, or SYNC packets, in every clk_rx cycle after a burst
+  localparam int FILL_WORDS = 100;
+
+  task automatic run_pad_fill();
+    realtime entered;
+    realtime latency;
+    realtime worst;
+    int first;
+    int context_id;
+    bit pending;
+    logic [63:0] fill;
+    string filler;
+    states_clear();
+    clear_received();
+    word_gap = 0;
+    worst = 0.0;
+    start_stream();
+
+    for (int pass = 0; pass < 2; pass++)
+      for (int size = 1; size <= 9; size++) begin
+        filler = pass ? "SYNC" : "PAD";
+        first = received;
+        context_id = 16 + int'(next_random() % 8);
+        for (int p = 0; p < size; p++) begin
+          if (next_random() % 3 == 0)
+            context_id = 16 + int'(next_random() % 8);
+          put(random_packet(context_id));
+        end
+        pending = low_waiting;
+        entered = word_time + RX_PERIOD;
+
+        for (int p = 0; p < 2 * FILL_WORDS; p++) begin
+          if (pass == 0)
+            fill = make_packet(int'(next_random() % 256), 4'd0, {next_random()[19:0], next_random()});
+          else
+            fill = SYNC_PACKET;
+          put(fill);
+          if (p == 0 && pending)
+            entered = word_time + RX_PERIOD;
+        end
+        send_idle(60);
+        wait_quiet(100);
+
+        if (received == first || !received_last[received - 1]) begin
+          fail($sformatf("no last beat for a burst of %0d packets followed by %s packets", size, filler));
+          continue;
+        end
+        latency = received_time[received - 1] - entered;
+        if (latency > worst)
+          worst = latency;
+        if (latency > 64.0 * core_period)
+          fail($sformatf("last beat of a burst of %0d packets and %s fill sent %.1f core cycles after its last packet",
+                         size, filler, latency / core_period));
+      end
+
+    check_lossy(0, received, 1'b1, expected_total);
+    reg_check(RX_DROPS, 32'd0);
+    reg_check(PKTS_IN, nonpad_in(0, received));
+    $display("%s: last beat of a burst at most %.1f core cycles after its last packet", test_name, worst / core_period);
+  endtask
+
+  // short reset pulses in traffic. every packet is a full address with a tag of its own, so that a record sent twice
+  // or out of order shows at once
+  localparam int TAGS = 65536;
+  localparam logic [15:0] TAG_BASE = 16'hC35A;
+
+  logic [7:0] tag_context [TAGS];
+  realtime tag_time [TAGS];
+  bit tag_required [TAGS];
+  int tags_sent = 0;
+  int tag_next = 0;
+  int tag_run_left = 0;
+  int tag_run_context = -1;
+
+  // no zero byte, so the traffic never holds the SYNC pattern
+  function automatic logic [47:0] tag_address(input int tag);
+    return {TAG_BASE, 2'b01, 6'(tag >> 18), 2'b01, 6'(tag >> 12), 2'b01, 6'(tag >> 6), 2'b01, 6'(tag)};
+  endfunction
+
+  function automatic int address_tag(input logic [47:0] address);
+    return int'({address[29:24], address[21:16], address[13:8], address[5:0]});
+  endfunction
+
+  // runs of 1 to 6 packets. idle_per_five of every five words are followed by an idle cycle, so the default gives
+  // about 0.7 words a clk_rx cycle. with sync_every set, every so many packets is a SYNC packet, which neither ends
+  // nor joins a run and lets the aligner lock again within two words of an rx reset
+  task automatic tagged_traffic(input int words, input int idle_per_five = 2, input int sync_every = 0);
+    int next_context;
+    bit sync;
+    for (int p = 0; p < 2 * words; p++) begin
+      sync = sync_every > 0 && p % sync_every == 0;
+      if (!sync && tag_run_left == 0) begin
+        do
+          next_context = int'(next_random() % 256);
+        while (next_context == tag_run_context);
+        tag_run_context = next_context;
+        tag_run_left = 1 + int'(next_random() % 6);
+      end
+      if (low_waiting)
+        word_gap = (next_random() % 5 < 32'(5 - idle_per_five)) ? 0 : 1;
+      if (sync) begin
+        put(SYNC_PACKET);
+        continue;
+      end
+      tag_run_left--;
+      tag_context[tags_sent] = 8'(tag_run_context);
+      tag_time[tags_sent] = $realtime;
+      tag_required[tags_sent] = 1'b0;
+      put(make_packet(tag_run_context, 4'd2, {4'd0, tag_address(tags_sent)}), NEVER);
+      tags_sent++;
+    end
+    word_gap = 0;
+  endtask
+
+  // every record must be the next tag or a later one, and no required tag may be skipped. checking stops at the
+  // first fault of a stream
+  task automatic check_tags(input int first_beat, input int last_beat);
+    check_stream(first_beat, last_beat);
+    tag_next = tags_sent;
+  endtask
+
+  task automatic check_stream(input int first_beat, input int last_beat);
+    logic [63:0] value;
+    int tag;
+    for (int b = first_beat; b < last_beat; b++)
+      for (int k = 0; k < 4; k++) begin
+        value = record_of(received_data[b], k);
+        if (value == 64'h0)
+          continue;
+        tag = address_tag(value[47:0]);
+        if (value[55:32] != {8'h10, TAG_BASE} || tag >= tags_sent || value[47:0] != tag_address(tag)
+            || value[63:56] != tag_context[tag]) begin
+          fail($sformatf("egress beat %0d slot %0d holds %016h, which no packet gave", b, k, value));
+          return;
+        end
+        if (tag < tag_next) begin
+          fail($sformatf("record of packet %0d sent again or out of order at egress beat %0d, after packet %0d", tag, b,
+                         tag_next - 1));
+          return;
+        end
+        for (int t = tag_next; t < tag; t++)
+          if (tag_required[t]) begin
+            fail($sformatf("record of packet %0d lost, egress beat %0d holds packet %0d", t, b, tag));
+            return;
+          end
+        tag_next = tag + 1;
+      end
+    for (int t = tag_next; t < tags_sent; t++)
+      if (tag_required[t]) begin
+        fail($sformatf("record of packet %0d never sent", t));
+        return;
+      end
+  endtask
+
+  int base_packets = 0;
+  int base_records = 0;
+  int base_beats = 0;
+  int base_words = 0;
+  int base_drops = 0;
+  int pulses_acted [2] = '{0, 0};
+
+  task automatic pulse_counters();
+    read_counter(PKTS_IN, base_packets);
+    read_counter(RECORDS_OUT, base_records);
+    read_counter(BEATS_OUT, base_beats);
+    read_counter(RX_WORDS, base_words);
+    read_counter(RX_DROPS, base_drops);
+  endtask
+
+  // a pulse that acted must show in each domain of its reset, one that did not must show in none
+  task automatic reset_pulse(input bit core, input real length, input real offset);
+    realtime start;
+    realtime settled;
+    bit done;
+    bit init_seen;
+    bit error_seen;
+    bit acted;
+    int first_beat;
+    int first_tag;
+    int words_before;
+    int words_at_pulse;
+    int words_after;
+    int nonpad_all;
+    int nonpad_after;
+    int beats_after;
+    int packets;
+    int records;
+    int beats;
+    int words;
+    int drops;
+    int loss;
+    int expected;
+    string pin;
+    string outcome;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit error;
+    int cycles;
+
+    pin = core ? "core_rst_n" : "rx_rst_n";
+    first_beat = received;
+    first_tag = tags_sent;
+    words_before = words_sent;
+    start = 0.0;
+    done = 1'b0;
+    init_seen = 1'b0;
+    error_seen = 1'b0;
+
+    start_stream();
+    tagged_traffic(40);
+    fork
+      begin
+        tagged_traffic(30);
+        end_stream(40);
+      end
+      begin
+        repeat (10) @(posedge clk_rx);
+        if (core)
+          @(posedge clk_core);
+        else
+          @(posedge clk_rx);
+        #(offset);
+        start = $realtime;
+        words_at_pulse = words_sent;
+        if (core)
+          core_rst_n <= 1'b0;
+        else
+          rx_rst_n <= 1'b0;
+        #(length);
+        if (core)
+          core_rst_n <= 1'b1;
+        else
+          rx_rst_n <= 1'b1;
+        done = 1'b1;
+      end
+      // the hclk view of a reset lasts a few hclk cycles, so the far domain is read back to back while it crosses.
+      // STATUS is then polled until well after the context initialisation
+      begin
+        while (!done || $realtime < start + 80.0) begin
+          ahb_transfer(1'b0, core ? PKTS_IN : RX_WORDS, 3'd2, 32'h0, data, error, cycles);
+          error_seen |= error;
+        end
+        while ($realtime < start + 400.0) begin
+          ahb_transfer(1'b0, STATUS, 3'd2, 32'h0, status, error, cycles);
+          init_seen |= !status[3];
+        end
+      end
+    join
+    wait_init();
+    wait_quiet(150);
+
+    read_counter(PKTS_IN, packets);
+    read_counter(RECORDS_OUT, records);
+    read_counter(BEATS_OUT, beats);
+    read_counter(RX_WORDS, words);
+    read_counter(RX_DROPS, drops);
+    read_counter(ALIGN_LOSS, loss);
+    settled = start + length + 4.0 * core_period;
+    words_after = words_sent - words_at_pulse;
+    nonpad_all = nonpad_in(first_beat, received);
+    nonpad_after = 0;
+    beats_after = 0;
+    for (int b = first_beat; b < received; b++)
+      if (received_time[b] > settled) begin
+        beats_after++;
+        nonpad_after += nonpad_in(b, b + 1);
+      end
+
+    // a core pulse that acted holds STATUS bit 3 low for the initialisation, an rx pulse restarts RX_WORDS
+    acted = core ? init_seen : words != base_words + words_sent - words_before;
+    outcome = acted ? "acted" : "did not act";
+    if (core) begin
+      expected = acted ? nonpad_after : base_packets + nonpad_all;
+      if (packets != expected)
+        fail($sformatf("%s pulse of %.2f ns %s: PKTS_IN %0d, expected %0d", pin, length, outcome, packets, expected));
+      expected = acted ? nonpad_after : base_records + nonpad_all;
+      if (records != expected)
+        fail($sformatf("%s pulse of %.2f ns %s: RECORDS_OUT %0d, expected %0d", pin, length, outcome, records,
+                       expected));
+      expected = acted ? beats_after : base_beats + received - first_beat;
+      if (beats != expected)
+        fail($sformatf("%s pulse of %.2f ns: BEATS_OUT %0d, expected %0d", pin, length, beats, expected));
+      if (words != base_words + words_sent - words_before)
+        fail($sformatf("%s pulse of %.2f ns changed RX_WORDS", pin, length));
+      if (acted && drops - base_drops > words_after)
+        fail($sformatf("%s pulse of %.2f ns: %0d words dropped, %0d sent after it", pin, length, drops - base_drops,
+                       words_after));
+    end
+    else begin
+      if (packets != base_packets + nonpad_all || records != base_records + nonpad_all)
+        fail($sformatf("%s pulse of %.2f ns: PKTS_IN %0d and RECORDS_OUT %0d, expected %0d and %0d", pin, length,
+                       packets, records, base_packets + nonpad_all, base_records + nonpad_all));
+      if (init_seen)
+        fail($sformatf("%s pulse of %.2f ns started the context initialisation", pin, length));
+      if (acted && (words > words_after || drops > words_after || loss != 0))
+        fail($sformatf("%s pulse of %.2f ns: RX_WORDS %0d, RX_DROPS %0d and ALIGN_LOSS %0d after it, %0d words sent",
+                       pin, length, words, drops, loss, words_after));
+    end
+    if (acted && !error_seen)
+      fail($sformatf("%s pulse of %.2f ns acted but no access to its domain got ERROR", pin, length));
+    if (!acted && error_seen)
+      fail($sformatf("%s pulse of %.2f ns did not act but an access to its domain got ERROR", pin, length));
+    if (!acted && drops != base_drops)
+      fail($sformatf("%s pulse of %.2f ns did not act but %0d words were dropped", pin, length, drops - base_drops));
+
+    // longer than a period of the clock that samples the pin, so it spans a rising edge
+    if (!acted && length >= (core ? 1.0 : 1.4))
+      fail($sformatf("%s pulse of %.2f ns did not act", pin, length));
+
+    // records sent well before the pulse are kept, and every record is kept from a pulse that did not act
+    for (int t = first_tag; t < tags_sent; t++)
+      tag_required[t] = !acted || tag_time[t] < start - 100.0;
+    check_tags(first_beat, received);
+    pulses_acted[core] += acted;
+    $display("%s: %s low %.2f ns at %.3f ns %s, %0d of %0d records delivered", test_name, pin, length, start, outcome,
+             nonpad_all, tags_sent - first_tag);
+    pulse_counters();
+  endtask
+
+  task automatic reset_low(input bit core, input real length);
+    if (core)
+      core_rst_n <= 1'b0;
+    else
+      rx_rst_n <= 1'b0;
+    #(length);
+    if (core)
+      core_rst_n <= 1'b1;
+    else
+      rx_rst_n <= 1'b1;
+  endtask
+
+  // two pulses in dense traffic, the second falling gap cycles of the first pin's clock after the first rises. the
+  // pair is judged as one, so a domain that either pulse acted in must show it in its counters and in STATUS
+  int pairs_acted = 0;
+
+  task automatic reset_pair(input bit first_core, input bit second_core, input real first_length,
+                            input real second_length, input int gap, input real offset, input int idle_per_five);
+    bit core [2];
+    real length [2];
+    realtime start [2];
+    int words_at_pulse [2];
+    bit done;
+    bit rx_seen;
+    bit core_seen;
+    bit init_seen;
+    bit has_rx;
+    bit has_core;
+    bit rx_acted;
+    bit core_acted;
+    int first_rx;
+    int first_core_pulse;
+    int last_core_pulse;
+    int first_beat;
+    int first_tag;
+    int words_before;
+    int rx_words_after;
+    int core_words_after;
+    int nonpad_all;
+    int nonpad_after;
+    int beats_after;
+    int packets;
+    int records;
+    int beats;
+    int words;
+    int drops;
+    int loss;
+    int expected;
+    realtime settled;
+    string pin [2];
+    string unit;
+    string pair;
+    string outcome;
+    logic [31:0] status;
+
+    core = '{first_core, second_core};
+    length = '{first_length, second_length};
+    has_core = first_core || second_core;
+    has_rx = !first_core || !second_core;
+    first_rx = first_core ? 1 : 0;
+    first_core_pulse = first_core ? 0 : 1;
+    last_core_pulse = second_core ? 1 : 0;
+    for (int p = 0; p < 2; p++)
+      pin[p] = core[p] ? "core_rst_n" : "rx_rst_n";
+    unit = (gap == 1) ? "cycle" : "cycles";
+    pair = $sformatf("%s %.2f ns and %s %.2f ns %0d %s apart", pin[0], first_length, pin[1], second_length, gap,
+                     unit);
+    first_beat = received;
+    first_tag = tags_sent;
+    words_before = words_sent;
+    start = '{0.0, 0.0};
+    done = 1'b0;
+    rx_seen = 1'b0;
+    core_seen = 1'b0;
+    init_seen = 1'b0;
+
+    // the lead traffic runs long enough that some records are sent more than 100 ns before the pair
+    start_stream();
+    tagged_traffic(80, idle_per_five, 4);
+    fork
+      begin
+        tagged_traffic(50, idle_per_five, 4);
+        end_stream(40);
+      end
+      begin
+        repeat (10) @(posedge clk_rx);
+        if (first_core)
+          @(posedge clk_core);
+        else
+          @(posedge clk_rx);
+        #(offset);
+        for (int p = 0; p < 2; p++) begin
+          if (p == 1)
+            #(gap * (first_core ? core_period : RX_PERIOD));
+          start[p] = $realtime;
+          words_at_pulse[p] = words_sent;
+          reset_low(core[p], length[p]);
+        end
+        done = 1'b1;
+      end
+      // STATUS is read back to back, which samples the hclk view of either reset several times while it crosses
+      begin
+        while (!done || $realtime < start[1] + 120.0) begin
+          reg_read(STATUS, status);
+          rx_seen |= status[0];
+          core_seen |= status[1];
+          init_seen |= !status[3];
+        end
+      end
+    join
+    wait_init();
+    wait_quiet(150);
+
+    read_counter(PKTS_IN, packets);
+    read_counter(RECORDS_OUT, records);
+    read_counter(BEATS_OUT, beats);
+    read_counter(RX_WORDS, words);
+    read_counter(RX_DROPS, drops);
+    read_counter(ALIGN_LOSS, loss);
+    rx_words_after = words_sent - words_at_pulse[first_rx];
+    core_words_after = words_sent - words_at_pulse[first_core_pulse];
+    settled = start[last_core_pulse] + length[last_core_pulse] + 4.0 * core_period;
+    nonpad_all = nonpad_in(first_beat, received);
+    nonpad_after = 0;
+    beats_after = 0;
+    for (int b = first_beat; b < received; b++)
+      if (received_time[b] > settled) begin
+        beats_after++;
+        nonpad_after += nonpad_in(b, b + 1);
+      end
+
+    rx_acted = has_rx && words != base_words + words_sent - words_before;
+    core_acted = has_core && init_seen;
+    if (rx_acted && core_acted)
+      outcome = "acted in rx and core";
+    else if (rx_acted)
+      outcome = "acted in rx";
+    else if (core_acted)
+      outcome = "acted in core";
+    else
+      outcome = "did not act";
+
+    // core domain
+    if (!has_core && init_seen)
+      fail($sformatf("pair of %s started the context initialisation", pair));
+    if (!has_rx && words != base_words + words_sent - words_before)
+      fail($sformatf("pair of %s changed RX_WORDS", pair));
+    expected = core_acted ? nonpad_after : base_packets + nonpad_all;
+    if (packets != expected)
+      fail($sformatf("pair of %s %s: PKTS_IN %0d, expected %0d", pair, outcome, packets, expected));
+    expected = core_acted ? nonpad_after : base_records + nonpad_all;
+    if (records != expected)
+      fail($sformatf("pair of %s %s: RECORDS_OUT %0d, expected %0d", pair, outcome, records, expected));
+    expected = core_acted ? beats_after : base_beats + received - first_beat;
+    if (beats != expected)
+      fail($sformatf("pair of %s %s: BEATS_OUT %0d, expected %0d", pair, outcome, beats, expected));
+
+    // rx domain. an rx reset restarts RX_DROPS, and words dropped during a core reset count from there
+    if (rx_acted && (words > rx_words_after || drops > rx_words_after || loss != 0))
+      fail($sformatf("pair of %s %s: RX_WORDS %0d, RX_DROPS %0d and ALIGN_LOSS %0d, %0d words sent after it",
+                     pair, outcome, words, drops, loss, rx_words_after));
+    if (!rx_acted && core_acted && drops - base_drops > core_words_after)
+      fail($sformatf("pair of %s %s: %0d words dropped, %0d sent after it", pair, outcome, drops - base_drops,
+                     core_words_after));
+    if (!rx_acted && !core_acted && drops != base_drops)
+      fail($sformatf("pair of %s did not act, but %0d words were dropped", pair, drops - base_drops));
+
+    // hclk view
+    if (rx_acted && !rx_seen)
+      fail($sformatf("pair of %s %s, but STATUS bit 0 was never read as 1", pair, outcome));
+    if (!rx_acted && rx_seen)
+      fail($sformatf("pair of %s %s, but STATUS bit 0 was read as 1", pair, outcome));
+    if (core_acted && !core_seen)
+      fail($sformatf("pair of %s %s, but STATUS bit 1 was never read as 1", pair, outcome));
+    if (!core_acted && core_seen)
+      fail($sformatf("pair of %s %s, but STATUS bit 1 was read as 1", pair, outcome));
+
+    for (int p = 0; p < 2; p++)
+      if (length[p] >= (core[p] ? 1.0 : 1.4) && !(core[p] ? core_acted : rx_acted))
+        fail($sformatf("pair of %s: pulse %0d did not act", pair, p + 1));
+
+    $display("%s: pair of %s at %.3f ns %s, %0d of %0d records delivered", test_name, pair, start[0], outcome,
+             nonpad_all, tags_sent - first_tag);
+    for (int t = first_tag; t < tags_sent; t++)
+      tag_required[t] = !(rx_acted || core_acted) || tag_time[t] < start[0] - 100.0;
+    check_tags(first_beat, received);
+    pairs_acted += rx_acted || core_acted;
+    pulse_counters();
+  endtask
+
+  task automatic run_reset_pulses();
+    real core_lengths [12] = '{0.25, 0.4, 0.55, 0.7, 0.8, 0.9, 1.0, 1.0, 1.1, 1.2, 1.5, 2.0};
+    real rx_lengths [12] = '{0.3, 0.5, 0.7, 0.9, 1.0, 1.2, 1.4, 1.8, 2.5, 2.5, 3.0, 4.0};
+    real core_pair_lengths [8] = '{0.3, 0.5, 0.7, 0.9, 1.0, 1.2, 1.5, 2.0};
+    real rx_pair_lengths [8] = '{0.3, 0.5, 0.8, 1.1, 1.4, 1.6, 1.8, 2.0};
+    bit first_cores [4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    bit second_cores [4] = '{1'b0, 1'b1, 1'b1, 1'b0};
+    real phase;
+    real first_length;
+    real second_length;
+    int index;
+    int pick;
+    int first_beat;
+    clear_received();
+    pulse_counters();
+    for (int i = 0; i < 12; i++) begin
+      phase = 0.05 + 0.37 * i;
+      phase = phase - $floor(phase);
+      reset_pulse(1'b1, core_lengths[i], phase * core_period);
+      reset_pulse(1'b0, rx_lengths[i], phase * RX_PERIOD);
+    end
+
+    // pairs of pulses, each gap at two phases. in the first pass every pulse is long enough to act
+    for (int pass = 0; pass < 2; pass++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int gap = 1; gap <= 20; gap++) begin
+          index = 80 * pass + 20 * kind + gap - 1;
+          phase = 0.05 + 0.37 * index;
+          phase = phase - $floor(phase);
+          pick = 4 * (1 - pass) + gap % 4;
+          first_length = first_cores[kind] ? core_pair_lengths[pick] : rx_pair_lengths[pick];
+          pick = 4 * (1 - pass) + (gap + 1) % 4;
+          second_length = second_cores[kind] ? core_pair_lengths[pick] : rx_pair_lengths[pick];
+          reset_pair(first_cores[kind], second_cores[kind], first_length, second_length, gap,
+                     phase * (first_cores[kind] ? core_period : RX_PERIOD), index % 3);
+        end
+
+    // every record of a last stream is kept
+    first_beat = received;
+    start_stream();
+    tagged_traffic(40);
+    end_stream(40);
+    wait_quiet(150);
+    for (int t = tag_next; t < tags_sent; t++)
+      tag_required[t] = 1'b1;
+    check_tags(first_beat, received);
+    $display("%s: %0d of 12 core_rst_n pulses and %0d of 12 rx_rst_n pulses acted, %0d of 160 pairs acted", test_name,
+             pulses_acted[1], pulses_acted[0], pairs_acted);
+  endtask
+
   // watchdog
   initial begin
-    #60us;
+    #300us;
     fail("watchdog");
     finish_run();
   end
@@ -1408,41 +2068,69 @@ module flagtail_tsd_tb;
   initial begin
     real period;
     logic [31:0] drops;
+    string tests;
+    int first;
+    int next;
 
-    void'($value$plusargs("test=%s", test_name));
+    tests = test_name;
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period) && period > 0.1) begin
       core_period = period;
       core_high = $floor(period * 500.0) / 1000.0;
       core_low = period - core_high;
     end
-    case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
-
-    meta[15] = '0;
-    $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
-    $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
-    $readmemh({"tests/cases/", case_name, "/egress.hex"}, expected);
-    $readmemh({"tests/cases/", case_name, "/candidates.hex"}, candidates);
-    if (meta[15] !== MAGIC) begin
-      fail({"no case files for ", case_name});
-      finish_run();
-    end
     lfsr = 16'hACE1 ^ 16'(seed * 40503);
     if (lfsr == 16'h0)
       lfsr = 16'h1;
 
-    // reset every domain with its clock running
-    #50.0;
-    core_rst_n = 1'b1;
-    rx_rst_n = 1'b1;
-    hresetn = 1'b1;
-    repeat (8) @(posedge hclk);
-    wait_init();
-    monitor_on = 1'b1;
-    hold_check_on = 1'b1;
-    ready_mode = READY_ALWAYS;
-    repeat (4) @(posedge clk_core);
+    // a list separated by commas runs its tests in turn, each from a reset of every domain
+    for (first = 0; first < tests.len(); first = next + 1) begin
+      next = first;
+      while (next < tests.len() && tests[next] != ",")
+        next++;
+      test_name = tests.substr(first, next - 1);
+      case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
 
+      // the directed tests keep their own expected records
+      if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill") begin
+        meta[15] = '0;
+        $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
+        $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
+        $readmemh({"tests/cases/", case_name, "/egress.hex"}, expected);
+        $readmemh({"tests/cases/", case_name, "/candidates.hex"}, candidates);
+        if (meta[15] !== MAGIC) begin
+          fail({"no case files for ", case_name});
+          finish_run();
+        end
+      end
+
+      // reset every domain with its clock running
+      monitor_on = 1'b0;
+      hold_check_on = 1'b0;
+      ready_mode = READY_HOLD;
+      core_rst_n = 1'b0;
+      rx_rst_n = 1'b0;
+      hresetn = 1'b0;
+      #50.0;
+      core_rst_n = 1'b1;
+      rx_rst_n = 1'b1;
+      hresetn = 1'b1;
+      repeat (8) @(posedge hclk);
+      wait_init();
+      line_pointer = 0;
+      received = 0;
+      monitor_on = 1'b1;
+      hold_check_on = 1'b1;
+      ready_mode = READY_ALWAYS;
+      repeat (4) @(posedge clk_core);
+
+      run_test();
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": begin
         run_stream(1'b1, 1'b1);
@@ -1471,9 +2159,11 @@ module flagtail_tsd_tb;
       "core_reset": run_core_reset();
       "ahb": run_ahb();
       "overflow": run_overflow();
+      "reset_pulses": run_reset_pulses();
+      "hunt_mark": run_hunt_mark();
+      "pad_fill": run_pad_fill();
       default: fail({"unknown test ", test_name});
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
