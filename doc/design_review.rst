@@ -6,7 +6,8 @@ scheduler and the FIFO, resets and mode changes, and the area, clock and timing 
 Each fault that could be shown with a failing case is listed below with the fix now in the design and the test or run
 that covers it. A second pass over the revised plan found five more cases (R1 to R5), which are listed the same way.
 The first routed layout gave five more (L1 to L5), and the floorplan that L1 asked for was reviewed in the same way
-before its first run (F1 to F7).
+before its first run (F1 to F7). The reset handshakes that replaced a synchroniser of every reset pin in every domain, and
+the loss mark after a hunt, were reviewed in the same way before their layout (H1 to H5).
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -238,3 +239,36 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - minor
      - Figures restated in the plan.
      - none needed
+   * - H1
+     - Two ``rx_rst_n`` pulses about six ``clk_rx`` cycles apart while words flow. The second comes while the first
+       handshake's acknowledge is still returning, so the write side clears its pointers but cannot raise a new
+       request, and the read side reads four words a second time.
+     - serious
+     - The far side also stays in reset while the handshake's pending flag is seen. The flag changes in the same
+       cycle as the pointers.
+     - reset_pulses (pairs of pulses)
+   * - H2
+     - A one-cycle ``rx_rst_n`` pulse with ``clk_core`` stopped just after it. The write side stays in reset until
+       ``clk_core`` returns the acknowledge, and every word is dropped, while the integration notes asked for
+       ``clk_core`` only while a reset is low.
+     - moderate
+     - The integration notes require both FIFO clocks to run until the handshake has completed, and give its length.
+     - none needed
+   * - H3
+     - All resets asserted, ``core_rst_n`` released 20 ns before ``rx_rst_n``. The read side leaves reset before the
+       write side, against the integration notes' order rule, though with the write pointer held at 0 it only sees
+       the FIFO empty.
+     - minor
+     - The order rule is replaced by the handshake rule.
+     - none needed
+   * - H4
+     - A one-cycle ``core_rst_n`` pulse in traffic. The rx side writes for up to four more ``clk_rx`` cycles before the
+       request reaches it, and those words are emptied with the FIFO without a drop count.
+     - minor
+     - None. The core reset clears every context, so no record depends on them. The interface states it.
+     - reset_pulses
+   * - H5
+     - The interface and the plan still gave the old rules for the loss mark and the burst end.
+     - minor
+     - Both documents give the new rules.
+     - hunt_mark, pad_fill

@@ -141,12 +141,13 @@ Crossing FIFO
 -------------
 
 The FIFO holds 128 words. A word that arrives when the FIFO is full, or while the core side is in reset, is dropped
-and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. The next word written after any drop, the first word written
-after any hunt (a loss of alignment, rx_sync or a resync) and the first word written after a reset of the rx side carry
-a loss mark. A word written in the cycle of a loss that holds only packets from before the bad packet is not marked. At
-a loss mark the parser forgets which contexts are synced: the first packet of each context after the mark is decoded
-with synced cleared first. This keeps a short address after a gap from being joined to upper bits that may have changed
-in the lost words.
+and counted in RX_DROPS, and IRQ_STATUS bit 0 is set. Words written in the last four ``clk_rx`` cycles or fewer
+before a core reset reaches the rx side are emptied with the FIFO and not counted. The next word written after any
+drop, the first word written after any hunt (a loss of alignment, rx_sync or a resync) and the first word written
+after a reset of the rx side carry a loss mark. A word written in the cycle of a loss that holds only packets from
+before the bad packet is not marked. At a loss mark the parser forgets which contexts are synced: the first packet
+of each context after the mark is decoded with synced cleared first. This keeps a short address after a gap from
+being joined to upper bits that may have changed in the lost words.
 
 Sequence, runs and pads
 -----------------------
