@@ -23,7 +23,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc
-SYNTH_INPUTS := design.json $(RTL) $(CONSTRAINTS) flow/config.mk
+SYNTH_INPUTS := $(STAMPS)/design_sources.txt $(RTL) $(CONSTRAINTS) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/store.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/store.mk flow/scan.tcl flow/place.tcl flow/resize.tcl flow/pins.tcl
 CTS_INPUTS := flow/clock.mk flow/cts_pre.tcl flow/cts_trunk.tcl flow/cts.tcl $(CONSTRAINTS) constraints/flow_tree.sdc
@@ -40,7 +40,10 @@ endef
 # synthesis
 synth: $(STAMPS)/synth.done
 
+# of design.json only the top and the sources feed synthesis, so the bench list does not
 $(STAMPS)/synth.inputs: FORCE
+	@mkdir -p $(STAMPS)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(design["top"]); print("\n".join(design["files"]))' design.json > $(STAMPS)/design_sources.txt
 	$(call stamp,$(SYNTH_INPUTS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
