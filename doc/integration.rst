@@ -196,7 +196,7 @@ from ``scan_in`` holds the bit shifted in and one at an odd position its complem
 per chain (index, clock, scan input, scan output and length) followed by the flops of each chain in order from
 ``scan_in``, each marked true or inverted. The chain lengths follow from the placed design and are given only there.
 The controllers' count registers are added at the ends of ``clk_core`` chains by the ECO stage, after routing.
-Those of ``u_occ_core`` end the chain whose last flop lies nearest them (chain 4 in this layout), and those of
+Those of ``u_occ_core`` end the chain whose last flop lies nearest them (chain 5 in this layout), and those of
 ``u_occ_rx`` and ``u_occ_hclk``, in that order, end chain 0. Bit 0 of each register comes before bit 1. The registers
 run on ``scan_clk`` alone, on a branch that the tree balanced with the arrival of ``scan_clk`` at the ``clk_core``
 flops in shift, so they belong to no functional domain. The ``clk_rx`` and ``hclk`` chains are clocked 90 and
@@ -295,9 +295,9 @@ resistance                        the ASAP7 kit's layer and via resistances
 
 The static IR-drop limit inside the block is 3% of the supply on each rail, from the M8 feed points down to the
 cells. The drop in the chip's grid above the feed points adds to it, so the chip must keep the drop of its grid down
-to the M8 straps within its total budget less the block's 3%. Sign-off of run eco-3 found 121.3 mW for the block,
-68.0 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.24%
-(15.7 mV). The macro power is estimated, so both figures are estimates.
+to the M8 straps within its total budget less the block's 3%. Sign-off of run rows-4 found 121.0 mW for the block,
+68.0 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.22%
+(15.6 mV). The macro power is estimated, so both figures are estimates.
 
 Hand-off views
 --------------
@@ -385,22 +385,23 @@ Release run
 ~~~~~~~~~~~
 
 The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
-679d929 (run eco-3), which gave SIGNOFF PASS with 28 checks passed. On the same database the clock controllers pass
-their testbench with routed delays at SS and FF, with the count shifted in from the chains (``make occ-gate``: 18 of
-18 captures with two pulses in each controller, narrowest phase 47.1% of the period). The release run
-(``signoff run --release``) on the same database gives SIGNOFF PASS with 29 checks passed, the comparison with the
-recorded figures among them, and release 1.0 is tagged ``v1.0`` on commit 679d929.
+f5ab7d0 (run rows-4), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
+the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
+count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
+phase 47.0% of the period). No release run (``signoff run --release``) has been made on this database. Release 1.0,
+on commit 679d929, is the design before the reset handshakes, the hunt mark and the burst end on numbered packets.
 
 Known weaknesses and open items
 -------------------------------
 
-- The worst setup slack is +3.2 ps at SS and the worst hold slack +5.6 ps at FF. The margins are small, so a
-  chip-level analysis with other parasitics or derates may see misses inside the block.
+- The worst setup slack is +3.1 ps at SS and the worst hold slack +1.1 ps at FF, the latter at a FIFO macro's data
+  input, whose hold arc comes from a typical view. The margins are small, so a chip-level analysis with other
+  parasitics or derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
-  the routed database ``clk_core`` has 53.9 ps of skew and 316.4 ps of insertion in func, and ``clk_rx`` 18.5 ps and
-  238.8 ps. In shift, which has no insertion limit, the insertion is 406.4 ps on ``clk_core``.
+  the routed database ``clk_core`` has 50.6 ps of skew and 320.0 ps of insertion in func, and ``clk_rx`` 26.6 ps and
+  251.1 ps. In shift, which has no insertion limit, the insertion is 396.7 ps on ``clk_core``.
 - The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
-  the port registers' spread about that mean, pass on eco-3.
+  the port registers' spread about that mean, pass on rows-4.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.
@@ -428,7 +429,7 @@ Known weaknesses and open items
   that starts from random values will see them. The block's testbench starts from zeros.
 - The IR-drop result rests on chip M8 straps no more than 45 um apart over the block. A wider pitch has not been
   analysed.
-- DRC ran on a sample of 107 of the die's 532 windows, and 53,434 markers in rules that stock blocks also break
+- DRC ran on a sample of 107 of the die's 532 windows, and 52,213 markers in 15 rules that stock blocks also break
   were not judged. A DRC run of the chip over the merged GDS may report them.
 - The SRAM macros are the kit's fakeram models, with typical timing views, no layout and estimated power. Each
   figure that rests on them is an estimate.

@@ -40,6 +40,9 @@ eco-3        3eadc82   chains taken off at the port,      -19.7     -0.04     +5
 eco-3        679d929   last func round, SIGNOFF PASS      +3.2      --        +5.6    0           0       284 Vt swaps, 4 buffers
 release-2    efbe0e5   sign-off --release on eco-3        +3.2      --        +5.6    0           0       284 Vt swaps, 4 buffers
                        database, SIGNOFF PASS
+rows-4       f5ab7d0   global route with repair           +0.060    0.0       +15.0   0           --      97,254 cells synth., 22.3% used
+rows-4       f5ab7d0   detailed route                     -38.9     --        +0.7    0           0       781,179 um of wire
+rows-4       f5ab7d0   ECO and sign-off, SIGNOFF PASS     +3.1      --        +1.1    0           0       136 Vt swaps, 1 buffer
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -51,4 +54,5 @@ parasitics. The second rows-1 row and
 the eco-1 row give the worst setup at SS and hold at FF of the three modes on the extracted parasitics, before and
 after the ECO. The first rows-3 row gives the same for its routed database, and the second sign-off's worst setup
 and hold over every mode and corner, as do the eco rows. The DRC figure of eco-2 counts sign-off's DRC markers in its
-sampled windows, all from the patch shapes that extraction had dropped.
+sampled windows, all from the patch shapes that extraction had dropped. The rows-4 rows were built from an empty build folder
+with the flow inputs of commit f5ab7d0, before that commit was made (it changed only the synthesis stamp's rule).
