@@ -63,7 +63,7 @@ Closed on this database:
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of an input that misses hold. A round that adds a buffer routes the whole block again and writes its database before extracting, since extraction re-encodes every wire without the router's patch shapes, which was the cause of rows-3's routing, DRC and LVS failures (record eco-2).
 - The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 0, added by the ECO's first round (records eco-3 and rows-4). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
 - CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit f65ad04 with an empty HOME took 21 minutes (1,272 s) on this machine, with detailed routing running beside it; alone it took 11 minutes at commit 679d929.
-- The hand-off views build with `make handoff`, and exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`).
+- The hand-off views build with `make handoff` (run on the rows-4 database at commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops), and exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`).
 
 Open, each with its figure and cause:
 
