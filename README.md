@@ -62,7 +62,7 @@ Closed on this database:
 - The clk_core controller's registers sit beside their pin, which took their clock slew from 158.5 ps (rows-1) into the limit.
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of an input that misses hold. A round that adds a buffer routes the whole block again and writes its database before extracting, since extraction re-encodes every wire without the router's patch shapes, which was the cause of rows-3's routing, DRC and LVS failures (record eco-2).
 - The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 0, added by the ECO's first round (records eco-3 and rows-4). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
-- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit f65ad04 with an empty HOME took 21 minutes (1,272 s) on this machine, with detailed routing running beside it; alone it took 11 minutes at commit 679d929.
+- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit 343224e with an empty HOME took 16 minutes (945 s) on this machine, with `make handoff` running beside it for part of the time. Alone it took 11 minutes at commit 679d929.
 - The hand-off views build with `make handoff` (run on the rows-4 database at commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops), and exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`).
 
 Open, each with its figure and cause:
@@ -96,7 +96,7 @@ Open, each with its figure and cause:
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit f65ad04 with an empty HOME took 21 minutes (1,272 s) on this machine, with detailed routing running beside it; alone it took 11 minutes at commit 679d929.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit 343224e with an empty HOME took 16 minutes (945 s) on this machine, with `make handoff` running beside it for part of the time. Alone it took 11 minutes at commit 679d929.
 
 Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF (`make occ-gate-test` with its four broken copies), `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off: the layout to GDS, `signoff run --record`, and then every own check that the targets table cites (chain flush, clock report, SLVT share, shift proof, capture report and controller pulses on the final database, the floorplan check on the placed one, the four-state reset check, the controller testbench and the mutant proofs), failing when any of them fails. In rows-4, synthesis took 3 minutes, placement 11, the tree and hold stages 24, global routing with repair 15, detailed routing 52 minutes at 12 threads with 38.7 GB of memory (a CI run beside it for part of the time), the ECO 108 minutes with one full routing of about 55 minutes, the final stage 7 and the sign-off command 23 minutes, then the own checks 14.
 
