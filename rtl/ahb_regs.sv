@@ -3,6 +3,8 @@ module ahb_regs (
   input  logic        rst_n,
   input  logic        rx_in_reset,
   input  logic        core_in_reset,
+  input  logic        rx_reset_seen,
+  input  logic        core_reset_seen,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -85,12 +87,22 @@ module ahb_regs (
   logic       started;
   logic [5:0] wait_cycles;
   logic       far_reset;
+  logic       far_reset_seen;
+  logic       far_abort;
   logic       far_busy;
+  logic       far_start;
   logic       far_ack;
   logic       far_timeout;
 
+  // the in-reset levels refuse new accesses, and a far reset handed over after
+  // the start ends the handshake with ERROR, even one of a single cycle. the
+  // start waits a cycle, so a reset handed over while hclk was stopped is seen
+  // before it and not after
   assign far_reset = to_core ? core_in_reset : rx_in_reset;
+  assign far_reset_seen = to_core ? core_reset_seen : rx_reset_seen;
+  assign far_abort = far_reset | (started & far_reset_seen);
   assign far_busy = to_core ? (core_request | core_ack_sync) : (rx_request | rx_ack_sync);
+  assign far_start = !started && !far_busy && !far_reset_seen && wait_cycles != 6'd0;
   assign far_ack = started & (to_core ? core_ack_sync : rx_ack_sync);
   assign far_timeout = wait_cycles == 6'd63;
   assign hreadyout = state != FAR_WAIT && state != ERROR_1;
@@ -102,7 +114,7 @@ module ahb_regs (
     end else begin
       case (state)
         FAR_WAIT: begin
-          if (far_reset || far_timeout)
+          if (far_abort || far_timeout)
             state <= ERROR_1;
           else if (far_ack)
             state <= FAR_DONE;
@@ -140,11 +152,11 @@ module ahb_regs (
       wait_cycles  <= 6'd0;
     end else if (state == FAR_WAIT) begin
       wait_cycles <= wait_cycles + 6'd1;
-      if (far_reset || far_timeout || far_ack) begin
+      if (far_abort || far_timeout || far_ack) begin
         rx_request   <= 1'b0;
         core_request <= 1'b0;
         started      <= 1'b0;
-      end else if (!started && !far_busy) begin
+      end else if (far_start) begin
         rx_request   <= ~to_core;
         core_request <= to_core;
         started      <= 1'b1;
@@ -156,7 +168,7 @@ module ahb_regs (
 
   // command fields, held for the far side
   always_ff @(posedge hclk) begin
-    if (state == FAR_WAIT && !started && !far_busy) begin
+    if (state == FAR_WAIT && far_start) begin
       far_write <= write_q;
       far_addr  <= addr_q;
       far_wdata <= hwdata;

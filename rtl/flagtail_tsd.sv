@@ -90,6 +90,22 @@ module flagtail_tsd #(
     .q   (hresetn_sync)
   );
 
+  // present reset state on hclk, for STATUS and the refusal of new accesses
+  logic rx_rst_n_h;
+  logic core_rst_n_h;
+
+  sync_2ff u_rx_state_hclk (
+    .clk (reg_clk),
+    .d   (rx_rst_n_rx_sync),
+    .q   (rx_rst_n_h)
+  );
+
+  sync_2ff u_core_state_hclk (
+    .clk (reg_clk),
+    .d   (core_rst_n_core_sync),
+    .q   (core_rst_n_h)
+  );
+
   // held inactive in test mode
   assign rx_rst_n_rx = rx_rst_n_rx_sync | test_mode;
   assign core_rst_n_core = core_rst_n_core_sync | test_mode;
@@ -245,8 +261,10 @@ module flagtail_tsd #(
   ahb_regs u_ahb (
     .hclk             (reg_clk),
     .rst_n            (hresetn_h),
-    .rx_in_reset      (rx_reset_h & ~test_mode),
-    .core_in_reset    (core_reset_h & ~test_mode),
+    .rx_in_reset      (~rx_rst_n_h & ~test_mode),
+    .core_in_reset    (~core_rst_n_h & ~test_mode),
+    .rx_reset_seen    (rx_reset_h & ~test_mode),
+    .core_reset_seen  (core_reset_h & ~test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),

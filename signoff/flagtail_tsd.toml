@@ -122,6 +122,11 @@ reason = "request and acknowledge of the reset handshakes, by which each reset p
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_rx_reset_rx.stage_2", "u_core_reset_core.stage_2"]
+reason = "present reset state of the rx and core domains, synchronised into hclk for STATUS and the refusal of new accesses"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb.core_request", "u_ahb.rx_request", "u_core_bridge.acknowledge", "u_rx_bridge.acknowledge"]
 reason = "request and acknowledge of the register bridges' handshake"
 
