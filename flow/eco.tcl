@@ -324,28 +324,33 @@ set hold_margin 2
 set setup_room 40
 set delays {}
 if {$hold_worst < $hold_margin} {
+    # the paths are read out before any further query, which frees them (rows-5)
+    set misses {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
                 -slack_max $hold_margin] {
             set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
-            if {[string match */SI $name]} {
-                lappend delays $name
-                continue
-            }
-            if {[get_property $path slack] >= 0} {
-                continue
-            }
-            if {[get_property $pin is_port]} {
-                error [format "%s: hold %.1f ps at the output port %s" $mode [get_property $path slack] $name]
-            }
-            set setup [worst_endpoint_slack $pin]
-            if {$setup < $setup_room} {
-                error [format "%s: hold %.1f ps at %s, whose setup slack %.1f ps leaves no room for a buffer" \
-                    $mode [get_property $path slack] $name $setup]
-            }
-            lappend delays $name
+            lappend misses [list [get_full_name $pin] [get_property $path slack] [get_property $pin is_port]]
         }
+    }
+    foreach miss $misses {
+        lassign $miss name slack is_port
+        if {[string match */SI $name]} {
+            lappend delays $name
+            continue
+        }
+        if {$slack >= 0} {
+            continue
+        }
+        if {$is_port} {
+            error [format "%s: hold %.1f ps at the output port %s" $mode $slack $name]
+        }
+        set setup [worst_endpoint_slack [get_pins $name]]
+        if {$setup < $setup_room} {
+            error [format "%s: hold %.1f ps at %s, whose setup slack %.1f ps leaves no room for a buffer" \
+                $mode $slack $name $setup]
+        }
+        lappend delays $name
     }
     set delays [lsort -unique $delays]
     if {[llength $delays] > 200} {
