@@ -87,7 +87,7 @@
       "+test=ahb",
       "+test=overflow",
       "+test=realign",
-      "+test=reset_pulses,hunt_mark,pad_fill"
+      "+test=reset_pulses,hunt_mark,pad_fill,hresetn_last,hclk_stopped"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,6 +41,7 @@ module flagtail_tsd_tb;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
   bit rx_clock_on = 1'b1;
+  bit hclk_on = 1'b1;
 
   always begin
     #(core_low) clk_core = 1'b1;
@@ -52,7 +53,12 @@ module flagtail_tsd_tb;
     clk_rx = rx_clock_on ? ~clk_rx : 1'b0;
   end
 
-  always #2.0 hclk = ~hclk;
+  // hclk stops low. its next rising edge comes 2 ns after hclk_on rises, so the first cycle is whole and the phase free
+  always begin
+    #2.0 hclk = ~hclk;
+    if (!hclk && !hclk_on)
+      wait (hclk_on);
+  end
 
   // design
   logic core_rst_n = 1'b0;
@@ -1668,14 +1674,137 @@ module flagtail_tsd_tb;
     read_counter(RX_DROPS, base_drops);
   endtask
 
-  // a pulse that acted must show in each domain of its reset, one that did not must show in none
+  // reads around a pulse, with the hclk edges that take their address phase and end their data phase
+  localparam real HCLK_PERIOD = 4.0;
+  localparam int MAX_LOGGED = 256;
+
+  logic [11:0] logged_address [MAX_LOGGED];
+  logic [31:0] logged_data [MAX_LOGGED];
+  bit logged_error [MAX_LOGGED];
+  realtime logged_taken [MAX_LOGGED];
+  realtime logged_ended [MAX_LOGGED];
+  int logged = 0;
+
+  realtime rx_edge = 0.0;
+  realtime core_edge = 0.0;
+  realtime hclk_edge = 0.0;
+
+  always @(posedge clk_rx)
+    rx_edge = $realtime;
+
+  always @(posedge clk_core)
+    core_edge = $realtime;
+
+  always @(posedge hclk)
+    hclk_edge = $realtime;
+
+  // first edge after a time, from the last recorded one. an edge at that very time may not be recorded yet
+  function automatic realtime edge_after(input realtime last, input real period, input realtime from);
+    return last + period * ($floor((from - last) / period + 1.0e-6) + 1.0);
+  endfunction
+
+  // second rising edge of the domain's clock at or after a fall of its pin now, where the domain enters reset
+  function automatic realtime reset_entry(input bit core);
+    realtime last;
+    real period;
+    last = core ? core_edge : rx_edge;
+    period = core ? core_period : RX_PERIOD;
+    return (last == $realtime) ? last + period : last + 2.0 * period;
+  endfunction
+
+  // the pulse falls after the tenth rx edge from now and the next edge of its own clock. the first read waits for
+  // the latest hclk edge from which its handshake still starts a cycle of that clock before the pulse can take
+  // effect, so that the request often reaches the far domain in its reset
+  task automatic wait_first_read(input bit core);
+    realtime tenth;
+    realtime pulse_edge;
+    realtime latest;
+    realtime taken;
+    real period;
+    period = core ? core_period : RX_PERIOD;
+    tenth = edge_after(rx_edge, RX_PERIOD, $realtime) + 9.0 * RX_PERIOD;
+    pulse_edge = core ? edge_after(core_edge, period, tenth) : tenth + RX_PERIOD;
+    latest = pulse_edge + period - 2.0 * HCLK_PERIOD;
+
+    taken = edge_after(hclk_edge, HCLK_PERIOD, $realtime);
+    while (taken + HCLK_PERIOD <= latest)
+      taken += HCLK_PERIOD;
+    if (taken - HCLK_PERIOD > $realtime)
+      #(taken - HCLK_PERIOD - $realtime);
+  endtask
+
+  int pulses_in_flight = 0;
+  int pairs_in_flight = 0;
+  int pulses_status_late = 0;
+  int pairs_status_late = 0;
+  int pulses_read_late = 0;
+
+  // logged reads against the reset state of one pulsed domain. entry is the earliest at which its first pulse can
+  // take effect, entered a time by which a reset that acted has surely taken effect, and rose the rise of its last
+  // pulse
+  task automatic check_window(input bit core, input bit acted, input realtime entry, input realtime entered,
+                              input realtime rose, input int prior, input string setting, output bit seen,
+                              output bit in_flight, output bit status_late, output bit read_late);
+    real period;
+    realtime bound;
+    string pin;
+    period = core ? core_period : RX_PERIOD;
+    pin = core ? "core_rst_n" : "rx_rst_n";
+
+    // the STATUS bit follows the pin within two cycles of the domain's clock and three hclk cycles
+    bound = rose + 2.0 * period + 3.0 * HCLK_PERIOD;
+    seen = 1'b0;
+    in_flight = 1'b0;
+    status_late = 1'b0;
+    read_late = 1'b0;
+    for (int r = 0; r < logged; r++) begin
+      if (logged_address[r] == STATUS) begin
+        seen |= logged_data[r][core];
+        if (logged_taken[r] > bound) begin
+          status_late = 1'b1;
+          if (logged_data[r][core])
+            fail($sformatf("%s: STATUS reads 0x%08h at %.3f ns, %.3f ns after the last %s pulse rose", setting,
+                           logged_data[r], logged_taken[r], logged_taken[r] - rose, pin));
+        end
+      end
+      else if (logged_address[r][11:8] == (core ? 4'h2 : 4'h1)) begin
+        // handshake started a cycle of the domain's clock before the reset. the counters only grow between resets,
+        // so an OKAY value below the one read before the pulse was read after the reset
+        if (logged_taken[r] + 2.0 * HCLK_PERIOD + period <= entry) begin
+          in_flight |= acted && logged_ended[r] > entered;
+          if (!logged_error[r] && int'(logged_data[r]) < prior)
+            fail($sformatf("%s: read of 0x%03h taken at %.3f ns, before %s took effect at %.3f ns, %s", setting,
+                           logged_address[r], logged_taken[r], pin, entry,
+                           $sformatf("ended with OKAY and %0d, below the %0d read before", logged_data[r], prior)));
+        end
+
+        // the address phase lies a whole hclk cycle past the bound of STATUS, so the access cannot be refused
+        if (logged_taken[r] > bound + HCLK_PERIOD) begin
+          read_late = 1'b1;
+          if (logged_error[r])
+            fail($sformatf("%s: read of 0x%03h taken at %.3f ns, %.3f ns after the last %s pulse rose, got ERROR",
+                           setting, logged_address[r], logged_taken[r], logged_taken[r] - rose, pin));
+        end
+      end
+    end
+  endtask
+
+  // a pulse acts in each domain of its reset or in none
   task automatic reset_pulse(input bit core, input real length, input real offset);
     realtime start;
+    realtime entry;
     realtime settled;
+    real period;
+    logic [11:0] far;
     bit done;
     bit init_seen;
     bit error_seen;
+    bit status_seen;
+    bit in_flight;
+    bit status_late;
+    bit read_late;
     bit acted;
+    int prior;
     int first_beat;
     int first_tag;
     int words_before;
@@ -1693,22 +1822,25 @@ module flagtail_tsd_tb;
     int expected;
     string pin;
     string outcome;
-    logic [31:0] status;
-    logic [31:0] data;
-    bit error;
-    int cycles;
 
     pin = core ? "core_rst_n" : "rx_rst_n";
+    far = core ? PKTS_IN : RX_WORDS;
+    period = core ? core_period : RX_PERIOD;
     first_beat = received;
     first_tag = tags_sent;
     words_before = words_sent;
     start = 0.0;
+    entry = 0.0;
     done = 1'b0;
     init_seen = 1'b0;
     error_seen = 1'b0;
+    logged = 0;
 
     start_stream();
-    tagged_traffic(40);
+    fork
+      tagged_traffic(40);
+      read_counter(far, prior);
+    join
     fork
       begin
         tagged_traffic(30);
@@ -1722,6 +1854,7 @@ module flagtail_tsd_tb;
           @(posedge clk_rx);
         #(offset);
         start = $realtime;
+        entry = reset_entry(core);
         words_at_pulse = words_sent;
         if (core)
           core_rst_n <= 1'b0;
@@ -1734,21 +1867,29 @@ module flagtail_tsd_tb;
           rx_rst_n <= 1'b1;
         done = 1'b1;
       end
-      // the hclk view of a reset lasts a few hclk cycles, so the far domain is read back to back while it crosses.
-      // STATUS is then polled until well after the context initialisation
+      // the first read is in flight as the pulse takes effect. STATUS is then read until a far access can no longer
+      // be refused, the two in turn until 80 ns and STATUS alone until well after the context initialisation
       begin
-        while (!done || $realtime < start + 80.0) begin
-          ahb_transfer(1'b0, core ? PKTS_IN : RX_WORDS, 3'd2, 32'h0, data, error, cycles);
-          error_seen |= error;
+        wait_first_read(core);
+        logged_reads(far, 1);
+        while (!done || $realtime < start + length + 2.0 * period + 4.0 * HCLK_PERIOD)
+          logged_reads(STATUS, 2);
+        while ($realtime < start + 80.0) begin
+          logged_reads(far, 1);
+          logged_reads(STATUS, 4);
         end
-        while ($realtime < start + 400.0) begin
-          ahb_transfer(1'b0, STATUS, 3'd2, 32'h0, status, error, cycles);
-          init_seen |= !status[3];
-        end
+        while ($realtime < start + 400.0)
+          logged_reads(STATUS, 4);
       end
     join
     wait_init();
     wait_quiet(150);
+
+    for (int r = 0; r < logged; r++)
+      if (logged_address[r] == STATUS)
+        init_seen |= !logged_data[r][3];
+      else
+        error_seen |= logged_error[r];
 
     read_counter(PKTS_IN, packets);
     read_counter(RECORDS_OUT, records);
@@ -1797,10 +1938,12 @@ module flagtail_tsd_tb;
         fail($sformatf("%s pulse of %.2f ns: RX_WORDS %0d, RX_DROPS %0d and ALIGN_LOSS %0d after it, %0d words sent",
                        pin, length, words, drops, loss, words_after));
     end
-    if (acted && !error_seen)
-      fail($sformatf("%s pulse of %.2f ns acted but no access to its domain got ERROR", pin, length));
+    check_window(core, acted, entry, entry, start + length, prior, $sformatf("%s pulse of %.2f ns", pin, length),
+                 status_seen, in_flight, status_late, read_late);
     if (!acted && error_seen)
       fail($sformatf("%s pulse of %.2f ns did not act but an access to its domain got ERROR", pin, length));
+    if (!acted && status_seen)
+      fail($sformatf("%s pulse of %.2f ns did not act but STATUS bit %0d was read as 1", pin, length, core));
     if (!acted && drops != base_drops)
       fail($sformatf("%s pulse of %.2f ns did not act but %0d words were dropped", pin, length, drops - base_drops));
 
@@ -1813,6 +1956,9 @@ module flagtail_tsd_tb;
       tag_required[t] = !acted || tag_time[t] < start - 100.0;
     check_tags(first_beat, received);
     pulses_acted[core] += acted;
+    pulses_in_flight += in_flight;
+    pulses_status_late += acted && status_late;
+    pulses_read_late += acted && read_late;
     $display("%s: %s low %.2f ns at %.3f ns %s, %0d of %0d records delivered", test_name, pin, length, start, outcome,
              nonpad_all, tags_sent - first_tag);
     pulse_counters();
@@ -1831,7 +1977,7 @@ module flagtail_tsd_tb;
   endtask
 
   // two pulses in dense traffic, the second falling gap cycles of the first pin's clock after the first rises. the
-  // pair is judged as one, so a domain that either pulse acted in must show it in its counters and in STATUS
+  // pair is judged as one, so a domain that either pulse acted in must show it in its counters
   int pairs_acted = 0;
 
   task automatic reset_pair(input bit first_core, input bit second_core, input real first_length,
@@ -1839,16 +1985,26 @@ module flagtail_tsd_tb;
     bit core [2];
     real length [2];
     realtime start [2];
+    realtime entry [2];
+    realtime entered;
     int words_at_pulse [2];
+    logic [11:0] far;
     bit done;
     bit rx_seen;
     bit core_seen;
     bit init_seen;
+    bit error_seen;
+    bit rx_in_flight;
+    bit core_in_flight;
+    bit rx_status_late;
+    bit core_status_late;
+    bit read_late;
     bit has_rx;
     bit has_core;
     bit rx_acted;
     bit core_acted;
     int first_rx;
+    int last_rx;
     int first_core_pulse;
     int last_core_pulse;
     int first_beat;
@@ -1866,18 +2022,19 @@ module flagtail_tsd_tb;
     int drops;
     int loss;
     int expected;
+    int prior;
     realtime settled;
     string pin [2];
     string unit;
     string pair;
     string outcome;
-    logic [31:0] status;
 
     core = '{first_core, second_core};
     length = '{first_length, second_length};
     has_core = first_core || second_core;
     has_rx = !first_core || !second_core;
     first_rx = first_core ? 1 : 0;
+    last_rx = second_core ? 0 : 1;
     first_core_pulse = first_core ? 0 : 1;
     last_core_pulse = second_core ? 1 : 0;
     for (int p = 0; p < 2; p++)
@@ -1888,15 +2045,26 @@ module flagtail_tsd_tb;
     first_beat = received;
     first_tag = tags_sent;
     words_before = words_sent;
+    far = first_core ? PKTS_IN : RX_WORDS;
     start = '{0.0, 0.0};
+    entry = '{0.0, 0.0};
     done = 1'b0;
     rx_seen = 1'b0;
     core_seen = 1'b0;
     init_seen = 1'b0;
+    error_seen = 1'b0;
+    rx_in_flight = 1'b0;
+    core_in_flight = 1'b0;
+    rx_status_late = 1'b0;
+    core_status_late = 1'b0;
+    logged = 0;
 
     // the lead traffic runs long enough that some records are sent more than 100 ns before the pair
     start_stream();
-    tagged_traffic(80, idle_per_five, 4);
+    fork
+      tagged_traffic(80, idle_per_five, 4);
+      read_counter(far, prior);
+    join
     fork
       begin
         tagged_traffic(50, idle_per_five, 4);
@@ -1913,23 +2081,28 @@ module flagtail_tsd_tb;
           if (p == 1)
             #(gap * (first_core ? core_period : RX_PERIOD));
           start[p] = $realtime;
+          entry[p] = reset_entry(core[p]);
           words_at_pulse[p] = words_sent;
           reset_low(core[p], length[p]);
         end
         done = 1'b1;
       end
-      // STATUS is read back to back, which samples the hclk view of either reset several times while it crosses
+      // a read of the first pin's domain in flight at the first pulse, then STATUS back to back
       begin
-        while (!done || $realtime < start[1] + 120.0) begin
-          reg_read(STATUS, status);
-          rx_seen |= status[0];
-          core_seen |= status[1];
-          init_seen |= !status[3];
-        end
+        wait_first_read(first_core);
+        logged_reads(far, 1);
+        while (!done || $realtime < start[1] + 120.0)
+          logged_reads(STATUS, 4);
       end
     join
     wait_init();
     wait_quiet(150);
+
+    for (int r = 0; r < logged; r++)
+      if (logged_address[r] == STATUS)
+        init_seen |= !logged_data[r][3];
+      else
+        error_seen |= logged_error[r];
 
     read_counter(PKTS_IN, packets);
     read_counter(RECORDS_OUT, records);
@@ -1985,13 +2158,23 @@ module flagtail_tsd_tb;
     if (!rx_acted && !core_acted && drops != base_drops)
       fail($sformatf("pair of %s did not act, but %0d words were dropped", pair, drops - base_drops));
 
-    // hclk view
-    if (rx_acted && !rx_seen)
-      fail($sformatf("pair of %s %s, but STATUS bit 0 was never read as 1", pair, outcome));
+    // hclk view. where the first pulse of a domain is long enough to act, the domain has surely entered reset at its
+    // entry, and otherwise at that of the last
+    if (has_rx) begin
+      entered = entry[length[first_rx] >= 1.4 ? first_rx : last_rx];
+      check_window(1'b0, rx_acted, entry[first_rx], entered, start[last_rx] + length[last_rx],
+                   first_core ? 0 : prior, {"pair of ", pair}, rx_seen, rx_in_flight, rx_status_late, read_late);
+    end
+    if (has_core) begin
+      entered = entry[length[first_core_pulse] >= 1.0 ? first_core_pulse : last_core_pulse];
+      check_window(1'b1, core_acted, entry[first_core_pulse], entered,
+                   start[last_core_pulse] + length[last_core_pulse], first_core ? prior : 0, {"pair of ", pair},
+                   core_seen, core_in_flight, core_status_late, read_late);
+    end
+    if (!(first_core ? core_acted : rx_acted) && error_seen)
+      fail($sformatf("pair of %s %s, but the read of 0x%03h got ERROR", pair, outcome, far));
     if (!rx_acted && rx_seen)
       fail($sformatf("pair of %s %s, but STATUS bit 0 was read as 1", pair, outcome));
-    if (core_acted && !core_seen)
-      fail($sformatf("pair of %s %s, but STATUS bit 1 was never read as 1", pair, outcome));
     if (!core_acted && core_seen)
       fail($sformatf("pair of %s %s, but STATUS bit 1 was read as 1", pair, outcome));
 
@@ -2005,6 +2188,9 @@ module flagtail_tsd_tb;
       tag_required[t] = !(rx_acted || core_acted) || tag_time[t] < start[0] - 100.0;
     check_tags(first_beat, received);
     pairs_acted += rx_acted || core_acted;
+    pairs_in_flight += rx_in_flight || core_in_flight;
+    pairs_status_late += (rx_acted || core_acted) && (!rx_acted || rx_status_late)
+                         && (!core_acted || core_status_late);
     pulse_counters();
   endtask
 
@@ -2056,6 +2242,332 @@ module flagtail_tsd_tb;
     check_tags(first_beat, received);
     $display("%s: %0d of 12 core_rst_n pulses and %0d of 12 rx_rst_n pulses acted, %0d of 160 pairs acted", test_name,
              pulses_acted[1], pulses_acted[0], pairs_acted);
+    $display("%s: of the pulses and pairs that acted, %0d and %0d had a read in flight at the reset, %0d and %0d %s",
+             test_name, pulses_in_flight, pairs_in_flight, pulses_status_late, pairs_status_late,
+             $sformatf("a STATUS read past its bound, and %0d pulses a far read past it", pulses_read_late));
+  endtask
+
+  // pipelined reads of queued_address. each address phase goes out in the cycle in which the data phase before it
+  // ends, and is numbered by the rising edge of hclk that takes it, counted from the rise of hresetn
+  localparam int MAX_QUEUED = 32;
+  localparam real DRIVE_DELAY = 0.2;
+  logic [11:0] queued_address [MAX_QUEUED];
+  logic [31:0] queued_data [MAX_QUEUED];
+  bit queued_error [MAX_QUEUED];
+  int queued_waits [MAX_QUEUED];
+  int queued_edge [MAX_QUEUED];
+
+  task automatic queued_reads(input int count);
+    int current;
+    int next;
+    int edges;
+    bit error_first;
+    current = -1;
+    next = 0;
+    edges = 0;
+    error_first = 1'b0;
+
+    // hclk reaches the slave through its clock controller, and under Verilator an address driven at the edge itself
+    // can reach the slave's address register in that edge while its decode still sees the old one. the master
+    // therefore drives 0.2 ns after each edge
+    #(DRIVE_DELAY);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= queued_address[0];
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    while (current >= 0 || next < count) begin
+      @(posedge hclk);
+      edges = hresetn ? edges + 1 : 0;
+
+      // wait state
+      if (!hready) begin
+        if (current < 0)
+          continue;
+        queued_waits[current]++;
+        if (error_first && !hresp)
+          fail($sformatf("ERROR response withdrawn at 0x%03h", queued_address[current]));
+        error_first |= hresp;
+        if (queued_waits[current] > 200) begin
+          fail($sformatf("no response to the access at 0x%03h", queued_address[current]));
+          hsel <= 1'b0;
+          htrans <= 2'b00;
+          return;
+        end
+        continue;
+      end
+
+      // data phase ends, next address phase taken
+      if (current >= 0) begin
+        queued_data[current] = hrdata;
+        queued_error[current] = hresp;
+        if (hresp && !error_first)
+          fail($sformatf("one-cycle ERROR response at 0x%03h", queued_address[current]));
+      end
+      error_first = 1'b0;
+      current = (next < count) ? next : -1;
+      if (current >= 0) begin
+        queued_edge[current] = edges;
+        queued_waits[current] = 0;
+        next++;
+      end
+      #(DRIVE_DELAY);
+      if (next < count)
+        haddr <= queued_address[next];
+      else begin
+        hsel <= 1'b0;
+        htrans <= 2'b00;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] far_reset_value(input logic [11:0] address);
+    return (address == RX_CTRL) ? 32'h1 : 32'h0;
+  endfunction
+
+  // transfers before first_taken get OKAY, zero and no wait state. later ones read STATUS with neither domain in
+  // reset and every far register at its reset value, since no word is sent
+  task automatic check_queued(input int count, input int first_taken, input string setting, inout int taken,
+                              inout int worst_waits);
+    for (int t = 0; t < count; t++) begin
+      if (queued_error[t])
+        fail($sformatf("%s: read of 0x%03h at edge %0d got ERROR after %0d wait states", setting, queued_address[t],
+                       queued_edge[t], queued_waits[t]));
+      else if (queued_edge[t] < first_taken) begin
+        if (queued_data[t] != 32'h0 || queued_waits[t] != 0)
+          fail($sformatf("%s: read of 0x%03h at edge %0d returned 0x%08h after %0d wait states", setting,
+                         queued_address[t], queued_edge[t], queued_data[t], queued_waits[t]));
+      end
+      else if (queued_address[t] == STATUS) begin
+        if (queued_data[t][1:0] != 2'b00)
+          fail($sformatf("%s: STATUS reads 0x%08h at edge %0d", setting, queued_data[t], queued_edge[t]));
+      end
+      else if (queued_data[t] != far_reset_value(queued_address[t]))
+        fail($sformatf("%s: 0x%03h reads 0x%08h at edge %0d, expected 0x%08h", setting, queued_address[t],
+                       queued_data[t], queued_edge[t], far_reset_value(queued_address[t])));
+      if (queued_edge[t] >= first_taken) begin
+        taken++;
+        if (queued_waits[t] > worst_waits)
+          worst_waits = queued_waits[t];
+      end
+    end
+  endtask
+
+  // reads of one address into the log of the reset tests, pipelined as queued_reads issues them. hclk must run
+  // throughout, since the edge times are counted back from the last one
+  task automatic logged_reads(input logic [11:0] address, input int count);
+    int last_edge;
+    for (int t = 0; t < count; t++)
+      queued_address[t] = address;
+    queued_reads(count);
+    last_edge = queued_edge[count - 1] + queued_waits[count - 1] + 1;
+    for (int t = 0; t < count; t++) begin
+      if (logged == MAX_LOGGED) begin
+        fail("read log full");
+        return;
+      end
+      logged_address[logged] = address;
+      logged_data[logged] = queued_data[t];
+      logged_error[logged] = queued_error[t];
+      logged_taken[logged] = hclk_edge - HCLK_PERIOD * (last_edge - queued_edge[t]);
+      logged_ended[logged] = hclk_edge - HCLK_PERIOD * (last_edge - queued_edge[t] - queued_waits[t] - 1);
+      logged++;
+    end
+  endtask
+
+  // the rx and core pins are released first, in either order, and hresetn last with reads running across its rise
+  task automatic run_hresetn_last();
+    logic [11:0] far [8] = '{RX_WORDS, RX_CTRL, ALIGN_LOSS, RX_DROPS, PKTS_IN, BEATS_OUT, RECORDS_OUT, CORE_CTRL};
+    bit core_first;
+    int lead;
+    int count;
+    int taken;
+    int worst_waits;
+    real gap;
+    real delay;
+    real phase;
+    real shortest;
+    real longest;
+    realtime domains_out;
+    realtime released;
+    string first_pin;
+    string second_pin;
+    string setting;
+    taken = 0;
+    worst_waits = 0;
+    shortest = 1.0e9;
+    longest = 0.0;
+
+    // lead edges before the rise, even or odd, so that each register is read at edge 3 in one of its two passes
+    for (int i = 0; i < 16; i++) begin
+      core_first = i < 8;
+      first_pin = core_first ? "core_rst_n" : "rx_rst_n";
+      second_pin = core_first ? "rx_rst_n" : "core_rst_n";
+      lead = core_first ? 2 + i % 2 : 5 - i % 2;
+      count = lead + 12;
+      for (int t = 0; t < count; t++)
+        queued_address[t] = (t % 2 == 0) ? STATUS : far[i % 8];
+
+      // all three resets together
+      #(real'(next_random() % 4000) / 1000.0);
+      core_rst_n = 1'b0;
+      rx_rst_n = 1'b0;
+      hresetn = 1'b0;
+      #40.0;
+      gap = real'(next_random() % 5001) / 1000.0;
+      if (core_first) begin
+        core_rst_n = 1'b1;
+        #(gap);
+        rx_rst_n = 1'b1;
+      end
+      else begin
+        rx_rst_n = 1'b1;
+        #(gap);
+        core_rst_n = 1'b1;
+      end
+      domains_out = $realtime;
+
+      // hresetn last
+      delay = 64.0 + real'(next_random() % 232001) / 1000.0;
+      phase = 0.2 + real'(next_random() % 3601) / 1000.0;
+      #(delay - 4.0 * (lead + 1));
+      @(posedge hclk);
+      released = 0.0;
+      fork
+        queued_reads(count);
+        begin
+          repeat (lead) @(posedge hclk);
+          #(phase);
+          hresetn = 1'b1;
+          released = $realtime;
+        end
+      join
+      setting = $sformatf("%s first, %s %.3f ns later, hresetn %.3f ns after at %.3f ns", first_pin, second_pin, gap,
+                          released - domains_out, released);
+      check_queued(count, 3, setting, taken, worst_waits);
+      if (released - domains_out < shortest)
+        shortest = released - domains_out;
+      if (released - domains_out > longest)
+        longest = released - domains_out;
+      wait_init();
+    end
+    $display("%s: hresetn released %.1f to %.1f ns after the other pins, %0d reads taken, %0d wait states at most",
+             test_name, shortest, longest, taken, worst_waits);
+  endtask
+
+  // an rx or core reset that begins and ends while hclk is stopped, then a read of its domain in flight at a pulse of
+  // one cycle of its clock with hclk running
+  task automatic run_hclk_stopped();
+    logic [11:0] rx_registers [4] = '{RX_WORDS, RX_CTRL, ALIGN_LOSS, RX_DROPS};
+    logic [11:0] core_registers [4] = '{PKTS_IN, BEATS_OUT, RECORDS_OUT, CORE_CTRL};
+    logic [11:0] far;
+    logic [31:0] data;
+    bit core;
+    bit error;
+    int cycles;
+    int taken;
+    int worst_waits;
+    int errors;
+    real delay;
+    real period;
+    real shortest;
+    real longest;
+    realtime rose;
+    realtime fell;
+    realtime ended;
+    string pin;
+    string setting;
+    taken = 0;
+    worst_waits = 0;
+    errors = 0;
+    shortest = 1.0e9;
+    longest = 0.0;
+
+    for (int i = 0; i < 8; i++) begin
+      core = i % 2;
+      pin = core ? "core_rst_n" : "rx_rst_n";
+      far = core ? core_registers[i / 2] : rx_registers[i / 2];
+      for (int t = 0; t < 8; t++)
+        queued_address[t] = (t % 2 == 0) ? STATUS : far;
+
+      // reset while hclk is stopped
+      #(real'(next_random() % 4000) / 1000.0);
+      hclk_on = 1'b0;
+      @(negedge hclk);
+      #(10.0 + real'(next_random() % 4000) / 1000.0);
+      if (core)
+        core_rst_n = 1'b0;
+      else
+        rx_rst_n = 1'b0;
+      #40.0;
+      if (core)
+        core_rst_n = 1'b1;
+      else
+        rx_rst_n = 1'b1;
+      rose = $realtime;
+
+      // restart, first address phase at the first rising edge
+      delay = 100.0 + real'(next_random() % 200001) / 1000.0;
+      #(delay);
+      hclk_on = 1'b1;
+      queued_reads(8);
+      setting = $sformatf("%s low 40 ns with hclk stopped, hclk restarted %.3f ns later at %.3f ns", pin, delay,
+                          rose + delay);
+      check_queued(8, 1, setting, taken, worst_waits);
+      if (delay < shortest)
+        shortest = delay;
+      if (delay > longest)
+        longest = delay;
+      wait_init();
+    end
+
+    // one-cycle pulse in a handshake. the pin falls a quarter cycle after an edge of its clock and is low for 1.5
+    // cycles, so it spans exactly one rising edge
+    for (int k = 0; k < 8; k++) begin
+      core = k % 2;
+      pin = core ? "core_rst_n" : "rx_rst_n";
+      period = core ? core_period : RX_PERIOD;
+      far = core ? PKTS_IN : RX_WORDS;
+      fell = 0.0;
+      ended = 0.0;
+      fork
+        begin
+          ahb_transfer(1'b0, far, 3'd2, 32'h0, data, error, cycles);
+          ended = $realtime;
+        end
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          for (int c = 0; c <= k / 2; c++)
+            if (core)
+              @(posedge clk_core);
+            else
+              @(posedge clk_rx);
+          #(0.25 * period);
+          fell = $realtime;
+          if (core)
+            core_rst_n = 1'b0;
+          else
+            rx_rst_n = 1'b0;
+          #(1.5 * period);
+          if (core)
+            core_rst_n = 1'b1;
+          else
+            rx_rst_n = 1'b1;
+        end
+      join
+      if (fell >= ended)
+        fail($sformatf("%s pulse at %.3f ns fell after the read of 0x%03h had ended at %.3f ns", pin, fell, far,
+                       ended));
+      else if (!error)
+        fail($sformatf("read of 0x%03h in flight at a %s pulse of %.3f ns at %.3f ns ended with OKAY at %.3f ns",
+                       far, pin, 1.5 * period, fell, ended));
+      else
+        errors++;
+      wait_init();
+    end
+    $display("%s: hclk restarted %.1f to %.1f ns after a reset, %0d reads, %0d wait states at most, %0d of 8 %s",
+             test_name, shortest, longest, taken, worst_waits, errors, "one-cycle resets in a read gave ERROR");
   endtask
 
   // watchdog
@@ -2093,7 +2605,8 @@ module flagtail_tsd_tb;
       case_name = (test_name == "random") ? $sformatf("random_%0d", seed) : test_name;
 
       // the directed tests keep their own expected records
-      if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill") begin
+      if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill"
+          && test_name != "hresetn_last" && test_name != "hclk_stopped") begin
         meta[15] = '0;
         $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
         $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
@@ -2162,6 +2675,8 @@ module flagtail_tsd_tb;
       "reset_pulses": run_reset_pulses();
       "hunt_mark": run_hunt_mark();
       "pad_fill": run_pad_fill();
+      "hresetn_last": run_hresetn_last();
+      "hclk_stopped": run_hclk_stopped();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
