@@ -7,7 +7,9 @@ Each fault that could be shown with a failing case is listed below with the fix 
 that covers it. A second pass over the revised plan found five more cases (R1 to R5), which are listed the same way.
 The first routed layout gave five more (L1 to L5), and the floorplan that L1 asked for was reviewed in the same way
 before its first run (F1 to F7). The reset handshakes that replaced a synchroniser of every reset pin in every domain, and
-the loss mark after a hunt, were reviewed in the same way before their layout (H1 to H5).
+the loss mark after a hunt, were reviewed in the same way before their layout (H1 to H5). S1 is a fault of that
+change seen at the ports afterwards, and the mend of STATUS and the register refusal that followed was reviewed in
+the same way (S2 to S7). S2 to S4 were there before it and are not mended yet.
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -272,3 +274,54 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - minor
      - Both documents give the new rules.
      - hunt_mark, pad_fill
+   * - S1
+     - ``rx_rst_n``, ``core_rst_n`` and ``hresetn`` low together for 40 ns, the first two released, and ``hresetn``
+       released 200 ns later. STATUS reads 0x3 at the third edge and a read of PKTS_IN gets ERROR, because STATUS
+       and the refusal came from the reset hand-over, whose acknowledge ``hresetn`` held low. The same after a
+       reset while ``hclk`` is stopped, which the hand-over shows only when ``hclk`` runs again.
+     - serious
+     - STATUS bits 0 and 1 and the refusal come from each domain's synchronised reset through a synchroniser on
+       ``hclk``. The hand-over only ends a handshake in flight with ERROR, and a handshake starts one cycle later and
+       not during a hand-over.
+     - hresetn_last, hclk_stopped
+   * - S2
+     - ``clk_rx`` at 50 MHz. A read of RX_WORDS ends with ERROR on a reset of the rx domain while its request is in
+       the rx synchroniser, and a write of CORE_CTRL follows. The rx side then serves the old request with the new
+       command fields and writes 0 to RX_CTRL, which stops the rx path without an error. The same with ``clk_core``
+       stopped during a read that times out.
+     - serious
+     - None yet. The rx and core handshakes need command fields of their own (integration notes, Known weaknesses).
+     - none
+   * - S3
+     - A ``rx_rst_n`` pulse of one ``clk_rx`` cycle that ends 2.7 ns before a write's handshake starts, or that
+       begins while the request is in the rx synchroniser. The write ends with ERROR, and the rx side carries it out.
+     - moderate
+     - None yet in the RTL. The interface states that such an access can end with ERROR and take effect.
+     - none
+   * - S4
+     - A one-cycle far reset after the far side has answered a write but before ``hclk`` has seen the acknowledge.
+       The write ends with OKAY, and the reset undoes it.
+     - minor
+     - The interface states OKAY where the far domain answered before the reset.
+     - reset_pulses (reads in flight)
+   * - S5
+     - An rx reset sampled by the last ``hclk`` edge before ``hclk`` stops. At the first edge after ``hclk`` runs again
+       STATUS bit 0 still reads 1 and an access to RX_CTRL gets ERROR, although the domain left reset 400 ns before.
+     - minor
+     - The interface states that the first two edges after ``hclk`` runs again can show a reset that the last two
+       before the stop sampled.
+     - none
+   * - S6
+     - A four-state start with all resets low for 5 ns at the rated clocks. The hand-overs to ``hclk`` stay unknown,
+       and a later read of RX_WORDS ends with OKAY without being served.
+     - minor
+     - None in the RTL, since real flops settle. The integration notes give the start length that a four-state
+       simulation needs, and the reset check holds 40 ns.
+     - reset-x
+   * - S7
+     - The checks of reset_pulses that every pulse which acted gives some read ERROR and shows in STATUS rested on
+       the old hand-over view of several ``hclk`` cycles, and fail 186 times on the mend.
+     - moderate
+     - The test checks the new rule: no stale STATUS or refusal after the bound, and a read in flight at the reset
+       ends with ERROR or a value from before it.
+     - reset_pulses

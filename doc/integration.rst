@@ -103,8 +103,10 @@ eight, and ``hclk`` samples it through a two-stage synchroniser. Every event is 
 IRQ_STATUS to record rx events.
 
 Register accesses complete within the 64-cycle time-out with ``clk_rx`` and ``clk_core`` at 30 MHz or faster. An access
-that follows another to the same domain takes up to six cycles of that domain's clock and five of ``hclk``, which is
-55 ``hclk`` cycles at 30 MHz. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
+that follows another to the same domain takes up to six cycles of that domain's clock and six of ``hclk``, which is
+56 ``hclk`` cycles at 30 MHz. The first access after ``hresetn``, after ``hclk`` runs again or after a reset of its
+domain may also wait for that reset's hand-over to ``hclk`` (interface, section Registers), up to four more cycles of
+the domain's clock and seven of ``hclk``, so it needs the domain's clock at 50 MHz or faster. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
 stopped domain then ends with ERROR after 64 ``hclk`` cycles.
 
 Clock controllers
@@ -255,7 +257,9 @@ ports                                      while the logic behind them is in res
                                            or core reset does not clear IRQ_STATUS
 AHB-Lite access to an rx or core register  ERROR within two ``hclk`` cycles while that domain is in reset (STATUS bit
                                            0 or 1), with no handshake. A handshake in flight when its domain enters
-                                           reset ends with ERROR
+                                           reset ends with ERROR. STATUS follows each domain's present state, so
+                                           the registers answer as soon as the domain is out of reset, also when
+                                           ``hresetn`` is released last
 =========================================  ===========================================================================
 
 When all three resets are asserted together they can be released in any order. Each side of the FIFO leaves reset
@@ -424,6 +428,20 @@ Known weaknesses and open items
   lane and bank clock gates' enables, which capture's case analysis leaves untimed (record eco-3).
   Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
+- The rx and core register handshakes share one set of command fields (write, address and data). An access to one
+  far domain that ends with ERROR, after a reset of that domain or after the time-out, can still be carried out
+  there later, with the command fields of the next access, which may be to the other far domain. A read can then
+  become a write. This needs the first domain's clock below about 80 MHz or stopped, or a reset of that domain
+  while the request is in its synchroniser. It is not mended in this release, and no software sequence that avoids
+  it has been simulated.
+- A far reset that ends just before a register handshake starts, or begins while the request is in the far side's
+  synchroniser, can end the access with ERROR although it took effect (interface, section Registers). A master that
+  repeats a write after ERROR may then write twice. A reset of one cycle after the far side has answered ends the
+  access with OKAY, and the reset then undoes a write.
+- In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low
+  together long enough at the start (10 ns at the rated clocks, more with slower clocks). A shorter start leaves
+  them unknown, which real flops do not see, since the handshake settles from any state. The block's four-state
+  check holds the resets low for 40 ns.
 - From a random initial state some RTL assertions (in the reorder buffer, the egress, the scheduler and the lanes)
   fire in the first two cycles, because they are guarded only by the synchronised reset. A chip-level simulation
   that starts from random values will see them. The block's testbench starts from zeros.

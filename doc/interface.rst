@@ -238,11 +238,24 @@ address  name         access  domain    reset        fields
 0x210    BEATS_OUT    RO      clk_core  0            beats sent on the egress
 =======  ===========  ======  ========  ===========  =============================================================================================
 
-Bits not listed read 0 and ignore writes. Counters wrap. An access to an rx register while STATUS bit 0 is set, or to
-a core register while bit 1 is set, gets ERROR within two hclk cycles and starts no handshake. A handshake that is in
-flight when its far domain enters reset, or that has no acknowledge within 64 hclk cycles, ends with ERROR. A write
-that ends with ERROR after the time-out may still take effect. A write that ends with OKAY ends only after the far
-domain has taken it.
+Bits not listed read 0 and ignore writes. Counters wrap. STATUS bits 0 and 1 show the present reset state of the rx and
+core domains through a two-stage synchroniser on hclk, which also runs while hresetn is low. A bit follows its reset
+pin within two cycles of the domain's clock and three hclk cycles, counting only cycles in which hclk runs. A reset
+that began and ended while hclk was stopped therefore never shows, and one that ended at least three hclk cycles
+before hresetn rises no longer shows when transfers are taken. A reset that the last two hclk edges before a stop
+sampled can still show at the first two edges after hclk runs again. A reset whose synchronised form lasts less
+than an hclk period (four clk_rx or five clk_core cycles) may not show. An access to an rx register while STATUS
+bit 0 is set, or to a core register while bit 1 is set, gets ERROR within two hclk cycles and starts no handshake.
+
+Any other access to an rx or core register starts its handshake at the second hclk edge after its address phase, or
+later while a reset of the far domain is still being handed to hclk. That hand-over ends at most seven hclk cycles and
+four cycles of the far clock after hresetn rises or hclk runs again, and at most eight hclk cycles and four cycles of
+the far clock after the far reset ends. A handshake that is in flight when its far domain enters reset, for as little
+as one cycle of that domain's clock, ends with ERROR, or with OKAY where the far domain answered it before the reset.
+Where the far reset ends less than about two cycles of the far clock and two hclk cycles before the handshake's start,
+or begins while the request is still in the far side's synchroniser, the access can end with ERROR and yet take
+effect. One that has no acknowledge within 64 hclk cycles ends with ERROR. A write that ends with ERROR after the time-out may
+still take effect. A write that ends with OKAY ends only after the far domain has taken it.
 
 IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. Every event sets its bit while
 ``hclk`` runs at 125 MHz or faster. Events while ``hclk`` is stopped or slower are counted but may not set it. An rx
@@ -260,7 +273,10 @@ fetch and save of one context in one cycle      the fetch takes the saving data 
 two lanes finish a run in one cycle             both contexts leave over the save bus in turn; order is free
 ROB write and read on one macro in one cycle    the read goes first; the write waits a cycle
 two lanes write one ROB macro in one cycle      the lower lane number goes first
-AHB access while the far domain resets          ERROR, no effect
+AHB access while the far domain resets          ERROR, or OKAY where the far domain answered first. A reset close to
+                                                the handshake's start can give ERROR with effect (section Registers).
+                                                A reset between two handshakes delays the next start and shows only
+                                                in STATUS, if long enough
 W1C and a new event in one cycle                the bit stays set
 rx_sync with a loss in the same word            one new hunt; ALIGN_LOSS counts the loss
 core counter clear and a counted event in the   order is free: an event is counted one cycle after it happens,

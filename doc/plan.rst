@@ -35,7 +35,7 @@ occ              each        clock controller: functional leg, scan leg, capture
 Wrappers hide every kit cell and macro: sram_64x256, sram_256x64, sram_256x128, fifo_ram_128x64, clock_gate, clock_mux
 and sync_2ff. No flop has an asynchronous reset. Each reset pin is sampled by a sync_2ff in one domain only and
 reaches the other domains that it acts on through a reset_handshake (the hclk views of the rx and core resets, and
-each FIFO side to the other). Either reset resets both FIFO sides, and each side leaves reset only once the other side
+each FIFO side to the other). A second sync_2ff brings the rx and core domains' synchronised resets to hclk for STATUS. Either reset resets both FIFO sides, and each side leaves reset only once the other side
 has acknowledged.
 
 Module boundaries
@@ -484,18 +484,25 @@ recorded with that reason.
 
 Changes after the freeze:
 
-=====================  ======================================================================================================
-unit                   change and reason
-=====================  ======================================================================================================
-axis_out               ``m_axis_tlast`` gets a synchronous reset to 0. The reset check (section Reset check) found it unknown
-                       after every reset until the first beat, because it was loaded only with a beat. The testbench, the
-                       mutants and coverage run again on the changed RTL in CI.
-flagtail_tsd, rx_fifo  Each reset pin is sampled in one domain only and handed to the others by handshake
-                       (reset_handshake), because a pin sampled separately in each domain lets a short pulse act in
-                       some domains and not in others.
-rx_align, rx_fifo      The first word written after each hunt carries a loss mark, because the packets hunted through
-                       may have changed a context's upper address bits.
-parser                 The burst end counts cycles without a packet that gets a sequence number, so that PAD and SYNC
-                       packets keep no burst open.
-=====================  ======================================================================================================
+======================  ======================================================================================================
+unit                    change and reason
+======================  ======================================================================================================
+axis_out                ``m_axis_tlast`` gets a synchronous reset to 0. The reset check (section Reset check) found it unknown
+                        after every reset until the first beat, because it was loaded only with a beat. The testbench, the
+                        mutants and coverage run again on the changed RTL in CI.
+flagtail_tsd, rx_fifo   Each reset pin is sampled in one domain only and handed to the others by handshake
+                        (reset_handshake), because a pin sampled separately in each domain lets a short pulse act in
+                        some domains and not in others.
+rx_align, rx_fifo       The first word written after each hunt carries a loss mark, because the packets hunted through
+                        may have changed a context's upper address bits.
+parser                  The burst end counts cycles without a packet that gets a sequence number, so that PAD and SYNC
+                        packets keep no burst open.
+ahb_regs, flagtail_tsd  STATUS bits 0 and 1 and the refusal of new rx and core accesses come from each domain's
+                        synchronised reset through a synchroniser on hclk, and the reset hand-over to hclk only ends a
+                        handshake in flight with ERROR. Taken from the hand-over, STATUS kept showing a reset that came
+                        and went while hresetn was low or hclk was stopped, and the registers answered ERROR, until the
+                        hand-over had run on hclk. A handshake starts one cycle later, and not during a hand-over, so that
+                        a hand-over that reaches hclk after it runs again is seen before the start. The tests
+                        hresetn_last and hclk_stopped fail before the change.
+======================  ======================================================================================================
 
