@@ -1,4 +1,4 @@
-.PHONY: synth floorplan gplace place cts grt route eco final handoff early check check-test report image routed-image units clean-flow FORCE
+.PHONY: synth floorplan gplace place cts grt route eco eco-hold final handoff early check check-test report image routed-image units clean-flow FORCE
 
 BUILD := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -143,11 +143,14 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done
 	touch $@
 
 include flow/eco.mk
+include flow/eco_hold.mk
 
-# final report, GDS with the macros' layouts merged
+# final report, GDS with the macros' layouts merged. The database of the hold swaps takes
+# the router's place here, after the ECO stage has written its own.
 final: $(STAMPS)/final.done
 
-$(STAMPS)/final.inputs: $(STAMPS)/eco.done FORCE
+$(STAMPS)/final.inputs: $(STAMPS)/eco_hold.done FORCE
+	cp $(RESULTS)/5_9_eco_hold.odb $(RESULTS)/5_route.odb
 	$(call stamp,$(RESULTS)/5_route.odb flow/route.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs

@@ -122,7 +122,7 @@ reason = "request and acknowledge of the reset handshakes, by which each reset p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_reset_rx.stage_2", "u_core_reset_core.stage_2"]
+from = ["u_rx_reset_rx.q", "u_core_reset_core.q"]
 reason = "present reset state of the rx and core domains, synchronised into hclk for STATUS and the refusal of new accesses"
 
 [[crossing]]
