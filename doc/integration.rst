@@ -299,9 +299,9 @@ resistance                        the ASAP7 kit's layer and via resistances
 
 The static IR-drop limit inside the block is 3% of the supply on each rail, from the M8 feed points down to the
 cells. The drop in the chip's grid above the feed points adds to it, so the chip must keep the drop of its grid down
-to the M8 straps within its total budget less the block's 3%. Sign-off of run rows-4 found 121.0 mW for the block,
-68.0 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.22%
-(15.6 mV). The macro power is estimated, so both figures are estimates.
+to the M8 straps within its total budget less the block's 3%. Sign-off of run rows-5 found 120.8 mW for the block,
+67.8 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.25%
+(15.8 mV). The macro power is estimated, so both figures are estimates.
 
 Hand-off views
 --------------
@@ -389,23 +389,24 @@ Release run
 ~~~~~~~~~~~
 
 The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
-f5ab7d0 (run rows-4), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
+b6cee35 (run rows-5), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
 the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
 count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
-phase 47.0% of the period). No release run (``signoff run --release``) has been made on this database. Release 1.0,
-on commit 679d929, is the design before the reset handshakes, the hunt mark and the burst end on numbered packets.
+phase 47.0% of the period). ``make handoff`` has not yet been run on this database, and no release run (``signoff
+run --release``) has been made on it. Release 1.0, on commit 679d929, is the design before the reset handshakes, the
+hunt mark, the burst end on numbered packets and STATUS from each domain's own reset.
 
 Known weaknesses and open items
 -------------------------------
 
-- The worst setup slack is +3.1 ps at SS and the worst hold slack +1.1 ps at FF, the latter at a FIFO macro's data
-  input, whose hold arc comes from a typical view. The margins are small, so a chip-level analysis with other
+- The worst setup slack is +3.3 ps at SS and the worst hold slack +1.3 ps at FF, the latter at the ingress input
+  ``rx_data[10]``. The margins are small, so a chip-level analysis with other
   parasitics or derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
-  the routed database ``clk_core`` has 50.6 ps of skew and 320.0 ps of insertion in func, and ``clk_rx`` 26.6 ps and
-  251.1 ps. In shift, which has no insertion limit, the insertion is 396.7 ps on ``clk_core``.
+  the routed database ``clk_core`` has 66.7 ps of skew and 332.9 ps of insertion in func, and ``clk_rx`` 23.5 ps and
+  242.8 ps. In shift, which has no insertion limit, the insertion is 422.4 ps on ``clk_core``.
 - The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
-  the port registers' spread about that mean, pass on rows-4.
+  the port registers' spread about that mean, pass on rows-5.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.

@@ -43,6 +43,10 @@ release-2    efbe0e5   sign-off --release on eco-3        +3.2      --        +5
 rows-4       f5ab7d0   global route with repair           +0.060    0.0       +15.0   0           --      97,254 cells synth., 22.3% used
 rows-4       f5ab7d0   detailed route                     -38.9     --        +0.7    0           0       781,179 um of wire
 rows-4       f5ab7d0   ECO and sign-off, SIGNOFF PASS     +3.1      --        +1.1    0           0       136 Vt swaps, 1 buffer
+rows-5       5339984   global route with repair           +0.072    0.0       +15.0   0           --      96,422 cells synth., 23.0% used
+rows-5       5339984   detailed route                     -34.5     --        -0.4    0           0       804,174 um of wire
+rows-5       5a81e92   ECO and sign-off, FAIL             +3.3      --        -1.7    0           0       148 Vt swaps, 4 buffers
+rows-5       b6cee35   hold stage and sign-off, PASS      +3.3      --        +1.3    0           0       153 Vt swaps, 4 buffers
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -55,4 +59,6 @@ the eco-1 row give the worst setup at SS and hold at FF of the three modes on th
 after the ECO. The first rows-3 row gives the same for its routed database, and the second sign-off's worst setup
 and hold over every mode and corner, as do the eco rows. The DRC figure of eco-2 counts sign-off's DRC markers in its
 sampled windows, all from the patch shapes that extraction had dropped. The rows-4 rows were built from an empty build folder
-with the flow inputs of commit f5ab7d0, before that commit was made (it changed only the synthesis stamp's rule).
+with the flow inputs of commit f5ab7d0, before that commit was made (it changed only the synthesis stamp's rule). The rows-5 rows were
+built in one clean checkout from an empty build folder, the ECO with the fix of commit cbd7122 and the hold stage of
+commit b6cee35 (record rows-5).

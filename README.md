@@ -2,73 +2,77 @@
 
 Flagtail-TSD is a multi-context trace-stream decoder block in ASAP7 at 1.125 GHz. It takes 128-bit PHY words on clk_rx, finds the 8-byte packets of up to 256 thread contexts, decodes them in four lanes against each context's saved state, and sends one 64-bit record per packet, in arrival order, on a 256-bit AXI4-Stream port. Control is AHB-Lite. The block has full scan and a clock controller in each clock domain.
 
-![routed block](runs/rows-4_routed.png)
+![routed block](runs/rows-5_routed.png)
 
-The picture is the routed block of run rows-4 (`make final` from an empty build folder with the flow inputs of commit f5ab7d0, and `make routed-image`). The context store stands in two rows along the north and south edges, banks south and history macros north, in pairs facing each other across vertical channels. The scheduler and the four lanes fill the band between the rows, the FIFO is at the west edge and the reorder buffer at the east. The die is 277.722 x 186.57 um.
+The picture is the routed block of run rows-5 (`make final` in a clean checkout from an empty build folder, last with the flow inputs of commit b6cee35, and the recipe of `make routed-image`). The context store stands in two rows along the north and south edges, banks south and history macros north, in pairs facing each other across vertical channels. The scheduler and the four lanes fill the band between the rows, the FIFO is at the west edge and the reorder buffer at the east. The die is 277.722 x 186.57 um.
 
 ## Status
 
-The block is **signed off**. `make signoff` on commit f5ab7d0 gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passes on the same database: chain flush, clock skew and insertion, SLVT share, the shift exception's proof, capture bounds, the controller pulses with routed delays, the floorplan check, the four-state reset check, the controller testbench and the mutant proofs. The database is run rows-4 (record runs/rows-4.rst), the block laid out again from synthesis for three RTL mends: each reset pin is sampled in one domain and handed to the others by handshake, the first word after a hunt carries a loss mark, and a burst ends on numbered packets alone. Every stage was built from an empty build folder with the flow inputs of commit f5ab7d0. That commit changed only the synthesis stamp, to cover design.json's top and source list rather than the whole file, and the build's stamp was renewed under that rule once the inputs had been compared (they differ only in the bench list), so `make signoff` reused the stages. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before these mends; no release run has been made on rows-4. Later commits change only documents and run records.
+The block is **signed off**. `make signoff` on commit b6cee35 gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passes on the same database: chain flush, clock skew and insertion, SLVT share, the shift exception's proof, capture bounds, the controller pulses with routed delays, the floorplan check, the four-state reset check, the controller testbench and the mutant proofs. The database is run rows-5 (record runs/rows-5.rst), the block laid out again from synthesis for one RTL mend: STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset, so a reset that came and went while hresetn was low or hclk was stopped no longer shows afterwards. All of it was built in one clean checkout from an empty build folder. Its ECO stage ran a second time after commit cbd7122 mended an abort in the hold pass, and a hold stage after the ECO rounds (commit b6cee35) was added after the first `make signoff` found two ingress inputs 1.7 ps short of hold at FF. Each later `make` reused every stage whose inputs had not changed. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5; no release run has been made on rows-5. Later commits change only documents and run records.
 
 ## Targets
 
-Figures are from `make signoff` on commit f5ab7d0 (run rows-4, record runs/rows-4.rst) unless the row names another command. runs/runs.rst gives every run's commit.
+Figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-5.rst) unless the row names another command. runs/runs.rst gives every run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off in func, shift and capture at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | rows-4, `make signoff` |
-| worst setup slack, every mode and corner | no negative slack | +3.1 ps (func and capture, SS), shift +43.2 ps | rows-4, sign-off |
-| worst hold slack, every mode and corner | no negative slack | +1.1 ps (every mode, FF) | rows-4, sign-off |
-| clock checks (clock slew at TT at most 60 ps, port registers within the bound of the mean arrival) | pass | 27 of 27 items pass | rows-4, sign-off |
-| skew per fast domain, every mode | 80 ps | clk_core 50.6 ps, clk_rx 26.6 ps, the same in every mode | rows-4, `make clock-report` |
-| insertion delay, pin to flop, SS | 350 ps | func and capture: clk_core 320.0 ps, clk_rx 251.1 ps, hclk 153.6 ps (shift, not limited: 396.7, 289.7 and 200.1 ps) | rows-4, `make clock-report` |
-| slew and capacitance at every pin | within the limits | pass, 19 of 19 items | rows-4, sign-off |
-| static IR drop per rail | 3% | 2.22% (15.6 mV), fed as the integration notes describe (estimate, the macros' power is estimated) | rows-4, sign-off |
-| routing, DRC and LVS | no violation | none (DRC on 107 of 532 windows; 52,213 markers in 15 rules that stock blocks also break are not judged) | rows-4, sign-off |
-| global route overflow | none | none, 22.33% of the resources used | rows-4, `make grt` |
-| SLVT share of cells | at most 35% | 7.29% of 105,565 cells | rows-4, `make vt-share` |
-| starting utilization | 56% | 56.96% (sign-off's utilisation of the final layout: 59.69%) | rows-4, `make check` and sign-off |
-| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | rows-4, sign-off's bench and goals |
-| power, func workload at TT | none set | 121.0 mW (estimate, 68.0 mW of it in the macros) | rows-4, sign-off |
-| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 97,254 at synthesis, 105,565 in the final layout | rows-4, sign-off |
-| netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass on the final netlist | rows-4, sign-off |
-| mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 93.3% of mutants, every control mutant, 98.6% lines, 98.5% branches | rows-4, sign-off; `make mutant-proofs` for the two survivors |
-| chain flush, every chain | pass | 16 of 16 on the final netlist, count registers included | rows-4, `make flush` on 6_final.odb |
-| capture bounds (second review, case 5) | no negative slack, every scan enable bounded | gate enables +675.0 ps setup (SS) and +58.2 ps hold (FF) at worst, scan_en to 14,362 of 14,362 enables (the count registers' among them) with 929.6 ps to spare | rows-4, `make capture-report` |
-| controller pulses on the final netlist with routed delays (exit criterion 2) | exactly two per capture, none under 45% | 18 of 18 captures with two pulses in each controller at SS and FF, the count shifted in from the chains, narrowest phase 47.0% (clk_core leaf, SS) | rows-4, `make occ-gate` |
-| controller pulses, RTL | exactly two per capture, none under 45% | pass, four broken controllers rejected | rows-4, `make occ-test` (also in CI) |
-| four-state reset check | no unknown control output | pass, four cases | rows-4, `make reset-x` (also in CI) |
+| sign-off in func, shift and capture at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | rows-5, `make signoff` |
+| worst setup slack, every mode and corner | no negative slack | +3.3 ps (func and capture, SS), shift +45.7 ps | rows-5, sign-off |
+| worst hold slack, every mode and corner | no negative slack | +1.3 ps (func and capture, FF), shift +8.5 ps | rows-5, sign-off |
+| clock checks (clock slew at TT at most 60 ps, port registers within the bound of the mean arrival) | pass | 27 of 27 items pass | rows-5, sign-off |
+| skew per fast domain, every mode | 80 ps | clk_core 66.7 ps, clk_rx 23.5 ps, the same in every mode | rows-5, `make clock-report` |
+| insertion delay, pin to flop, SS | 350 ps | func and capture: clk_core 332.9 ps, clk_rx 242.8 ps, hclk 148.9 ps (shift, not limited: 422.4, 306.9 and 212.9 ps) | rows-5, `make clock-report` |
+| slew and capacitance at every pin | within the limits | pass, 19 of 19 items | rows-5, sign-off |
+| static IR drop per rail | 3% | 2.25% (15.8 mV), fed as the integration notes describe (estimate, the macros' power is estimated) | rows-5, sign-off |
+| routing, DRC and LVS | no violation | none (DRC on 107 of 532 windows; 52,779 markers in 15 rules that stock blocks also break are not judged) | rows-5, sign-off |
+| global route overflow | none | none, 22.98% of the resources used | rows-5, `make grt` |
+| SLVT share of cells | at most 35% | 9.98% of 104,517 cells | rows-5, `make vt-share` |
+| starting utilization | 56% | 56.85% (sign-off's utilisation of the final layout: 59.49%) | rows-5, `make check` and sign-off |
+| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | rows-5, sign-off's bench and goals |
+| power, func workload at TT | none set | 120.8 mW (estimate, 67.8 mW of it in the macros) | rows-5, sign-off |
+| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,422 at synthesis, 104,517 in the final layout | rows-5, sign-off |
+| netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass on the final netlist | rows-5, sign-off |
+| mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 93.3% of mutants, every control mutant, 98.6% lines, 98.5% branches | rows-5, sign-off; `make mutant-proofs` for the two survivors |
+| chain flush, every chain | pass | 16 of 16 on the final netlist, count registers included | rows-5, `make flush` on 6_final.odb |
+| capture bounds (second review, case 5) | no negative slack, every scan enable bounded | gate enables +673.9 ps setup (SS) and +58.4 ps hold (FF) at worst, scan_en to 14,366 of 14,366 enables (the count registers' among them) with 966.9 ps to spare | rows-5, `make capture-report` |
+| controller pulses on the final netlist with routed delays (exit criterion 2) | exactly two per capture, none under 45% | 18 of 18 captures with two pulses in each controller at SS and FF, the count shifted in from the chains, narrowest phase 47.0% (clk_core leaf, SS) | rows-5, `make occ-gate` |
+| controller pulses, RTL | exactly two per capture, none under 45% | pass, four broken controllers rejected | rows-5, `make occ-test` (also in CI) |
+| four-state reset check | no unknown control output | pass, four cases | rows-5, `make reset-x` (also in CI) |
 | constraints of func, shift and capture | sign-off's early checks | all pass | `make early` in CI |
 
 ### Worst slack by mode and corner
 
 Exit criterion 1 of the hand-off. Capture is timed with clk_core at 888.9 ps and clk_rx at 1,280 ps, as in func.
 
-Generated by scripts/slack_table.py from the sign-off run of commit f5ab7d0 (PASS). Slack in ps.
+Generated by scripts/slack_table.py from the sign-off run of commit b6cee35 (PASS). Slack in ps.
 
 | mode | setup SS | setup TT | setup FF | hold SS | hold TT | hold FF |
 |---|---|---|---|---|---|---|
-| func | +3.1 | +117.6 | +162.3 | +25.8 | +17.6 | +1.1 |
-| shift | +43.2 | +141.1 | +187.0 | +24.7 | +19.4 | +1.1 |
-| capture | +3.1 | +117.6 | +162.3 | +25.8 | +17.6 | +1.1 |
+| func | +3.3 | +122.5 | +178.2 | +7.8 | +6.3 | +1.3 |
+| shift | +45.7 | +161.0 | +221.0 | +36.1 | +21.3 | +8.5 |
+| capture | +3.3 | +122.5 | +178.2 | +24.9 | +13.4 | +1.3 |
 
 ## Closed and open
 
 Closed on this database:
 
-- Sign-off in func, shift and capture at SS, TT and FF, with every check passing, on the rows floorplan with the store in north and south rows, after the three RTL mends.
+- Sign-off in func, shift and capture at SS, TT and FF, with every check passing, on the rows floorplan with the store in north and south rows, after the mends of rows-4 and the STATUS mend.
+- STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset through a synchroniser on hclk, and the reset hand-over to hclk only ends a handshake in flight with ERROR. After rx and core resets released before hresetn, STATUS reads 0 and the far registers answer from the third edge (test `hresetn_last`), and after a reset while hclk is stopped from the first edge after it runs again (`hclk_stopped`). Both tests fail on the RTL of rows-4. `reset_pulses` now checks that no STATUS read or refusal is stale after the bound, and that a read in flight at a reset ends with ERROR or a value from before it.
+- A hold stage after the ECO rounds slows, by one Vt flavour, the driver of every input under 6 ps of hold at FF, which keeps every wire. It took the two ingress inputs that sign-off read 1.7 and 1.5 ps short, where the rounds saw +0.7 and +0.9 ps, to +1.3 and +1.6 ps (record rows-5).
 - A reset pulse of any length acts in every domain that its reset acts on, or in none, and neither FIFO side resets alone, so no word is read twice (test `reset_pulses`, single pulses and close pairs). The first word written after any hunt carries a loss mark, so a short address after it is unsynced (`hunt_mark`). PAD or SYNC fill no longer holds the last beat of a burst back (`pad_fill`). Each of the three tests fails on the RTL before the mend.
 - `make signoff` runs every own check that the targets table cites and fails when one fails, and the ECO stage's stamp covers the file that defines its rounds.
 - The clk_core controller's registers sit beside their pin, which took their clock slew from 158.5 ps (rows-1) into the limit.
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of an input that misses hold. A round that adds a buffer routes the whole block again and writes its database before extracting, since extraction re-encodes every wire without the router's patch shapes, which was the cause of rows-3's routing, DRC and LVS failures (record eco-2).
-- The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 0, added by the ECO's first round (records eco-3 and rows-4). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
-- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit 343224e with an empty HOME took 16 minutes (945 s) on this machine, with `make handoff` running beside it for part of the time. Alone it took 11 minutes at commit 679d929.
-- The hand-off views build with `make handoff` (run on the rows-4 database at commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops), and exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`).
+- The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 2, added by the ECO's first round (records eco-3 and rows-5). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
+- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit b6cee35 with an empty HOME took 18 minutes (1070 s) on this machine, with `make signoff` running beside it. Alone it took 11 minutes at commit 679d929.
+- Exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`). `make handoff` last ran on the rows-4 database (commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops) and has not been run on rows-5.
 
 Open, each with its figure and cause:
 
-- No release run (`signoff run --release`) has been made on the rows-4 database, so the recorded figures of runs/signoff.csv, which `make signoff` wrote, have not yet been compared by one.
-- The worst hold slack is +1.1 ps at FF, at a FIFO macro's data input (`u_align.out_data[58]` to `u_fifo.u_ram_lo` `wdata_in[58]`), whose hold arc comes from the macro's typical view. The ECO pads no endpoint that meets hold.
+- No release run (`signoff run --release`) has been made on the rows-5 database, so the recorded figures of runs/signoff.csv, which `make signoff` wrote, have not yet been compared by one. The layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
+- The rx and core register handshakes share one set of command fields. An access that ends with ERROR after a far reset or the time-out can still be carried out there later with the next access's fields, so a read can become a write to the other far domain; this needs the first domain's clock below about 80 MHz or stopped, or a reset while the request is in its synchroniser (design review S2, integration notes). A far reset just before a handshake starts, or while the request is in the far synchroniser, can end the access with ERROR although it took effect (S3). Both were there before the STATUS mend, are not mended, and have no test.
+- A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). In a four-state simulation the reset hand-overs stay unknown unless all resets are held low together for about 10 ns at the start (S6).
+- The worst hold slack is +1.3 ps at FF, from the input `rx_data[10]` to `u_align.data_in[10]`, after the hold stage's Vt swap. The ECO rounds read that input 2.4 ps better than sign-off does, so their 2 ps margin did not cover it; the hold stage's 6 ps margin rests on that one comparison.
 - The count registers join the chains in the ECO on the routed database rather than at stitching, with five delay buffers at each join for the 60 ps by which the chain end is clocked ahead of them in shift. Counts other than 2 are simulated only on the RTL.
 - The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets. The hold stage pads those ports, and a delay on the hclk controller's scan leg, which would fix the cause, has not been made.
 - The clk_core trunk routes at the default rule on M4 to M7 like the rest of the tree, not on M6 and M7 at twice the width and spacing, because the global router takes every clock net into one layer range and counted 200 tracks of use for any net with a non-default rule.
@@ -79,7 +83,7 @@ Open, each with its figure and cause:
   - The write enable of reorder buffer macro 1 stuck at 1, proved by k-induction at the buffer's ports. It assumes that no lane write finds its pair flag set, which is the buffer's own assertion and holds in every testbench run but is not proved. The parser's bound on outstanding sequence numbers that it rests on is proved on the parser: at most 1,020, because the parser's room flag is registered (the margin to the 1,027 at which macro 1's slot is written again is 7).
   - The macros are stand-ins that store nothing and return a free word on each read, the same word in both copies for the same address and cycle while both have written that address alike. This covers every content. The reorder buffer's proof needs the macro's read-before-write order, and fails with a write-first stand-in.
 - Sign-off notes that the false path inside one clock at constraints/shift.sdc line 36 needs the project's proof. Shift hold between domains is declared false there on the scan flops' D pins, and `make shift-proof` proves it exact: under the shift constraints' case analysis SE is at 1 on every scan flop that the exception names, and those are the flops of the chain description (in CI on the globally placed database, and after sign-off on the routed one; `make shift-proof-test` shows it failing on a cut enable).
-- The reset tests (`reset_pulses` in the testbench) simulate without delays, so the 0.1 ns of setup and hold in the shortest pulse that always acts (integration notes, Resets) is not simulated, and no `hresetn` pulse shorter than 40 ns is tested. Their check that a pulse which acted shows in STATUS rests on the hclk view lasting about four hclk cycles. A core reset empties, uncounted, the words written in the last four or fewer clk_rx cycles before it reaches the rx side.
+- The reset tests (`reset_pulses` in the testbench) simulate without delays, so the 0.1 ns of setup and hold in the shortest pulse that always acts (integration notes, Resets) is not simulated, and no `hresetn` pulse shorter than 40 ns is tested. A core reset empties, uncounted, the words written in the last four or fewer clk_rx cycles before it reaches the rx side.
 - `pad_fill` fills 128 ns of PAD or SYNC packets after each burst, not 2 us, and the reference model does not model a word that waits untaken under backpressure.
 - The chain flush drives every domain from the one scan_clk and has no delays, so hold on the scan paths is not simulated. That no chain mixes domains is held by the floorplan check.
 - OpenSTA passes no rising edge through an ICG whose enable or test enable is held at 1. The clock report, the ECO and the hold stage set those pins rising by case analysis.
@@ -96,9 +100,9 @@ Open, each with its figure and cause:
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit 343224e with an empty HOME took 16 minutes (945 s) on this machine, with `make handoff` running beside it for part of the time. Alone it took 11 minutes at commit 679d929.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit b6cee35 with an empty HOME took 18 minutes (1070 s) on this machine, with `make signoff` running beside it. Alone it took 11 minutes at commit 679d929.
 
-Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco` and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF (`make occ-gate-test` with its four broken copies), `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off: the layout to GDS, `signoff run --record`, and then every own check that the targets table cites (chain flush, clock report, SLVT share, shift proof, capture report and controller pulses on the final database, the floorplan check on the placed one, the four-state reset check, the controller testbench and the mutant proofs), failing when any of them fails. In rows-4, synthesis took 3 minutes, placement 11, the tree and hold stages 24, global routing with repair 15, detailed routing 52 minutes at 12 threads with 38.7 GB of memory (a CI run beside it for part of the time), the ECO 108 minutes with one full routing of about 55 minutes, the final stage 7 and the sign-off command 23 minutes, then the own checks 14.
+Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold` (the hold stage after the ECO rounds) and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF (`make occ-gate-test` with its four broken copies), `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off: the layout to GDS, `signoff run --record`, and then every own check that the targets table cites (chain flush, clock report, SLVT share, shift proof, capture report and controller pulses on the final database, the floorplan check on the placed one, the four-state reset check, the controller testbench and the mutant proofs), failing when any of them fails. In rows-5, synthesis took 3 minutes, placement 11, the tree and hold stages 22, global routing with repair 17, detailed routing 52 minutes at 12 threads with 37.8 GB of memory, the ECO 95 minutes with one full routing of 46 minutes, the hold stage 12, the final stage 8 and the sign-off command 18 minutes, then the own checks 11.
 
 ## Tools
 
