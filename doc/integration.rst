@@ -392,8 +392,8 @@ The views of this hand-off are built by ``make handoff`` from the final database
 b6cee35 (run rows-5), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
 the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
 count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
-phase 47.0% of the period). ``make handoff`` has not yet been run on this database, and no release run (``signoff
-run --release``) has been made on it. Release 1.0, on commit 679d929, is the design before the reset handshakes, the
+phase 47.0% of the period). ``make handoff`` has not yet been run on this database. The release run (``signoff run
+--release``) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0, on commit 679d929, is the design before the reset handshakes, the
 hunt mark, the burst end on numbered packets and STATUS from each domain's own reset.
 
 Known weaknesses and open items

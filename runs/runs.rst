@@ -47,6 +47,8 @@ rows-5       5339984   global route with repair           +0.072    0.0       +1
 rows-5       5339984   detailed route                     -34.5     --        -0.4    0           0       804,174 um of wire
 rows-5       5a81e92   ECO and sign-off, FAIL             +3.3      --        -1.7    0           0       148 Vt swaps, 4 buffers
 rows-5       b6cee35   hold stage and sign-off, PASS      +3.3      --        +1.3    0           0       153 Vt swaps, 4 buffers
+release-3    028e9f8   sign-off --release on rows-5,      +3.3      --        +1.3    0           0       153 Vt swaps, 4 buffers
+                       SIGNOFF PASS
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from

@@ -8,7 +8,7 @@ The picture is the routed block of run rows-5 (`make final` in a clean checkout 
 
 ## Status
 
-The block is **signed off**. `make signoff` on commit b6cee35 gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passes on the same database: chain flush, clock skew and insertion, SLVT share, the shift exception's proof, capture bounds, the controller pulses with routed delays, the floorplan check, the four-state reset check, the controller testbench and the mutant proofs. The database is run rows-5 (record runs/rows-5.rst), the block laid out again from synthesis for one RTL mend: STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset, so a reset that came and went while hresetn was low or hclk was stopped no longer shows afterwards. All of it was built in one clean checkout from an empty build folder. Its ECO stage ran a second time after commit cbd7122 mended an abort in the hold pass, and a hold stage after the ECO rounds (commit b6cee35) was added after the first `make signoff` found two ingress inputs 1.7 ps short of hold at FF. Each later `make` reused every stage whose inputs had not changed. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5; no release run has been made on rows-5. Later commits change only documents and run records.
+The block is **signed off**. `make signoff` on commit b6cee35 gives SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passes on the same database: chain flush, clock skew and insertion, SLVT share, the shift exception's proof, capture bounds, the controller pulses with routed delays, the floorplan check, the four-state reset check, the controller testbench and the mutant proofs. The database is run rows-5 (record runs/rows-5.rst), the block laid out again from synthesis for one RTL mend: STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset, so a reset that came and went while hresetn was low or hclk was stopped no longer shows afterwards. All of it was built in one clean checkout from an empty build folder. Its ECO stage ran a second time after commit cbd7122 mended an abort in the hold pass, and a hold stage after the ECO rounds (commit b6cee35) was added after the first `make signoff` found two ingress inputs 1.7 ps short of hold at FF. Each later `make` reused every stage whose inputs had not changed. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5; the release run (`signoff run --release`, record runs/release-3.rst) at commit 028e9f8 on the rows-5 database gives SIGNOFF PASS with 29 checks, the recorded figures among them. Later commits change only run records and documents.
 
 ## Targets
 
@@ -69,7 +69,7 @@ Closed on this database:
 
 Open, each with its figure and cause:
 
-- No release run (`signoff run --release`) has been made on the rows-5 database, so the recorded figures of runs/signoff.csv, which `make signoff` wrote, have not yet been compared by one. The layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
+- The layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
 - The rx and core register handshakes share one set of command fields. An access that ends with ERROR after a far reset or the time-out can still be carried out there later with the next access's fields, so a read can become a write to the other far domain; this needs the first domain's clock below about 80 MHz or stopped, or a reset while the request is in its synchroniser (design review S2, integration notes). A far reset just before a handshake starts, or while the request is in the far synchroniser, can end the access with ERROR although it took effect (S3). Both were there before the STATUS mend, are not mended, and have no test.
 - A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). In a four-state simulation the reset hand-overs stay unknown unless all resets are held low together for about 10 ns at the start (S6).
 - The worst hold slack is +1.3 ps at FF, from the input `rx_data[10]` to `u_align.data_in[10]`, after the hold stage's Vt swap. The ECO rounds read that input 2.4 ps better than sign-off does, so their 2 ps margin did not cover it; the hold stage's 6 ps margin rests on that one comparison.
