@@ -22,13 +22,18 @@ module ahb_regs (
   input  logic        loss_flag,
   output logic        rx_request,
   input  logic        rx_acknowledge,
+  input  logic        rx_ready,
   input  logic [31:0] rx_rdata,
+  output logic        rx_write,
+  output logic [7:0]  rx_addr,
+  output logic [1:0]  rx_wdata,
   output logic        core_request,
   input  logic        core_acknowledge,
+  input  logic        core_ready,
   input  logic [31:0] core_rdata,
-  output logic        far_write,
-  output logic [7:0]  far_addr,
-  output logic [31:0] far_wdata
+  output logic        core_write,
+  output logic [7:0]  core_addr,
+  output logic [31:0] core_wdata
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5453_4401;
@@ -49,11 +54,13 @@ module ahb_regs (
   logic loss_sync;
   logic rx_ack_sync;
   logic core_ack_sync;
+  logic rx_ready_sync;
+  logic core_ready_sync;
 
-  sync_2ff #(.WIDTH(6)) u_sync (
+  sync_2ff #(.WIDTH(8)) u_sync (
     .clk (hclk),
-    .d   ({core_acknowledge, rx_acknowledge, loss_flag, drop_flag, init_done, locked}),
-    .q   ({core_ack_sync, rx_ack_sync, loss_sync, drop_sync, init_done_sync, locked_sync})
+    .d   ({core_ready, rx_ready, core_acknowledge, rx_acknowledge, loss_flag, drop_flag, init_done, locked}),
+    .q   ({core_ready_sync, rx_ready_sync, core_ack_sync, rx_ack_sync, loss_sync, drop_sync, init_done_sync, locked_sync})
   );
 
   // address phase decode
@@ -89,20 +96,31 @@ module ahb_regs (
   logic       far_reset;
   logic       far_reset_seen;
   logic       far_abort;
+  logic       rx_busy;
+  logic       core_busy;
+  logic       rx_drop;
+  logic       core_drop;
   logic       far_busy;
   logic       far_start;
   logic       far_ack;
   logic       far_timeout;
 
   // the in-reset levels refuse new accesses, and a far reset handed over after
-  // the start ends the handshake with ERROR, even one of a single cycle. the
+  // the start ends the access with ERROR, even one of a single cycle. the
   // start waits a cycle, so a reset handed over while hclk was stopped is seen
   // before it and not after
   assign far_reset = to_core ? core_in_reset : rx_in_reset;
   assign far_reset_seen = to_core ? core_reset_seen : rx_reset_seen;
   assign far_abort = far_reset | (started & far_reset_seen);
-  assign far_busy = to_core ? (core_request | core_ack_sync) : (rx_request | rx_ack_sync);
-  assign far_start = !started && !far_busy && !far_reset_seen && wait_cycles != 6'd0;
+
+  // a domain's handshake is busy from its request until its acknowledge has
+  // fallen, and after a reset of that domain until its bridge has seen the
+  // request low. an access to a busy domain waits, so a request that an access
+  // left behind is carried out, if at all, with its own command fields
+  assign rx_busy = rx_request | rx_ack_sync | ~rx_ready_sync;
+  assign core_busy = core_request | core_ack_sync | ~core_ready_sync;
+  assign far_busy = to_core ? core_busy : rx_busy;
+  assign far_start = !started && !far_busy && !far_reset && !far_reset_seen && wait_cycles != 6'd0;
   assign far_ack = started & (to_core ? core_ack_sync : rx_ack_sync);
   assign far_timeout = wait_cycles == 6'd63;
   assign hreadyout = state != FAR_WAIT && state != ERROR_1;
@@ -143,35 +161,58 @@ module ahb_regs (
     end
   end
 
-  // four-phase handshake, the request stays high until the acknowledge
+  // the access ends at the acknowledge, at a far reset or at the time-out
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      rx_request   <= 1'b0;
-      core_request <= 1'b0;
-      started      <= 1'b0;
-      wait_cycles  <= 6'd0;
+      started     <= 1'b0;
+      wait_cycles <= 6'd0;
     end else if (state == FAR_WAIT) begin
       wait_cycles <= wait_cycles + 6'd1;
-      if (far_abort || far_timeout || far_ack) begin
-        rx_request   <= 1'b0;
-        core_request <= 1'b0;
-        started      <= 1'b0;
-      end else if (far_start) begin
-        rx_request   <= ~to_core;
-        core_request <= to_core;
-        started      <= 1'b1;
-      end
+      if (far_abort || far_timeout || far_ack)
+        started <= 1'b0;
+      else if (far_start)
+        started <= 1'b1;
     end else begin
       wait_cycles <= 6'd0;
     end
   end
 
-  // command fields, held for the far side
+  // four-phase handshake of each domain. the request stays high until its
+  // acknowledge, also after the access has ended with ERROR at the time-out or
+  // been abandoned by hresetn, and falls early only when a reset of its domain
+  // is handed over, since the bridge then does not serve it
+  assign rx_drop = rx_ack_sync | rx_in_reset | rx_reset_seen;
+  assign core_drop = core_ack_sync | core_in_reset | core_reset_seen;
+
   always_ff @(posedge hclk) begin
-    if (state == FAR_WAIT && far_start) begin
-      far_write <= write_q;
-      far_addr  <= addr_q;
-      far_wdata <= hwdata;
+    if (rx_drop)
+      rx_request <= 1'b0;
+    else if (state == FAR_WAIT && far_start && !to_core)
+      rx_request <= 1'b1;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (core_drop)
+      core_request <= 1'b0;
+    else if (state == FAR_WAIT && far_start && to_core)
+      core_request <= 1'b1;
+  end
+
+  // command fields of each domain, loaded only at that domain's start and held
+  // until its next one
+  always_ff @(posedge hclk) begin
+    if (state == FAR_WAIT && far_start && !to_core) begin
+      rx_write <= write_q;
+      rx_addr  <= addr_q;
+      rx_wdata <= hwdata[1:0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (state == FAR_WAIT && far_start && to_core) begin
+      core_write <= write_q;
+      core_addr  <= addr_q;
+      core_wdata <= hwdata;
     end
   end
 

@@ -180,18 +180,24 @@ module flagtail_tsd #(
     .fifo_loss     (fifo_loss)
   );
 
-  // register handshakes. the command fields are held by hclk from before the
-  // request until the acknowledge, so both far blocks take them directly.
-  logic        far_write;
-  logic [7:0]  far_addr;
-  logic [31:0] far_wdata;
+  // register handshakes. each domain's command fields are held by hclk from
+  // before its request until its acknowledge, so its far block takes them
+  // directly.
+  logic        rx_write;
+  logic [7:0]  rx_addr;
+  logic [1:0]  rx_wdata;
+  logic        core_write;
+  logic [7:0]  core_addr;
+  logic [31:0] core_wdata;
   logic        rx_request;
   logic        rx_acknowledge;
+  logic        rx_ready;
   logic [31:0] rx_bridge_rdata;
   logic        rx_reg_valid;
   logic [31:0] rx_reg_rdata;
   logic        core_request;
   logic        core_acknowledge;
+  logic        core_ready;
   logic [31:0] core_bridge_rdata;
   logic        core_reg_valid;
   logic [31:0] core_reg_rdata;
@@ -202,6 +208,7 @@ module flagtail_tsd #(
     .rst_n       (rx_rst_n_rx),
     .request     (rx_request),
     .acknowledge (rx_acknowledge),
+    .ready       (rx_ready),
     .rdata_out   (rx_bridge_rdata),
     .reg_valid   (rx_reg_valid),
     .reg_rdata   (rx_reg_rdata)
@@ -211,9 +218,9 @@ module flagtail_tsd #(
     .clk        (rx_clk),
     .rst_n      (rx_rst_n_rx),
     .reg_valid  (rx_reg_valid),
-    .reg_write  (far_write),
-    .reg_addr   (far_addr),
-    .reg_wdata  (far_wdata[1:0]),
+    .reg_write  (rx_write),
+    .reg_addr   (rx_addr),
+    .reg_wdata  (rx_wdata),
     .reg_rdata  (rx_reg_rdata),
     .rx_enable  (rx_enable),
     .resync     (resync),
@@ -229,6 +236,7 @@ module flagtail_tsd #(
     .rst_n       (core_rst_n_core),
     .request     (core_request),
     .acknowledge (core_acknowledge),
+    .ready       (core_ready),
     .rdata_out   (core_bridge_rdata),
     .reg_valid   (core_reg_valid),
     .reg_rdata   (core_reg_rdata)
@@ -250,9 +258,9 @@ module flagtail_tsd #(
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tready (m_axis_tready),
     .reg_valid     (core_reg_valid),
-    .reg_write     (far_write),
-    .reg_addr      (far_addr),
-    .reg_wdata     (far_wdata),
+    .reg_write     (core_write),
+    .reg_addr      (core_addr),
+    .reg_wdata     (core_wdata),
     .reg_rdata     (core_reg_rdata),
     .init_done     (init_done)
   );
@@ -282,13 +290,18 @@ module flagtail_tsd #(
     .loss_flag        (loss_flag),
     .rx_request       (rx_request),
     .rx_acknowledge   (rx_acknowledge),
+    .rx_ready         (rx_ready),
     .rx_rdata         (rx_bridge_rdata),
+    .rx_write         (rx_write),
+    .rx_addr          (rx_addr),
+    .rx_wdata         (rx_wdata),
     .core_request     (core_request),
     .core_acknowledge (core_acknowledge),
+    .core_ready       (core_ready),
     .core_rdata       (core_bridge_rdata),
-    .far_write        (far_write),
-    .far_addr         (far_addr),
-    .far_wdata        (far_wdata)
+    .core_write       (core_write),
+    .core_addr        (core_addr),
+    .core_wdata       (core_wdata)
   );
 
   // chains are stitched by the flow

@@ -3,13 +3,13 @@ module reg_bridge (
   input  logic        rst_n,
   input  logic        request,
   output logic        acknowledge,
+  output logic        ready,
   output logic [31:0] rdata_out,
   output logic        reg_valid,
   input  logic [31:0] reg_rdata
 );
 
   logic request_sync;
-  logic request_last;
 
   sync_2ff u_request_sync (
     .clk (clk),
@@ -17,13 +17,20 @@ module reg_bridge (
     .q   (request_sync)
   );
 
-  // only a rising request is served, so one that was raised before or during
-  // a reset of this domain is never carried out after it
+  // after a reset of this domain a request is served only once it has been
+  // seen low, so a request raised before or during the reset is never carried
+  // out after it. hclk drops such a request when the reset is handed over, and
+  // starts none while ready is low.
   always_ff @(posedge clk) begin
-    request_last <= request_sync;
+    if (!rst_n)
+      ready <= 1'b0;
+    else if (!request_sync)
+      ready <= 1'b1;
   end
 
-  assign reg_valid = request_sync & ~request_last & rst_n;
+  // each high request is served once, and the acknowledge stays high until the
+  // request falls
+  assign reg_valid = request_sync & ready & ~acknowledge & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

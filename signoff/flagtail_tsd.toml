@@ -127,8 +127,8 @@ reason = "present reset state of the rx and core domains, synchronised into hclk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.core_request", "u_ahb.rx_request", "u_core_bridge.acknowledge", "u_rx_bridge.acknowledge"]
-reason = "request and acknowledge of the register bridges' handshake"
+from = ["u_ahb.core_request", "u_ahb.rx_request", "u_core_bridge.acknowledge", "u_rx_bridge.acknowledge", "u_core_bridge.ready", "u_rx_bridge.ready"]
+reason = "request, acknowledge and ready of the register bridges' handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -142,8 +142,8 @@ reason = "status levels, and interrupt flags held high and then low for 8 clk_rx
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.far_addr", "u_ahb.far_wdata", "u_ahb.far_write"]
-reason = "command fields held on hclk from before the request until the acknowledge"
+from = ["u_ahb.rx_addr", "u_ahb.rx_wdata", "u_ahb.rx_write", "u_ahb.core_addr", "u_ahb.core_wdata", "u_ahb.core_write"]
+reason = "each domain's command fields, held on hclk from before its request until its acknowledge"
 
 [[crossing]]
 scheme = "qualified"
