@@ -87,7 +87,7 @@
       "+test=ahb",
       "+test=overflow",
       "+test=realign",
-      "+test=reset_pulses,hunt_mark,pad_fill,hresetn_last,hclk_stopped"
+      "+test=reset_pulses,hunt_mark,pad_fill,hresetn_last,hclk_stopped,stopped_far_clock,far_reset_slow,hresetn_abandon"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,17 +40,25 @@ module flagtail_tsd_tb;
   logic clk_rx = 1'b0;
   logic hclk = 1'b0;
   logic scan_clk = 1'b0;
+  real rx_period = RX_PERIOD;
   bit rx_clock_on = 1'b1;
+  bit core_clock_on = 1'b1;
   bit hclk_on = 1'b1;
 
+  // a far clock gives no rising edge once its enable is low, and stops low. after a restart its next rising edge comes
+  // half a period after the enable rises (core_low for clk_core), so the first cycle is whole and the phase free
   always begin
-    #(core_low) clk_core = 1'b1;
+    #(core_low) clk_core = core_clock_on;
     #(core_high) clk_core = 1'b0;
+    if (!core_clock_on)
+      wait (core_clock_on);
   end
 
   always begin
-    #(RX_PERIOD / 2.0);
+    #(rx_period / 2.0);
     clk_rx = rx_clock_on ? ~clk_rx : 1'b0;
+    if (!clk_rx && !rx_clock_on)
+      wait (rx_clock_on);
   end
 
   // hclk stops low. its next rising edge comes 2 ns after hclk_on rises, so the first cycle is whole and the phase free
@@ -2570,6 +2578,420 @@ module flagtail_tsd_tb;
              test_name, shortest, longest, taken, worst_waits, errors, "one-cycle resets in a read gave ERROR");
   endtask
 
+  // far clock stop and restart
+  function automatic real far_period(input bit core);
+    return core ? core_period : rx_period;
+  endfunction
+
+  // draws that follow +seed through the sink's LFSR
+  function automatic int free_draw(input int range);
+    return int'((next_random() ^ 32'(lfsr)) % 32'(range));
+  endfunction
+
+  function automatic real free_fraction();
+    return 0.05 + 0.9 * real'(free_draw(1000)) / 1000.0;
+  endfunction
+
+  task automatic far_clock_stop(input bit core);
+    if (core)
+      core_clock_on = 1'b0;
+    else
+      rx_clock_on = 1'b0;
+    #(far_period(core));
+  endtask
+
+  // the first rising edge comes at first_edge, which must lie at least half a period ahead
+  task automatic far_clock_start(input bit core, input realtime first_edge);
+    #(first_edge - (core ? core_low : rx_period / 2.0) - $realtime);
+    if (core)
+      core_clock_on = 1'b1;
+    else
+      rx_clock_on = 1'b1;
+  endtask
+
+  task automatic far_clock_restart(input bit core);
+    far_clock_start(core, $realtime + far_period(core) * (0.5 + free_fraction()));
+  endtask
+
+  task automatic far_edges(input bit core, input int count);
+    repeat (count)
+      if (core)
+        @(posedge clk_core);
+      else
+        @(posedge clk_rx);
+  endtask
+
+  // first edge at least half a period from now in the series through start + phase periods
+  function automatic realtime series_edge(input realtime start, input real phase, input real period);
+    realtime target;
+    target = start + phase * period;
+    return target - period * $floor((target - 0.5 * period - $realtime) / period);
+  endfunction
+
+  // a read of a far register whose clock gives exactly edges rising edges after the handshake's start, the first
+  // phase periods after it, and then stops
+  task automatic stopped_read(input bit core, input int edges, input real phase, input logic [11:0] address,
+                              input logic [31:0] value, input string setting, output bit error, output int cycles);
+    logic [31:0] data;
+    realtime start;
+    far_clock_stop(core);
+    @(posedge hclk);
+    start = $realtime + 4.0 * HCLK_PERIOD;
+    fork
+      ahb_transfer(1'b0, address, 3'd2, 32'h0, data, error, cycles);
+      begin
+        far_clock_start(core, series_edge(start, phase, far_period(core)));
+        #(start - $realtime);
+        far_edges(core, edges);
+        if (core)
+          core_clock_on = 1'b0;
+        else
+          rx_clock_on = 1'b0;
+      end
+    join
+    if (error && (cycles < 64 || cycles > 68))
+      fail($sformatf("%s: ERROR after %0d hclk cycles, expected the time-out of 64", setting, cycles));
+    else if (!error && data != value)
+      fail($sformatf("%s: OKAY with 0x%08h, expected 0x%08h", setting, data, value));
+  endtask
+
+  task automatic packets_decoded(output int packets);
+    read_counter(PKTS_IN, packets);
+    if (packets != 0)
+      return;
+    clear_received();
+    start_stream();
+    filler_words(40, OPTIONAL);
+    end_stream(100);
+    wait_quiet(200);
+    read_counter(PKTS_IN, packets);
+    if (packets == 0)
+      fail("PKTS_IN reads 0 after 40 words of traffic");
+  endtask
+
+  // a read to a far domain whose clock stops with the request on its way, then an access to the other domain, then
+  // the clock runs again. a write to the same domain follows while its clock is still stopped
+  task automatic run_stopped_far_clock();
+    logic [31:0] data;
+    logic [31:0] counted;
+    bit error;
+    bit after;
+    bit ended;
+    int cycles;
+    int words;
+    int packets;
+    int timeouts [2] = '{0, 0};
+    int answered [2] = '{0, 0};
+    int written;
+    int refused;
+    int delay;
+    int fewest;
+    int most;
+    real phase;
+    string unit;
+    string setting;
+    written = 0;
+    refused = 0;
+    fewest = 1000;
+    most = 0;
+    word_gap = 0;
+
+    // rx read, core write
+    for (int i = 0; i < 16; i++) begin
+      phase = free_fraction();
+      read_counter(RX_WORDS, words);
+      unit = (i % 4 == 1) ? "edge" : "edges";
+      setting = $sformatf("read of RX_WORDS, clk_rx stopped %0d %s after the start, first edge %.2f cycles after it",
+                          i % 4, unit, phase);
+      stopped_read(1'b0, i % 4, phase, RX_WORDS, words, setting, error, cycles);
+      setting = $sformatf("%s, ended with %s at %.3f ns", setting, error ? "ERROR" : "OKAY", $realtime);
+      timeouts[0] += error;
+      answered[0] += !error;
+      if (error && cycles < fewest)
+        fewest = cycles;
+      if (error && cycles > most)
+        most = cycles;
+      reg_write(CORE_CTRL, 32'h0);
+      far_clock_restart(1'b0);
+      far_edges(1'b0, 30);
+      reg_read(RX_CTRL, data);
+      if (data != 32'h1)
+        fail($sformatf("%s: RX_CTRL reads 0x%08h after clk_rx ran again", setting, data));
+      repeat (4)
+        send_word(128'h0);
+      send_idle(8);
+      reg_read(RX_WORDS, counted);
+      if (counted != words + 4)
+        fail($sformatf("%s: RX_WORDS reads %0d after 4 more words, %0d before", setting, counted, words));
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
+    end
+
+    // core read, rx write
+    for (int i = 0; i < 16; i++) begin
+      phase = free_fraction();
+      packets_decoded(packets);
+      unit = (i % 4 == 1) ? "edge" : "edges";
+      setting = $sformatf("read of PKTS_IN, clk_core stopped %0d %s after the start, first edge %.2f cycles after it",
+                          i % 4, unit, phase);
+      stopped_read(1'b1, i % 4, phase, PKTS_IN, packets, setting, error, cycles);
+      setting = $sformatf("%s, ended with %s at %.3f ns", setting, error ? "ERROR" : "OKAY", $realtime);
+      timeouts[1] += error;
+      answered[1] += !error;
+      if (error && cycles < fewest)
+        fewest = cycles;
+      if (error && cycles > most)
+        most = cycles;
+      reg_write(RX_CTRL, 32'h1);
+      far_clock_restart(1'b1);
+      far_edges(1'b1, 30);
+      reg_read(PKTS_IN, data);
+      if (data != packets)
+        fail($sformatf("%s: PKTS_IN reads %0d after clk_core ran again, %0d before", setting, data, packets));
+      reg_read(RX_CTRL, data);
+      if (data != 32'h1)
+        fail($sformatf("%s: RX_CTRL reads 0x%08h after clk_core ran again", setting, data));
+    end
+
+    // a write to the stopped domain, which must wait behind the open handshake. clk_rx runs again between 2 and 40
+    // cycles into the write's wait, or after the write has ended. a later restart can let the write start and still
+    // time out, and the write may then take effect after its ERROR
+    for (int i = 0; i < 8; i++) begin
+      phase = free_fraction();
+      after = i % 2;
+      delay = 2 + free_draw(39);
+      read_counter(RX_WORDS, words);
+      setting = $sformatf("read of RX_WORDS, clk_rx stopped 1 edge after the start, first edge %.2f cycles after it",
+                          phase);
+      stopped_read(1'b0, 1, phase, RX_WORDS, words, setting, error, cycles);
+      if (!error)
+        fail($sformatf("%s: OKAY, expected ERROR", setting));
+      ended = 1'b0;
+      fork
+        begin
+          ahb_transfer(1'b1, RX_CTRL, 3'd2, 32'h0, data, error, cycles);
+          ended = 1'b1;
+        end
+        begin
+          repeat (2) @(posedge hclk);
+          if (after)
+            wait (ended);
+          else
+            repeat (delay) @(posedge hclk);
+          far_clock_restart(1'b0);
+        end
+      join
+      setting = after ? "after its end" : $sformatf("%0d cycles after its address phase", delay);
+      setting = $sformatf("write of 0x0 to RX_CTRL behind a read that timed out, clk_rx restarted %s, %s after %0d %s",
+                          setting, error ? "ERROR" : "OKAY", cycles, $sformatf("cycles at %.3f ns", $realtime));
+      far_edges(1'b0, 30);
+      reg_read(RX_CTRL, data);
+      if (data != (error ? 32'h1 : 32'h0))
+        fail($sformatf("%s: RX_CTRL reads 0x%08h", setting, data));
+      written += !error;
+      refused += error;
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
+    end
+    $display("%s: 16 rx reads %0d ERROR %0d OKAY, 16 core reads %0d ERROR %0d OKAY, ERROR after %0d to %0d %s",
+             test_name, timeouts[0], answered[0], timeouts[1], answered[1], fewest, most,
+             $sformatf("cycles, 8 rx writes behind a timed-out read %0d OKAY %0d ERROR", written, refused));
+  endtask
+
+  // a read with a write queued behind it, whose address phase goes out in the cycle in which the read's data phase
+  // ends. the master drives 0.2 ns after each edge, as queued_reads does
+  task automatic data_phase(output bit error);
+    int waits;
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (!hready && waits < 200);
+    if (!hready)
+      fail("no response to a queued access");
+    error = hresp;
+  endtask
+
+  task automatic read_then_write(input logic [11:0] read_address, input logic [11:0] write_address,
+                                 input logic [31:0] wdata, output logic [31:0] rdata, output bit read_error,
+                                 output bit write_error);
+    bit unused;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= read_address;
+    hwrite <= 1'b0;
+    hsize <= 3'd2;
+    data_phase(unused);
+    #(DRIVE_DELAY);
+    haddr <= write_address;
+    hwrite <= 1'b1;
+    data_phase(read_error);
+    rdata = hrdata;
+    #(DRIVE_DELAY);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= wdata;
+    data_phase(write_error);
+  endtask
+
+  // clk_rx at 20 ns with a pulse of rx_rst_n that spans one of its rising edges, placed from one clk_rx cycle before to
+  // one after the read's handshake start
+  localparam real SLOW_RX_PERIOD = 20.0;
+  localparam int SLOW_OFFSETS = 24;
+
+  task automatic run_far_reset_slow();
+    logic [31:0] data;
+    bit read_error;
+    bit write_error;
+    int words;
+    int errors;
+    int kept;
+    int cleared;
+    real offset;
+    real lead;
+    realtime start;
+    realtime sampled;
+    realtime fell;
+    realtime rose;
+    string setting;
+    errors = 0;
+    kept = 0;
+    cleared = 0;
+    word_gap = 0;
+    far_clock_stop(1'b0);
+    rx_period = SLOW_RX_PERIOD;
+    far_clock_restart(1'b0);
+    far_edges(1'b0, 8);
+
+    for (int i = 0; i < SLOW_OFFSETS; i++) begin
+      offset = SLOW_RX_PERIOD * (2.0 * (i + real'(free_draw(1000)) / 1000.0) / SLOW_OFFSETS - 1.0);
+      lead = 3.0 + 5.0 * real'(free_draw(1000)) / 1000.0;
+      repeat (2)
+        send_word(128'h0);
+      send_idle(2);
+      read_counter(RX_WORDS, words);
+
+      // address phase at the 21st hclk edge from here
+      far_clock_stop(1'b0);
+      @(posedge hclk);
+      start = $realtime + 23.0 * HCLK_PERIOD;
+      sampled = start + offset;
+      fell = sampled - lead;
+      rose = fell + 11.0;
+      fork
+        begin
+          repeat (19) @(posedge hclk);
+          read_then_write(RX_WORDS, CORE_CTRL, 32'h0, data, read_error, write_error);
+        end
+        far_clock_start(1'b0, series_edge(sampled, 0.0, SLOW_RX_PERIOD));
+        begin
+          #(fell - $realtime);
+          rx_rst_n = 1'b0;
+          #(rose - $realtime);
+          rx_rst_n = 1'b1;
+        end
+      join
+      setting = $sformatf("read of RX_WORDS, handshake start at %.3f ns, rx_rst_n low from %.3f to %.3f ns %s", start,
+                          fell, rose, $sformatf("around the clk_rx edge %.3f ns from the start", offset));
+      if (read_error)
+        errors++;
+      else if (data == words)
+        kept++;
+      else if (data == 32'h0)
+        cleared++;
+      else
+        fail($sformatf("%s: OKAY with %0d, expected %0d or 0", setting, data, words));
+      if (write_error)
+        fail($sformatf("%s: write of 0x0 to CORE_CTRL queued behind it got ERROR", setting));
+      far_edges(1'b0, 20);
+      reg_read(RX_CTRL, data);
+      if (data != 32'h1) begin
+        fail($sformatf("%s, read %s: RX_CTRL reads 0x%08h", setting, read_error ? "ERROR" : "OKAY", data));
+        reg_write(RX_CTRL, 32'h1);
+      end
+    end
+
+    far_clock_stop(1'b0);
+    rx_period = RX_PERIOD;
+    far_clock_restart(1'b0);
+    far_edges(1'b0, 8);
+    $display("%s: %0d rx_rst_n pulses from %.1f to %.1f ns about the read's start, %0d ERROR, %0d OKAY %s",
+             test_name, SLOW_OFFSETS, -SLOW_RX_PERIOD, SLOW_RX_PERIOD, errors, kept + cleared,
+             $sformatf("(%0d before the reset, %0d after it)", kept, cleared));
+  endtask
+
+  // hresetn abandons a read whose request waits in the first stage of the stopped clk_rx domain
+  task automatic run_hresetn_abandon();
+    logic [31:0] data;
+    bit error;
+    bit write_error;
+    int cycles;
+    int words;
+    int delay;
+    int shortest;
+    int longest;
+    real phase;
+    real fall;
+    realtime start;
+    realtime rose;
+    string setting;
+    shortest = 64;
+    longest = 0;
+
+    for (int i = 0; i < 8; i++) begin
+      phase = free_fraction();
+      delay = 4 + free_draw(44);
+      fall = 0.2 + real'(free_draw(3601)) / 1000.0;
+      read_counter(RX_WORDS, words);
+      far_clock_stop(1'b0);
+      @(posedge hclk);
+      start = $realtime + 4.0 * HCLK_PERIOD;
+      rose = 0.0;
+      fork
+        ahb_transfer(1'b0, RX_WORDS, 3'd2, 32'h0, data, error, cycles);
+        begin
+          far_clock_start(1'b0, series_edge(start, phase, rx_period));
+          #(start - $realtime);
+          far_edges(1'b0, 1);
+          rx_clock_on = 1'b0;
+        end
+
+        // the write's address phase at the third edge after hresetn rises
+        begin
+          #(start + 1.0 - $realtime);
+          repeat (delay) @(posedge hclk);
+          #(fall);
+          hresetn = 1'b0;
+          #40.0;
+          hresetn = 1'b1;
+          rose = $realtime;
+          repeat (2) @(posedge hclk);
+          ahb_transfer(1'b1, CORE_CTRL, 3'd2, 32'h0, data, write_error, cycles, 1'b1);
+        end
+      join
+      setting = $sformatf("read of RX_WORDS, clk_rx stopped 1 edge after the start at %.3f ns %s", start,
+                          $sformatf("(first edge %.2f cycles after it), hresetn low 40 ns to %.3f ns", phase, rose));
+      if (write_error)
+        fail($sformatf("%s: write of 0x0 to CORE_CTRL from the third edge got ERROR", setting));
+      far_clock_restart(1'b0);
+      far_edges(1'b0, 30);
+      reg_read(RX_CTRL, data);
+      if (data != 32'h1) begin
+        fail($sformatf("%s: RX_CTRL reads 0x%08h after clk_rx ran again", setting, data));
+        reg_write(RX_CTRL, 32'h1);
+      end
+      reg_check(RX_WORDS, words);
+      if (delay < shortest)
+        shortest = delay;
+      if (delay > longest)
+        longest = delay;
+    end
+    $display("%s: 8 reads of RX_WORDS abandoned by hresetn %0d to %0d cycles after their start, clk_rx stopped",
+             test_name, shortest, longest);
+  endtask
+
   // watchdog
   initial begin
     #300us;
@@ -2606,7 +3028,8 @@ module flagtail_tsd_tb;
 
       // the directed tests keep their own expected records
       if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill"
-          && test_name != "hresetn_last" && test_name != "hclk_stopped") begin
+          && test_name != "hresetn_last" && test_name != "hclk_stopped" && test_name != "stopped_far_clock"
+          && test_name != "far_reset_slow" && test_name != "hresetn_abandon") begin
         meta[15] = '0;
         $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
         $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
@@ -2677,6 +3100,9 @@ module flagtail_tsd_tb;
       "pad_fill": run_pad_fill();
       "hresetn_last": run_hresetn_last();
       "hclk_stopped": run_hclk_stopped();
+      "stopped_far_clock": run_stopped_far_clock();
+      "far_reset_slow": run_far_reset_slow();
+      "hresetn_abandon": run_hresetn_abandon();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
