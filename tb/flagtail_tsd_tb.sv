@@ -2836,10 +2836,127 @@ module flagtail_tsd_tb;
     data_phase(write_error);
   endtask
 
+  // a write with nothing queued behind it, driven as in read_then_write
+  task automatic lone_write(input logic [11:0] address, input logic [31:0] wdata, output bit error, output int cycles);
+    bit unused;
+    realtime taken;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 1'b1;
+    hsize <= 3'd2;
+    data_phase(unused);
+    taken = $realtime;
+    #(DRIVE_DELAY);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= wdata;
+    data_phase(error);
+    cycles = int'(($realtime - taken) / HCLK_PERIOD);
+  endtask
+
   // clk_rx at 20 ns with a pulse of rx_rst_n that spans one of its rising edges, placed from one clk_rx cycle before to
-  // one after the read's handshake start
+  // one after the handshake start of a read, then of a write. a last sweep moves the pulse's end from three clk_rx
+  // cycles before a write's start to one after it
   localparam real SLOW_RX_PERIOD = 20.0;
   localparam int SLOW_OFFSETS = 24;
+  localparam int SLOW_ENDS = 40;
+
+  // clk_rx restarts with a rising edge at sampled, the only one that sees rx_rst_n low
+  task automatic slow_pulse(input realtime sampled, input realtime fell, input realtime rose);
+    fork
+      far_clock_start(1'b0, series_edge(sampled, 0.0, SLOW_RX_PERIOD));
+      begin
+        #(fell - $realtime);
+        rx_rst_n = 1'b0;
+        #(rose - $realtime);
+        rx_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // writes of 0x0 to RX_CTRL, none queued behind. offsets run from first to last about the handshake start and place
+  // the clk_rx edge inside the pulse, or with at_end set the rise of rx_rst_n. a write whose reset ended before its
+  // start cannot have been answered before that reset, so OKAY must leave RX_CTRL at 0x0 there
+  task automatic pulsed_writes(input int count, input real first, input real last, input bit at_end);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    int kept;
+    int written;
+    int undone;
+    int taken;
+    int fewest;
+    int most;
+    real offset;
+    real lead;
+    realtime start;
+    realtime sampled;
+    realtime fell;
+    realtime rose;
+    string setting;
+    string placed;
+    kept = 0;
+    written = 0;
+    undone = 0;
+    taken = 0;
+    fewest = 1000;
+    most = 0;
+
+    for (int i = 0; i < count; i++) begin
+      offset = first + (last - first) * (i + real'(free_draw(1000)) / 1000.0) / count;
+      lead = 3.0 + 5.0 * real'(free_draw(1000)) / 1000.0;
+
+      // address phase at the 21st hclk edge from here
+      far_clock_stop(1'b0);
+      @(posedge hclk);
+      start = $realtime + 23.0 * HCLK_PERIOD;
+      sampled = at_end ? start + offset - 11.0 + lead : start + offset;
+      fell = sampled - lead;
+      rose = fell + 11.0;
+      fork
+        begin
+          repeat (19) @(posedge hclk);
+          lone_write(RX_CTRL, 32'h0, error, cycles);
+        end
+        slow_pulse(sampled, fell, rose);
+      join
+      setting = $sformatf("write of 0x0 to RX_CTRL, handshake start at %.3f ns, rx_rst_n low from %.3f to %.3f ns",
+                          start, fell, rose);
+      setting = $sformatf("%s around the clk_rx edge %.3f ns from the start", setting, sampled - start);
+      setting = $sformatf("%s, %s after %0d hclk cycles", setting, error ? "ERROR" : "OKAY", cycles);
+
+      far_edges(1'b0, 20);
+      reg_read(RX_CTRL, data);
+      if (data != 32'h0 && data != 32'h1)
+        fail($sformatf("%s: RX_CTRL reads 0x%08h", setting, data));
+      else if (error && data == 32'h0)
+        fail($sformatf("%s: RX_CTRL reads 0x0, the write was carried out after the reset", setting));
+      else if (!error && data == 32'h1 && rose < start)
+        fail($sformatf("%s: RX_CTRL reads 0x1, although the reset ended before the start", setting));
+      if (error && cycles < fewest)
+        fewest = cycles;
+      if (error && cycles > most)
+        most = cycles;
+      if (error && data == 32'h1)
+        kept++;
+      else if (error)
+        written++;
+      else if (data == 32'h0)
+        taken++;
+      else
+        undone++;
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
+    end
+    placed = at_end ? "ending" : "sampled";
+    $display("%s: %0d rx_rst_n pulses %s from %.1f to %.1f ns about a write's start, %0d ERROR %s, %0d OKAY %s",
+             test_name, count, placed, first, last, kept + written,
+             $sformatf("after %0d to %0d cycles (RX_CTRL 0x1 %0d, 0x0 %0d)", fewest, most, kept, written),
+             taken + undone, $sformatf("(RX_CTRL 0x0 %0d after the reset, 0x1 %0d before it)", taken, undone));
+  endtask
 
   task automatic run_far_reset_slow();
     logic [31:0] data;
@@ -2885,13 +3002,7 @@ module flagtail_tsd_tb;
           repeat (19) @(posedge hclk);
           read_then_write(RX_WORDS, CORE_CTRL, 32'h0, data, read_error, write_error);
         end
-        far_clock_start(1'b0, series_edge(sampled, 0.0, SLOW_RX_PERIOD));
-        begin
-          #(fell - $realtime);
-          rx_rst_n = 1'b0;
-          #(rose - $realtime);
-          rx_rst_n = 1'b1;
-        end
+        slow_pulse(sampled, fell, rose);
       join
       setting = $sformatf("read of RX_WORDS, handshake start at %.3f ns, rx_rst_n low from %.3f to %.3f ns %s", start,
                           fell, rose, $sformatf("around the clk_rx edge %.3f ns from the start", offset));
@@ -2913,13 +3024,18 @@ module flagtail_tsd_tb;
       end
     end
 
+    $display("%s: %0d rx_rst_n pulses from %.1f to %.1f ns about the read's start, %0d ERROR, %0d OKAY %s",
+             test_name, SLOW_OFFSETS, -SLOW_RX_PERIOD, SLOW_RX_PERIOD, errors, kept + cleared,
+             $sformatf("(%0d before the reset, %0d after it)", kept, cleared));
+
+    // the same pulses about a write, then pulses that end before it
+    pulsed_writes(SLOW_OFFSETS, -SLOW_RX_PERIOD, SLOW_RX_PERIOD, 1'b0);
+    pulsed_writes(SLOW_ENDS, -3.0 * SLOW_RX_PERIOD, SLOW_RX_PERIOD, 1'b1);
+
     far_clock_stop(1'b0);
     rx_period = RX_PERIOD;
     far_clock_restart(1'b0);
     far_edges(1'b0, 8);
-    $display("%s: %0d rx_rst_n pulses from %.1f to %.1f ns about the read's start, %0d ERROR, %0d OKAY %s",
-             test_name, SLOW_OFFSETS, -SLOW_RX_PERIOD, SLOW_RX_PERIOD, errors, kept + cleared,
-             $sformatf("(%0d before the reset, %0d after it)", kept, cleared));
   endtask
 
   // hresetn abandons a read whose request waits in the first stage of the stopped clk_rx domain
