@@ -9,7 +9,8 @@ The first routed layout gave five more (L1 to L5), and the floorplan that L1 ask
 before its first run (F1 to F7). The reset handshakes that replaced a synchroniser of every reset pin in every domain, and
 the loss mark after a hunt, were reviewed in the same way before their layout (H1 to H5). S1 is a fault of that
 change seen at the ports afterwards, and the mend of STATUS and the register refusal that followed was reviewed in
-the same way (S2 to S7). S2 to S4 were there before it and are not mended yet.
+the same way (S2 to S7). S2 to S4 were there before it. The mend of S2, command fields of each far domain's own,
+was reviewed in the same way before its layout (S8 to S10, and S3 again). S3, S4 and S8 to S10 are not mended.
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -288,16 +289,26 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - ``clk_rx`` at 50 MHz. A read of RX_WORDS ends with ERROR on a reset of the rx domain while its request is in
        the rx synchroniser, and a write of CORE_CTRL follows. The rx side then serves the old request with the new
        command fields and writes 0 to RX_CTRL, which stops the rx path without an error. The same with ``clk_core``
-       stopped during a read that times out.
+       stopped during a read that times out, and with a read left in the rx synchroniser by ``hresetn``.
      - serious
-     - None yet. The rx and core handshakes need command fields of their own (integration notes, Known weaknesses).
-     - none
+     - Each far domain has command fields of its own, loaded only at its own start. A request stays high until its
+       acknowledge, also after the time-out and ``hresetn``, and a start to a domain waits until its last handshake
+       has closed. After its reset the far side serves no request until it has seen the request low (ready,
+       synchronised into ``hclk``), and ``hclk`` drops a request when the reset is handed over. A simulation review
+       of 476 random runs with metastability modelled found no serve twice or with another access's fields.
+     - stopped_far_clock, far_reset_slow, hresetn_abandon
    * - S3
      - A ``rx_rst_n`` pulse of one ``clk_rx`` cycle that ends 2.7 ns before a write's handshake starts, or that
-       begins while the request is in the rx synchroniser. The write ends with ERROR, and the rx side carries it out.
+       begins while the request is in the rx synchroniser. The write ends with ERROR, and the rx side carries it out
+       after the reset. After the mend of S2 this remains at the rated clocks in two windows: the reset begins while
+       the request is only in the synchroniser's first stage, so that ready is set by a low sample from before the
+       request rose, or it ends before the start but before ``hclk`` has seen it (76 of 900 directed trials at the
+       rated clocks, none with ``clk_rx`` at 12 ns or slower).
      - moderate
-     - None yet in the RTL. The interface states that such an access can end with ERROR and take effect.
-     - none
+     - None yet in the RTL. The interface states where such an access can end with ERROR and take effect. The fix
+       lets the far side decide: the bridge answers a request that it sees high while ready is low with a refused
+       acknowledge, and ``hclk`` ends a started access only on the acknowledge or the time-out.
+     - far_reset_slow (``clk_rx`` at 50 MHz, where the mend of S2 closes it)
    * - S4
      - A one-cycle far reset after the far side has answered a write but before ``hclk`` has seen the acknowledge.
        The write ends with OKAY, and the reset undoes it.
@@ -325,3 +336,27 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - The test checks the new rule: no stale STATUS or refusal after the bound, and a read in flight at the reset
        ends with ERROR or a value from before it.
      - reset_pulses
+   * - S8
+     - ``hresetn`` falls during a write's data phase. The handshake still starts at the first three ``hclk`` edges
+       after, since the request and the fields are not held by ``hresetn``, and takes ``hwdata`` as the master drives
+       it in its reset. A write of 1 to RX_CTRL became a write of 0. With the request now held until it is served,
+       this happens at any far clock.
+     - minor
+     - None yet in the RTL. The interface states it. The fix takes ``hwdata`` in the first data-phase cycle and starts
+       only while the synchronised ``hresetn`` is high.
+     - none
+   * - S9
+     - Power-up or the end of test mode with a request flop at 1 and the far side's ready at 0, followed by
+       ``hresetn`` alone. The domain stays busy, and every access to it ends with ERROR after the time-out, since
+       ``hresetn`` no longer clears a request and ready rises only once the request is seen low.
+     - minor
+     - The integration notes require ``rx_rst_n`` and ``core_rst_n`` at power-up and after test mode. The refused
+       acknowledge of S3's fix would also clear this state.
+     - reset-x (all resets together)
+   * - S10
+     - The last handshake of a domain closes in the cycle of a waiting access's time-out. The access starts and ends
+       with ERROR in the same cycle, and the far domain carries it out later (39 times in 140 random runs).
+     - minor
+     - None yet in the RTL. The interface states that a handshake that starts in the last cycle before the time-out
+       is carried out. The fix starts no handshake in the time-out cycle.
+     - none

@@ -107,7 +107,9 @@ that follows another to the same domain takes up to six cycles of that domain's 
 56 ``hclk`` cycles at 30 MHz. The first access after ``hresetn``, after ``hclk`` runs again or after a reset of its
 domain may also wait for that reset's hand-over to ``hclk`` (interface, section Registers), up to four more cycles of
 the domain's clock and seven of ``hclk``, so it needs the domain's clock at 50 MHz or faster. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
-stopped domain then ends with ERROR after 64 ``hclk`` cycles.
+stopped domain then ends with ERROR after 64 ``hclk`` cycles. Its request stays open, and the domain carries it out
+when its clock runs again, so a write that ended with ERROR this way still takes effect then. Until then every
+access to that domain also ends with ERROR after 64 cycles, without effect, while the other domain answers as usual.
 
 Clock controllers
 ~~~~~~~~~~~~~~~~~
@@ -163,6 +165,9 @@ A tester runs the block as follows. The times in parentheses are those that the 
    stay low until the last pulse of each controller has ended (60 ns).
 #. Raise ``scan_en`` with ``scan_clk`` low, and shift again (first pulse 5 to 30 ns later).
 #. To leave test mode, lower ``test_mode`` and then ``scan_en`` (7 ns later), with ``scan_clk`` low.
+#. Assert all three resets together before functional use, as at power-up. The shift leaves every flop at a
+   pattern value, and a register handshake left open with its far side not ready is closed only by that domain's
+   reset, not by ``hresetn`` alone.
 
 The chip must guarantee the following.
 
@@ -235,7 +240,8 @@ Each clock must run while its reset is low and for four cycles after it rises. B
 them is low and until the FIFO's reset handshake has completed. The handshake takes up to five cycles of the reset's
 own clock and four of the other after the pin rises, at most 10 ns at the rated clocks.
 
-A reset of one domain alone is allowed at any time, also in mid-traffic. While a domain is in reset its ports behave
+At power-up all three resets must be asserted together, since a register handshake that powers up open is closed
+only by its far domain's reset. A reset of one domain alone is allowed at any time, also in mid-traffic. While a domain is in reset its ports behave
 as follows.
 
 =========================================  ===========================================================================
@@ -429,18 +435,17 @@ Known weaknesses and open items
   lane and bank clock gates' enables, which capture's case analysis leaves untimed (record eco-3).
   Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
-- The rx and core register handshakes share one set of command fields (write, address and data). An access to one
-  far domain that ends with ERROR, after a reset of that domain or after the time-out, can still be carried out
-  there later, with the command fields of the next access, which may be to the other far domain. A read can then
-  become a write. This needs the first domain's clock below about 80 MHz or stopped, or a reset of that domain
-  while the request is in its synchroniser. It is not mended in this release, and no software sequence that avoids
-  it has been simulated.
-- A far reset that ends just before a register handshake starts, or begins while the request is in the far side's
-  synchroniser, can end the access with ERROR although it took effect (interface, section Registers). A master that
-  repeats a write after ERROR may then write twice. A reset of one cycle after the far side has answered ends the
-  access with OKAY, and the reset then undoes a write.
+- A far reset close to a register handshake's start can end the access with ERROR and yet let the far domain carry
+  it out after the reset, as itself, at far clocks faster than about 100 MHz (interface, section Registers). A master
+  that repeats a write after ERROR may then write twice. A reset of one cycle after the far side has answered ends
+  the access with OKAY, and the reset then undoes a write.
+- A write that ``hresetn`` abandons can be carried out with the write data that the master drives during its own
+  reset, since the handshake can still start at the first three ``hclk`` edges after ``hresetn`` falls.
+- A handshake that starts in the cycle of the 64-cycle time-out ends with ERROR and is carried out. The master cannot
+  tell it from an access that never started.
 - In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low
-  together long enough at the start (10 ns at the rated clocks, more with slower clocks). A shorter start leaves
+  together long enough at the start (at least 12 ns at the rated clocks, more with slower clocks; 10 and 11 ns left
+  them unknown at one phase). A shorter start leaves
   them unknown, which real flops do not see, since the handshake settles from any state. The block's four-state
   check holds the resets low for 40 ns.
 - From a random initial state some RTL assertions (in the reorder buffer, the egress, the scheduler and the lanes)

@@ -247,15 +247,33 @@ sampled can still show at the first two edges after hclk runs again. A reset who
 than an hclk period (four clk_rx or five clk_core cycles) may not show. An access to an rx register while STATUS
 bit 0 is set, or to a core register while bit 1 is set, gets ERROR within two hclk cycles and starts no handshake.
 
-Any other access to an rx or core register starts its handshake at the second hclk edge after its address phase, or
-later while a reset of the far domain is still being handed to hclk. That hand-over ends at most seven hclk cycles and
-four cycles of the far clock after hresetn rises or hclk runs again, and at most eight hclk cycles and four cycles of
-the far clock after the far reset ends. A handshake that is in flight when its far domain enters reset, for as little
-as one cycle of that domain's clock, ends with ERROR, or with OKAY where the far domain answered it before the reset.
-Where the far reset ends less than about two cycles of the far clock and two hclk cycles before the handshake's start,
-or begins while the request is still in the far side's synchroniser, the access can end with ERROR and yet take
-effect. One that has no acknowledge within 64 hclk cycles ends with ERROR. A write that ends with ERROR after the time-out may
-still take effect. A write that ends with OKAY ends only after the far domain has taken it.
+The rx and core domains each have a handshake of their own, with their own command fields (direction, address and
+write data), which hclk loads when a handshake to that domain starts and holds until its next one. Any other access
+to an rx or core register starts its handshake at the second hclk edge after its address phase. The start waits while
+the domain's last handshake is still open, while a reset of the far domain is still being handed to hclk, and after
+a far reset until the far side has seen the request low. That hand-over ends at most seven hclk cycles and four cycles
+of the far clock after hresetn rises or hclk runs again, and at most eight hclk cycles and four cycles of the far
+clock after the far reset ends. An access that has not started within 64 hclk cycles ends with ERROR and has no
+effect.
+
+Every access that starts a handshake is carried out by its far domain at most once, with its own direction,
+address and data, and never with another access's fields. A write that ends with OKAY ends only after the far domain
+has taken it. One that has no acknowledge within 64 hclk cycles ends with ERROR, but its request stays high, and the
+far domain carries it out when its clock runs again (a read then has no effect). This also holds for a handshake that
+starts in the last cycle before the time-out. A handshake that hresetn abandons is left open in the same way. Because
+the handshake can still start at the first three hclk edges after hresetn falls, a write abandoned so can be carried
+out with the data that the master drives at that start, which can be a value from the master's own reset. An open
+handshake holds its domain busy until the far domain answers it, so a later access to that domain waits, or ends with
+ERROR and no effect after 64 cycles. A reset of the far domain also closes an open handshake, with the outcome of a
+handshake in flight at that reset.
+
+A handshake that is in flight when its far domain enters reset, for as little as one cycle of that domain's clock,
+ends with ERROR, or with OKAY where the far domain answered it before the reset. The far side serves no request that
+it saw high during or after its reset until it has seen the request low again, so such an access is not carried out
+after the reset, with two exceptions at far clocks faster than about 100 MHz. Where the far reset begins while the
+request is only in the first stage of the far side's synchroniser, or ends before the handshake's start but too
+short a time before it for hclk to have seen it, the access can end with ERROR and still be carried out after the
+reset, as itself.
 
 IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. Every event sets its bit while
 ``hclk`` runs at 125 MHz or faster. Events while ``hclk`` is stopped or slower are counted but may not set it. An rx
@@ -274,9 +292,11 @@ two lanes finish a run in one cycle             both contexts leave over the sav
 ROB write and read on one macro in one cycle    the read goes first; the write waits a cycle
 two lanes write one ROB macro in one cycle      the lower lane number goes first
 AHB access while the far domain resets          ERROR, or OKAY where the far domain answered first. A reset close to
-                                                the handshake's start can give ERROR with effect (section Registers).
-                                                A reset between two handshakes delays the next start and shows only
-                                                in STATUS, if long enough
+                                                the handshake's start can give ERROR with effect after the reset
+                                                (section Registers). A reset between two handshakes delays the next
+                                                start and shows only in STATUS, if long enough
+AHB access to a domain whose last access        the new access waits until the far domain has answered the old one,
+ended with ERROR at the time-out                which it then carries out as itself (section Registers)
 W1C and a new event in one cycle                the bit stays set
 rx_sync with a loss in the same word            one new hunt; ALIGN_LOSS counts the loss
 core counter clear and a counted event in the   order is free: an event is counted one cycle after it happens,

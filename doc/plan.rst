@@ -504,5 +504,13 @@ ahb_regs, flagtail_tsd  STATUS bits 0 and 1 and the refusal of new rx and core a
                         hand-over had run on hclk. A handshake starts one cycle later, and not during a hand-over, so that
                         a hand-over that reaches hclk after it runs again is seen before the start. The tests
                         hresetn_last and hclk_stopped fail before the change.
+ahb_regs, reg_bridge,   The rx and core handshakes have command fields of their own, loaded only at their own start. A
+flagtail_tsd            request stays high until its acknowledge, also after the access has ended with ERROR at the
+                        time-out or been abandoned by hresetn, and falls early only when a reset of its domain is handed
+                        over. After its reset the far side serves no request until it has seen the request low, which it
+                        signals to hclk (ready), and a start waits for it. With one set of fields for both domains and the
+                        request dropped at every ERROR, a far side whose synchroniser had already taken the request
+                        served it later with the next access's fields, so a read of RX_WORDS became a write to RX_CTRL.
+                        The tests stopped_far_clock, far_reset_slow and hresetn_abandon fail before the change.
 ======================  ======================================================================================================
 
