@@ -9,6 +9,9 @@ stall and bypass that the plan states and no others. Both are run by ``make mode
 ``gcc -O2 -mcx16`` and runs it with a limit of five minutes. Output goes to ``build/model``. The target is not part of
 CI.
 
+A third model checks the register handshakes between ``hclk`` and the rx and core domains. The same target runs it in
+the same way, and section Register handshake model describes it.
+
 Properties
 ----------
 
@@ -268,3 +271,251 @@ row. Case 1 is reached only a few times and only in runs built for resets, overf
 An earlier version of the pipeline model, written before the idle-slot row was in the plan, needed more than 20 cycles
 to drain four queued one-packet runs of five contexts rotating over four lanes, because each header waited for the
 previous run's swap. This agrees with the plan's reason for that row.
+
+Register handshake model
+------------------------
+
+``model/protocol/handshake.m`` checks the register handshakes between ``hclk`` and the rx and core domains as the RTL
+of commit 360d4b7 builds them in ``ahb_regs``, ``reg_bridge``, ``reset_handshake`` and the reset synchronisers of
+``flagtail_tsd``. Each rule is one rising edge of one clock (``hclk`` or the clock of far domain A or B), one change of
+a reset pin, or an ``hclk`` edge that takes an access, and the rules fire in any order. The clocks can therefore run
+at any ratio, change the ratio at any time and stop for any time. The two far domains are a scalarset, so the checker
+explores one state of each pair that differs only in their names.
+
+Structure
+~~~~~~~~~
+
+Each far domain has the following state, named after the rx domain's instances.
+
+==========================================  =======  =====================================================
+state                                       clock    RTL
+==========================================  =======  =====================================================
+request, command fields (direction,         hclk     ``rx_request``, ``rx_write``, ``rx_addr`` and
+address, write data)                                 ``rx_wdata`` in ``ahb_regs``
+acknowledge and ready synchronisers         hclk     ``u_sync`` in ``ahb_regs``
+present reset state                         hclk     ``u_rx_state_hclk``
+hand-over, receiving side                   hclk     ``u_rx_reset_hclk``: request and pending synchronisers,
+                                                     ``acknowledge_early`` and ``acknowledge``, cleared by
+                                                     the synchronised ``hresetn``
+synchronised reset                          far      ``u_rx_reset_rx``
+bridge                                      far      ``reg_bridge``: request synchroniser, ``ready``,
+                                                     ``acknowledge`` and the stored read data
+hand-over, sending side                     far      ``u_rx_reset_hclk``: ``request``, ``pending`` and the
+                                                     acknowledge synchroniser
+==========================================  =======  =====================================================
+
+Every synchroniser has its two stages. The ``hclk`` side also has the ``hresetn`` synchroniser and the transfer state
+of ``ahb_regs`` (idle, waiting for a far domain, first ERROR cycle), with ``started`` and a mark for the first cycle
+of a wait, in which no handshake starts. Each edge computes every flop of its clock from the state before the edge,
+with the start, busy, drop, abort and acknowledge conditions of the RTL. A synchroniser stage whose input changes
+near an edge may take the old or the new value, and the interleaving gives both.
+
+The bus takes an access at an ``hclk`` edge while it is idle and ``hresetn`` is synchronised high. The access goes to
+A or B, reads or writes, and carries an address from NADDR values and write data from NDATA values. The 64-cycle
+time-out is a choice at any ``hclk`` edge of a wait after its first. This covers the counter at every clock ratio,
+but it also ends a wait before the ``hclk`` synchronisers have settled, which the counter never does, so a
+counterexample that ends a wait early must be checked against the 64 cycles. Both counterexamples below also hold
+with the time-out removed.
+
+Each reset pin falls and rises by rules of its own. The falls of the two far pins and of ``hresetn`` share a budget
+(RESETS), and a rule can set the budget to zero at any time, so every reachable state has a copy from which no reset
+falls. A clock that has stopped and one that has not yet reached its next edge give the same sequences of edges. The
+requirement that a far clock runs while its reset is low and for four cycles after it rises (integration notes,
+section Resets) therefore removes no sequence of edges, and no safety property depends on it. The model takes it as a
+constraint on progress only, in the liveness property, whose path back to idle runs every clock and lets no reset
+fall.
+
+Each access takes an identity from a pool of NID, which is a scalarset as well. The identity is freed when neither
+the bus, a request flop nor a far synchroniser stage refers to it, and the command fields and the stored read data
+then forget it. A request level carries the identity of the access that raised it through both far synchroniser
+stages, and the command fields carry the identity of the access that loaded them. For each access the model records
+its domain, direction, address and data, how it ended (open, OKAY, time-out, far reset, abandoned by ``hresetn``),
+whether its request was served, whether its fields were used, and whether a reset of its domain came after its serve.
+
+Properties
+~~~~~~~~~~
+
+=============  ======================================================================  ================================
+property       rule                                                                    reported as
+=============  ======================================================================  ================================
+own fields     every serve uses the command fields loaded by the access whose request  serve with the fields of another
+               it serves. That access is to this domain and has the same direction,    access
+               address and write data.
+once           no request is served twice, and the fields of no access are used twice  access served twice
+OKAY           an access that ends with OKAY was served, and the read data that it     OKAY without its own serve
+               takes is that serve's
+far reset      an access that a far reset ends with ERROR was served, if at all,       ERROR at a far reset after a
+               before that reset. It is checked at the end and at every later serve.   serve that followed the reset
+field hazard   the command fields of a domain change value only while no request of    command fields change while the
+               that domain is high on ``hclk`` or in either far synchroniser stage     far side may serve
+progress       from every state the block can return to idle: bus idle, requests and   liveness "back to idle", and
+               acknowledges low, ``ready`` high, every synchroniser and hand-over      deadlock (stuttering)
+               settled, every reset pin high
+=============  ======================================================================  ================================
+
+A reset of the domain that enters after the serve marks the access. An access that a far reset ends with ERROR,
+served and without the mark, was therefore served after the reset that ended it. The check can miss a serve between
+two resets, but it never fails on a serve that came first. Every wait can end by the time-out, so deadlock detection
+finds only a state in which no rule changes anything, which happens with the time-out removed. The liveness property
+is what shows that every handshake closes. The invariant "free access id" guards the model itself, since an idle bus
+must always find an identity.
+
+Each of these covers must be reached, or the run fails.
+
+=====================================================  =============================================================
+cover                                                  reached when
+=====================================================  =============================================================
+time-out with the request in the far synchroniser      an access ends at the time-out, not served, with its request
+                                                       in a far synchroniser stage
+serve after a time-out                                 a request is served after its access ended at the time-out
+far reset with a request open                          a far domain enters reset with a request high and not served
+hresetn with a request open                            ``hresetn`` abandons an access and leaves a request high
+access waits for its domain's open handshake           an access in its wait finds the request of an earlier access
+                                                       to its domain still high
+=====================================================  =============================================================
+
+Sizes
+~~~~~
+
+Two far domains with one reset pulse (of any of the three pins) and one value of address and data explore 515,060
+states with the far reset property removed. With two values of each they explore about 10.2 million states in 95 s, and with two pulses about 16.9
+million in 132 s. In both the liveness proof that follows moved at a few thousand states a second and did not end
+within the five minutes, so the two domains run with one value and one pulse, and the values and further pulses run
+on one domain. The identities make the values redundant for the own-fields property, and the values show that the
+fields carry the access's content. The second counterexample below needs three pulses (a far reset, ``hresetn`` and
+a second far reset). NID is 3 for the mended protocol, since at most the bus's access and one request per domain are
+referred to at once. The protocol before the mend needs 5.
+
+=================  ===============================================================================
+run                size
+=================  ===============================================================================
+handshake          two domains, one pulse, one address and one data value
+handshake_values   one domain, two pulses, two address and two data values
+handshake_resets   one domain, three pulses, one address and one data value
+=================  ===============================================================================
+
+What is left out:
+
+- two domains with two or more pulses (resets of both far domains, or ``hresetn`` and a far reset, with handshakes to
+  both domains open), more than three pulses, and two values with two domains.
+- the register contents and the effect of a write. A serve stands for the access being carried out.
+- accesses refused at the address phase (STATUS shows the domain in reset), which start no handshake and only hold
+  the bus, the local registers, STATUS, IRQ_STATUS and ``test_mode``.
+- the ERROR_2 cycle, which takes the next address phase as the idle state does, and the AHB address and data phases,
+  which are one event.
+
+Results
+~~~~~~~
+
+The mended protocol fails the far reset property in every run, so ``make model`` stops at ``handshake`` until the
+RTL is mended. ``make -k model`` still runs the mutants. The target ``make model-handshake-rest``, which is not part
+of ``make model``, runs the same sizes with the far reset property removed. The figures are from one run of each
+line with four threads on a shared machine, so the times vary with its load, and the number of states up to a
+failure varies from run to run.
+
+=====================  ================================================  ==========  =======
+run                    result                                            states      seconds
+=====================  ================================================  ==========  =======
+handshake              far reset property fails (11 steps)               5,593       0
+handshake_values       far reset property fails                          9,076       0
+handshake_resets       far reset property fails                          53,674      0
+handshake_rest         no error, every cover reached                     515,060     22
+handshake_values_rest  no error, every cover reached                     675,012     28
+handshake_resets_rest  field hazard fails (32 steps)                     190,185     1
+=====================  ================================================  ==========  =======
+
+These runs were made once outside the target, on the three-pulse size unless noted, to separate the faults.
+
+====================================================================  ==========================  ==========
+run                                                                   result                      states
+====================================================================  ==========================  ==========
+time-out removed, two domains, one pulse                              far reset property fails    2,173
+time-out and far reset property removed                               deadlock (35 steps)         212,232
+as above, deadlock detection off, field hazard removed                own fields fails            150,832
+far reset, own fields, once, OKAY and field hazard removed            liveness "back to idle"     641,800
+                                                                      violated
+====================================================================  ==========================  ==========
+
+Every property is shown to fail on a broken protocol. ``make model`` runs these mutants after the models, and each
+must report its error. The first five are the protocol before the mend (commit c6f800d): fields shared and loaded at
+every start, every request dropped at the end of every access and at ``hresetn``, no ``ready`` at either side, and a
+bridge that serves a rising request. Its first run keeps every property, and the next four keep one each. Mutants that
+are not meant to report the far reset property run without it, since the mended protocol fails it too.
+
+=====================================  ========================================================  ===================================  =========
+mutant                                 rule broken                                               reported                             states
+=====================================  ========================================================  ===================================  =========
+mutant_handshake_before_mend           the protocol before the mend, every property              field hazard                         310
+mutant_handshake_before_fields         the same, own fields only                                 serve with the fields of another     1,351
+                                                                                                 access
+mutant_handshake_before_twice          the same, once only                                       access served twice                  2,844
+mutant_handshake_before_okay           the same, OKAY only                                       OKAY without its own serve           8,284
+mutant_handshake_before_reset          the same, far reset only                                  ERROR at a far reset after a serve   5,374
+                                                                                                 that followed the reset
+mutant_handshake_shared_fields         the fields are shared and loaded at every start, the      field hazard                         387
+                                       rest is mended
+mutant_handshake_timeout_drop          the request is also dropped at the time-out               field hazard                         1,729
+mutant_handshake_serve_without_ready   the bridge serves without ``ready``, so a request that    access served twice                  19,975
+                                       stays high through a far reset is served again
+mutant_handshake_start_without_ready   a start does not wait for ``ready`` after a far reset     ERROR at a far reset after a serve   7,496
+                                                                                                 that followed the reset
+mutant_handshake_no_reset_drop         the request is not dropped when a far reset is seen       liveness "back to idle" violated     652,136
+=====================================  ========================================================  ===================================  =========
+
+Each mutant took less than a second except mutant_handshake_no_reset_drop (43 s). The protocol before the mend
+fails each safety property but not the progress property. With every other property removed it passes on one domain
+with one pulse (36,522 states) and with two (270,002 states), and only the covers of ``hresetn`` and of an access
+waiting for an open handshake are not reached, because that protocol drops every request at the end of its access.
+The progress property fails on mutant_handshake_no_reset_drop, and on the mended protocol (below).
+
+mutant_handshake_start_without_ready gives a serve after the reset, not a handshake that never closes. It fails
+after fewer states than the mended protocol, and with the far reset property removed it passes with the same 515,060
+states. At these sizes ``ready`` holds back no start that the reset hand-over does not already hold back (a cover of
+that case, added for one run, was not reached with one pulse and was reached with three), so the condition matters
+only where the hand-over is lost, as in the second counterexample.
+
+Counterexamples on the mended protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Far reset at the start (``handshake``, 11 steps, and with the time-out removed). A write to A is taken and a reset
+   pulse of one A cycle reaches A's synchronised reset. ``hclk`` starts the handshake at its second edge in the wait,
+   since the present-state synchroniser has not yet passed the reset on. The reset then clears ``ready`` while the request is in
+   the first stage of the bridge's synchroniser. ``hclk`` sees the reset, ends the write with ERROR and drops the
+   request, but the second stage is still low at the first A edge after the reset, so ``ready`` rises, and the request
+   reaches the second stage and is served at the next edge. The write ends with ERROR and takes effect after the reset
+   that ended it. This is case S3 of the design review, which the mend does not close, because ``ready`` does not
+   cover a request that reaches the bridge after its reset has begun.
+
+   ====  ===============  ===================================================================================
+   step  edge             effect
+   ====  ===============  ===================================================================================
+   1     hclk             write to A taken, wait begins
+   2     A pin            reset pin of A falls
+   3     A                reset synchroniser, first stage low
+   4     A pin            reset pin of A rises
+   5     A                A's synchronised reset low
+   6     hclk             first wait cycle. The present-state synchroniser's first stage takes the reset
+   7     hclk             handshake starts, request high and fields loaded
+   8     A                reset clears ``ready``. Request in the first stage, reset released, hand-over
+                          request and pending high
+   9     hclk             present state shows the reset, so ERROR and the request dropped
+   10    A                second stage low before the edge, so ``ready`` rises. Request in the second stage
+   11    A                serve of the write
+   ====  ===============  ===================================================================================
+
+2. Acknowledge of a hand-over cleared by ``hresetn`` (three pulses, ``handshake_resets_rest``, and with the time-out
+   removed). A reset of A is handed to ``hclk``, and ``acknowledge`` rises. ``hresetn`` clears ``acknowledge_early``
+   and ``acknowledge`` while the hand-over's request is still in the ``hclk`` synchroniser, so ``acknowledge`` rises a
+   second time after ``hresetn`` ends. A second reset of A raises its hand-over request in an A cycle in which the
+   sending side sees the acknowledge low, and the next A edge sees the second acknowledge, which drops request and
+   pending after one A cycle. With no ``hclk`` edge in that cycle, and a reset of one A cycle, ``hclk`` never sees the
+   second reset. That reset has cleared ``ready``.
+
+   - A request that has reached the second bridge stage keeps ``ready`` low, and nothing drops it, so the handshake
+     never closes. The access ends with ERROR at the time-out, and every later access to A waits and ends with ERROR
+     until the next reset of A (liveness violated, and deadlock with the time-out removed).
+   - A request still in the first stage is served after the reset. Where ``hclk`` saw the short hand-over, it ended
+     the access with ERROR and dropped the request, and ``ready`` rose again at the A edge at which the old request
+     reached the second stage. The next access to A then starts and loads its fields before the old request is
+     served, so the old request is served with the next access's fields (field hazard, and own fields with the hazard
+     removed). This is the fault that the mend was made for.

@@ -1,10 +1,28 @@
 MODEL_RUN := model/protocol/run_model.sh
 MODEL_PIPELINE := model/protocol/pipeline.m
 MODEL_MESSAGE := model/protocol/message.m
+MODEL_HANDSHAKE := model/protocol/handshake.m
 MODEL_BUILD ?= build/model
 export MODEL_BUILD
 
-.PHONY: model model-protocol model-mutants
+.PHONY: model model-protocol model-mutants model-handshake-rest
+
+# the register handshake before the mend: fields shared and loaded at every
+# start, requests dropped at the end of every access and at hresetn, no ready,
+# and a bridge that serves a rising request
+HANDSHAKE_BEFORE_MEND := \
+    -e 's/^    load_fields(target);/    for d: domain_t do load_fields(d); endfor;/' \
+    -e 's/^    drop\[d\] := .*/    drop[d] := !rst_n | ending != OPEN;/' \
+    -e 's/^  return host\[d\].request.high | host\[d\].ack_sync\[1\] | !host\[d\].ready_sync\[1\];/  return host[d].request.high | host[d].ack_sync[1];/' \
+    -e 's/^  serve := request.high & far\[d\].ready & !far\[d\].acknowledge & rst_n;/  serve := request.high \& far[d].ready \& rst_n;/' \
+    -e 's/^  far\[d\].ready := .*/  far[d].ready := !request.high;/'
+
+# each of these removes one property of the handshake model
+HANDSHAKE_NO_FIELDS := -e 's/assert own_fields(/assert true | own_fields(/'
+HANDSHAKE_NO_TWICE := -e 's/assert first_serve(/assert true | first_serve(/'
+HANDSHAKE_NO_OKAY := -e 's/assert okay_served(/assert true | okay_served(/'
+HANDSHAKE_NO_RESET := -e 's/assert reset_end_ok(/assert true | reset_end_ok(/' -e 's/assert reset_serve_ok(/assert true | reset_serve_ok(/'
+HANDSHAKE_NO_HAZARD := -e 's/assert !may_serve(d) | same_fields(d, current)/assert true/'
 
 model: model-protocol model-mutants
 
@@ -19,6 +37,15 @@ model-protocol:
 	$(MODEL_RUN) alternation $(MODEL_PIPELINE) pass NCTX=2 NLANE=4 MAXRUN=4 LQ=4 PQ=8 HQ=4 SCENARIO=1 START=2
 	$(MODEL_RUN) backlog_2lane $(MODEL_PIPELINE) pass NCTX=3 MAXRUN=1 SCENARIO=1 START=3
 	$(MODEL_RUN) backlog_4lane $(MODEL_PIPELINE) pass NCTX=5 NLANE=4 MAXRUN=1 LQ=4 PQ=8 HQ=4 SCENARIO=1 START=3
+	$(MODEL_RUN) handshake $(MODEL_HANDSHAKE) pass NADDR=1 NDATA=1
+	$(MODEL_RUN) handshake_values $(MODEL_HANDSHAKE) pass NDOMAIN=1 RESETS=2
+	$(MODEL_RUN) handshake_resets $(MODEL_HANDSHAKE) pass NDOMAIN=1 RESETS=3 NADDR=1 NDATA=1
+
+# the handshake model without its far reset property, which the mended RTL fails (not part of model)
+model-handshake-rest:
+	$(MODEL_RUN) handshake_rest $(MODEL_HANDSHAKE) pass NADDR=1 NDATA=1 $(HANDSHAKE_NO_RESET)
+	$(MODEL_RUN) handshake_values_rest $(MODEL_HANDSHAKE) pass NDOMAIN=1 RESETS=2 $(HANDSHAKE_NO_RESET)
+	$(MODEL_RUN) handshake_resets_rest $(MODEL_HANDSHAKE) pass NDOMAIN=1 RESETS=3 NADDR=1 NDATA=1 $(HANDSHAKE_NO_RESET)
 
 # each of these breaks one rule, and its model must report the failure
 model-mutants:
@@ -47,3 +74,28 @@ model-mutants:
 	MODEL_DEADLOCK=off $(MODEL_RUN) mutant_message_liveness $(MODEL_MESSAGE) "queued runs drain" \
 	    -e 's/lanes\[l\].shadow = OUT & lanes\[l\].grant = NO_GRANT & !save_granted/false \& !save_granted/' \
 	    -e 's/^  port_count = 2 & port\[0\].kind = WRITE.*/  true;/'
+	$(MODEL_RUN) mutant_handshake_before_mend $(MODEL_HANDSHAKE) "command fields change while the far side may serve" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_BEFORE_MEND)
+	$(MODEL_RUN) mutant_handshake_before_fields $(MODEL_HANDSHAKE) "serve with the fields of another access" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_BEFORE_MEND) $(HANDSHAKE_NO_TWICE) $(HANDSHAKE_NO_OKAY) $(HANDSHAKE_NO_RESET) $(HANDSHAKE_NO_HAZARD)
+	$(MODEL_RUN) mutant_handshake_before_twice $(MODEL_HANDSHAKE) "access served twice" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_BEFORE_MEND) $(HANDSHAKE_NO_FIELDS) $(HANDSHAKE_NO_OKAY) $(HANDSHAKE_NO_RESET) $(HANDSHAKE_NO_HAZARD)
+	$(MODEL_RUN) mutant_handshake_before_okay $(MODEL_HANDSHAKE) "OKAY without its own serve" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_BEFORE_MEND) $(HANDSHAKE_NO_FIELDS) $(HANDSHAKE_NO_TWICE) $(HANDSHAKE_NO_RESET) $(HANDSHAKE_NO_HAZARD)
+	$(MODEL_RUN) mutant_handshake_before_reset $(MODEL_HANDSHAKE) "ERROR at a far reset after a serve that followed the reset" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_BEFORE_MEND) $(HANDSHAKE_NO_FIELDS) $(HANDSHAKE_NO_TWICE) $(HANDSHAKE_NO_OKAY) $(HANDSHAKE_NO_HAZARD)
+	$(MODEL_RUN) mutant_handshake_shared_fields $(MODEL_HANDSHAKE) "command fields change while the far side may serve" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_NO_RESET) \
+	    -e 's/^    load_fields(target);/    for d: domain_t do load_fields(d); endfor;/'
+	$(MODEL_RUN) mutant_handshake_timeout_drop $(MODEL_HANDSHAKE) "command fields change while the far side may serve" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_NO_RESET) \
+	    -e 's/^    drop\[d\] := .*/    drop[d] := host[d].ack_sync[1] | in_reset(d) | reset_seen(d) | ending = TIMEOUT;/'
+	$(MODEL_RUN) mutant_handshake_serve_without_ready $(MODEL_HANDSHAKE) "access served twice" \
+	    NADDR=1 NDATA=1 NID=5 $(HANDSHAKE_NO_RESET) \
+	    -e 's/^  serve := request.high & far\[d\].ready & !far\[d\].acknowledge & rst_n;/  serve := request.high \& !far[d].acknowledge \& rst_n;/'
+	$(MODEL_RUN) mutant_handshake_start_without_ready $(MODEL_HANDSHAKE) "ERROR at a far reset after a serve that followed the reset" \
+	    NADDR=1 NDATA=1 \
+	    -e 's/^  return host\[d\].request.high | host\[d\].ack_sync\[1\] | !host\[d\].ready_sync\[1\];/  return host[d].request.high | host[d].ack_sync[1];/'
+	$(MODEL_RUN) mutant_handshake_no_reset_drop $(MODEL_HANDSHAKE) "liveness property \"back to idle\" violated" \
+	    NADDR=1 NDATA=1 $(HANDSHAKE_NO_RESET) \
+	    -e 's/^    drop\[d\] := .*/    drop[d] := host[d].ack_sync[1];/'

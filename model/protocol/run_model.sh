@@ -32,10 +32,10 @@ for argument in "$@"; do
     fi
 done
 
-# rumur reports a waiting header as stuttering, so only the message model keeps it
+# rumur reports a waiting header as stuttering, so the pipeline model runs without
 deadlock=${MODEL_DEADLOCK:-off}
 case $(basename "$source") in
-message.m) deadlock=${MODEL_DEADLOCK:-stuttering} ;;
+message.m | handshake.m) deadlock=${MODEL_DEADLOCK:-stuttering} ;;
 esac
 
 rumur --threads 4 --deadlock-detection "$deadlock" --output "$build/$name.c" "$model" || { echo "MODEL FAIL $name: rumur"; exit 1; }
@@ -58,6 +58,7 @@ if [ "$expect" = pass ]; then
         exit 0
     fi
     reason=$(grep -m 1 -A 2 'error trace for the error' "$build/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
+    [ -n "$reason" ] || reason=$(grep -m 1 'liveness property' "$build/$name.log" | sed 's/^[[:space:]]*//')
     [ -n "$reason" ] || reason=$(grep -m 1 'not hit' "$build/$name.log" | sed 's/^[[:space:]]*//')
     [ -n "$reason" ] || reason="no result (status $status)"
     echo "MODEL FAIL $name: $reason"
