@@ -10,7 +10,8 @@ before its first run (F1 to F7). The reset handshakes that replaced a synchronis
 the loss mark after a hunt, were reviewed in the same way before their layout (H1 to H5). S1 is a fault of that
 change seen at the ports afterwards, and the mend of STATUS and the register refusal that followed was reviewed in
 the same way (S2 to S7). S2 to S4 were there before it. The mend of S2, command fields of each far domain's own,
-was reviewed in the same way before its layout (S8 to S10, and S3 again). S3, S4 and S8 to S10 are not mended.
+was reviewed in the same way before its layout (S8 to S10, and S3 again), and a protocol model of the handshakes
+found S11. S3, S4 and S8 to S11 are not mended.
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -360,3 +361,15 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - None yet in the RTL. The interface states that a handshake that starts in the last cycle before the time-out
        is carried out. The fix starts no handshake in the time-out cycle.
      - none
+   * - S11
+     - A reset of the rx domain is handed to ``hclk``, and ``hresetn`` falls while the hand-over's request is still
+       seen on ``hclk``. ``hresetn`` clears the hand-over's acknowledge, which then rises a second time, and the
+       sending side takes that stale acknowledge as the answer to the next rx reset. That hand-over then lasts one
+       ``clk_rx`` cycle and no ``hclk`` edge need see it. With the next reset one ``clk_rx`` cycle long, ``hclk``
+       sees nothing: a request that the reset left unserved stays high with ready low, so every later rx access ends
+       with ERROR until the next rx reset, or, with the request still in the first synchroniser stage, the old request
+       is served after the next access to rx has loaded its fields.
+     - serious
+     - None yet in the RTL. The interface states it. The fix keeps the receiving side's acknowledge from rising again
+       for a request that it has already acknowledged, and ends a started access only on the bridge's answer (S3).
+     - handshake model (fails, three pulses)

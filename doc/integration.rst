@@ -441,6 +441,11 @@ Known weaknesses and open items
   the access with OKAY, and the reset then undoes a write.
 - A write that ``hresetn`` abandons can be carried out with the write data that the master drives during its own
   reset, since the handshake can still start at the first three ``hclk`` edges after ``hresetn`` falls.
+- ``hresetn`` falling while a far reset is handed to ``hclk`` can make the hand-over of the next far reset of one
+  cycle be lost. An access left unserved by that reset then holds its domain busy until the domain's next reset, or
+  an old request is served with the next access's command fields (design review S11, found by the protocol model
+  and not simulated in the testbench). Asserting ``hresetn`` together with the far resets, or only after their
+  hand-overs have ended (interface, section Registers), avoids it.
 - A handshake that starts in the cycle of the 64-cycle time-out ends with ERROR and is carried out. The master cannot
   tell it from an access that never started.
 - In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low

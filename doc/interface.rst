@@ -275,6 +275,11 @@ request is only in the first stage of the far side's synchroniser, or ends befor
 short a time before it for hclk to have seen it, the access can end with ERROR and still be carried out after the
 reset, as itself.
 
+One sequence of three resets still breaks these rules. Where hresetn falls while a far reset is being handed to hclk,
+the hand-over of the next far reset can be lost if that reset lasts one far clock cycle. hclk then does not drop a
+request that the reset left unserved, so the domain stays busy and every access to it ends with ERROR until its next
+reset, or an old request is served after the reset with the command fields of the next access to that domain.
+
 IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. Every event sets its bit while
 ``hclk`` runs at 125 MHz or faster. Events while ``hclk`` is stopped or slower are counted but may not set it. An rx
 event shows in IRQ_STATUS within 16 clk_rx and 3 hclk cycles of the clk_rx edge at which it is counted. If a write of 1
