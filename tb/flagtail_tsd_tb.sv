@@ -2628,17 +2628,17 @@ module flagtail_tsd_tb;
     return target - period * $floor((target - 0.5 * period - $realtime) / period);
   endfunction
 
-  // a read of a far register whose clock gives exactly edges rising edges after the handshake's start, the first
+  // an access to a far register whose clock gives exactly edges rising edges after the handshake's start, the first
   // phase periods after it, and then stops
-  task automatic stopped_read(input bit core, input int edges, input real phase, input logic [11:0] address,
-                              input logic [31:0] value, input string setting, output bit error, output int cycles);
-    logic [31:0] data;
+  task automatic stopped_access(input bit core, input bit write, input int edges, input real phase,
+                                input logic [11:0] address, input logic [31:0] wdata, input string setting,
+                                output logic [31:0] data, output bit error, output int cycles);
     realtime start;
     far_clock_stop(core);
     @(posedge hclk);
     start = $realtime + 4.0 * HCLK_PERIOD;
     fork
-      ahb_transfer(1'b0, address, 3'd2, 32'h0, data, error, cycles);
+      ahb_transfer(write, address, 3'd2, wdata, data, error, cycles);
       begin
         far_clock_start(core, series_edge(start, phase, far_period(core)));
         #(start - $realtime);
@@ -2651,7 +2651,13 @@ module flagtail_tsd_tb;
     join
     if (error && (cycles < 64 || cycles > 68))
       fail($sformatf("%s: ERROR after %0d hclk cycles, expected the time-out of 64", setting, cycles));
-    else if (!error && data != value)
+  endtask
+
+  task automatic stopped_read(input bit core, input int edges, input real phase, input logic [11:0] address,
+                              input logic [31:0] value, input string setting, output bit error, output int cycles);
+    logic [31:0] data;
+    stopped_access(core, 1'b0, edges, phase, address, 32'h0, setting, data, error, cycles);
+    if (!error && data != value)
       fail($sformatf("%s: OKAY with 0x%08h, expected 0x%08h", setting, data, value));
   endtask
 
@@ -2670,7 +2676,8 @@ module flagtail_tsd_tb;
   endtask
 
   // a read to a far domain whose clock stops with the request on its way, then an access to the other domain, then
-  // the clock runs again. a write to the same domain follows while its clock is still stopped
+  // the clock runs again. a write to the same domain follows while its clock is still stopped. last, a write is
+  // stopped in the same way and other write data goes over the bus before the restart
   task automatic run_stopped_far_clock();
     logic [31:0] data;
     logic [31:0] counted;
@@ -2684,6 +2691,7 @@ module flagtail_tsd_tb;
     int answered [2] = '{0, 0};
     int written;
     int refused;
+    int carried;
     int delay;
     int fewest;
     int most;
@@ -2692,6 +2700,7 @@ module flagtail_tsd_tb;
     string setting;
     written = 0;
     refused = 0;
+    carried = 0;
     fewest = 1000;
     most = 0;
     word_gap = 0;
@@ -2793,9 +2802,40 @@ module flagtail_tsd_tb;
       if (data != 32'h1)
         reg_write(RX_CTRL, 32'h1);
     end
-    $display("%s: 16 rx reads %0d ERROR %0d OKAY, 16 core reads %0d ERROR %0d OKAY, ERROR after %0d to %0d %s",
+
+    // a write of 0x0 to RX_CTRL that times out with clk_rx stopped 0 to 2 edges after its start, then writes of 0x1
+    // to CORE_CTRL and 0xFFFFFFFF to SCRATCH. once clk_rx runs, the rx side must take the write's own data, so rx
+    // enable is off and further words are not counted
+    for (int i = 0; i < 12; i++) begin
+      phase = free_fraction();
+      read_counter(RX_WORDS, words);
+      unit = (i % 3 == 1) ? "edge" : "edges";
+      setting = $sformatf("write of RX_CTRL, clk_rx stopped %0d %s after the start, first edge %.2f cycles after it",
+                          i % 3, unit, phase);
+      stopped_access(1'b0, 1'b1, i % 3, phase, RX_CTRL, 32'h0, setting, data, error, cycles);
+      if (!error)
+        fail($sformatf("%s: OKAY, expected ERROR", setting));
+      setting = $sformatf("%s, ended with %s at %.3f ns", setting, error ? "ERROR" : "OKAY", $realtime);
+      reg_write(CORE_CTRL, 32'h1);
+      reg_write(SCRATCH, 32'hFFFF_FFFF);
+      far_clock_restart(1'b0);
+      far_edges(1'b0, 30);
+      reg_read(RX_CTRL, data);
+      if (data != 32'h0)
+        fail($sformatf("%s: RX_CTRL reads 0x%08h after clk_rx ran again", setting, data));
+      repeat (4)
+        send_word(128'h0);
+      send_idle(8);
+      reg_read(RX_WORDS, counted);
+      if (counted != words)
+        fail($sformatf("%s: RX_WORDS reads %0d after 4 more words, %0d before", setting, counted, words));
+      carried += (data == 32'h0 && counted == words);
+      reg_write(RX_CTRL, 32'h1);
+    end
+    $display("%s: 16 rx reads %0d ERROR %0d OKAY, 16 core reads %0d ERROR %0d OKAY, ERROR after %0d to %0d %s %s",
              test_name, timeouts[0], answered[0], timeouts[1], answered[1], fewest, most,
-             $sformatf("cycles, 8 rx writes behind a timed-out read %0d OKAY %0d ERROR", written, refused));
+             $sformatf("cycles, 8 rx writes behind a timed-out read %0d OKAY %0d ERROR,", written, refused),
+             $sformatf("12 timed-out rx writes %0d carried out as themselves", carried));
   endtask
 
   // a read with a write queued behind it, whose address phase goes out in the cycle in which the read's data phase
