@@ -77,10 +77,11 @@ Open, each with its figure and cause:
 - The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets. The hold stage pads those ports, and a delay on the hclk controller's scan leg, which would fix the cause, has not been made.
 - The clk_core trunk routes at the default rule on M4 to M7 like the rest of the tree, not on M6 and M7 at twice the width and spacing, because the global router takes every clock net into one layer range and counted 200 tracks of use for any net with a non-default rule.
 - The views are built and not committed, so the sign-off configuration lists no [[rebuilt]] view.
-- Two of the 30 mutants survive in sign-off's run, the rx loss timer's bit 1 and the write enable of reorder buffer macro 1. `make mutant-proofs` (SymbiYosys, in CI, about a minute) proves each equivalent to the RTL, and a third, the FIFO read enabled during its read reset, which an earlier draw held. `make mutant-proofs-test` shows four mutants of the same lines that are not equivalent refuted by counterexamples:
+- Two of the 30 mutants survive in sign-off's run, the rx loss timer's bit 1 and the write enable of reorder buffer macro 1. `make mutant-proofs` (SymbiYosys, in CI, about a minute) proves each equivalent to the RTL, and a third, the FIFO read enabled during its read reset, which an earlier draw held. It also proves control mutant 102 of sign-off's mutation run on the RTL with command fields per far domain equivalent at the rated clocks. `make mutant-proofs-test` shows six mutants of the same lines that are not equivalent refuted by counterexamples:
   - The rx loss timer's bit 1 inverted (`u_rx_regs.loss_timer[1]`), proved by PDR on rx_regs with the aligner that drives its loss count. At the ports of rx_regs alone it is not equivalent, since a loss count in the first cycle after the reset, which the aligner (reset with the timer) cannot give, tells the two apart.
   - The FIFO read enabled during its read reset, proved by k-induction with the invariant that every register matches except the RAM read data and `read_loss` while `read_pending` is low.
   - The write enable of reorder buffer macro 1 stuck at 1, proved by k-induction at the buffer's ports. It assumes that no lane write finds its pair flag set, which is the buffer's own assertion and holds in every testbench run but is not proved. The parser's bound on outstanding sequence numbers that it rests on is proved on the parser: at most 1,020, because the parser's room flag is registered (the margin to the 1,027 at which macro 1's slot is written again is 7).
+  - The load of the core command fields with its `state == FAR_WAIT` term tied to 1 (`u_ahb.core_addr`), proved by PDR on ahb_regs with the far acknowledges, readies and reset levels free. The mutant also loads the fields in the cycle after a core access leaves FAR_WAIT, when `core_request` is already low. The far side takes them only while its synchronised request is high, at most three clk_core edges after `core_request` falls, which is within one hclk cycle with clk_core at 750 MHz or faster. The proof therefore compares them while `core_request` is high and in the cycle after it falls. Compared for eight cycles (clk_core down to 100 MHz), it is not equivalent. A read that hresetn abandons at its start leaves its request open, a core access waiting behind it is ended by a one-cycle core reset whose hand-over shows a cycle later, and the mutant loads the waiting access's fields one cycle after the open request is dropped. With clk_core between about 125 and 250 MHz the far side can still serve that request then, where an hclk edge samples the end of the reset level but not the start of the hand-over or the fall of ready, which one clk_core edge launches. There the mutant is not equivalent at the block's ports, and no project test covers that case. With far_start tied to 1 in its place the mutant is refuted in the one-cycle window, since an access waiting behind the open request overwrites its fields. The miter assumes every reset at power-up and a master that holds hwdata while the data phase is extended (AHB-Lite), which the proof does not need.
   - The macros are stand-ins that store nothing and return a free word on each read, the same word in both copies for the same address and cycle while both have written that address alike. This covers every content. The reorder buffer's proof needs the macro's read-before-write order, and fails with a write-first stand-in.
 - Sign-off notes that the false path inside one clock at constraints/shift.sdc line 36 needs the project's proof. Shift hold between domains is declared false there on the scan flops' D pins, and `make shift-proof` proves it exact: under the shift constraints' case analysis SE is at 1 on every scan flop that the exception names, and those are the flops of the chain description (in CI on the globally placed database, and after sign-off on the routed one; `make shift-proof-test` shows it failing on a cut enable).
 - The reset tests (`reset_pulses` in the testbench) simulate without delays, so the 0.1 ns of setup and hold in the shortest pulse that always acts (integration notes, Resets) is not simulated, and no `hresetn` pulse shorter than 40 ns is tested. A core reset empties, uncounted, the words written in the last four or fewer clk_rx cycles before it reaches the rx side.
