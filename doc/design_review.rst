@@ -11,7 +11,7 @@ the loss mark after a hunt, were reviewed in the same way before their layout (H
 change seen at the ports afterwards, and the mend of STATUS and the register refusal that followed was reviewed in
 the same way (S2 to S7). S2 to S4 were there before it. The mend of S2, command fields of each far domain's own,
 was reviewed in the same way before its layout (S8 to S10, and S3 again), and a protocol model of the handshakes
-found S11. S3, S4 and S8 to S11 are not mended.
+found S11 and, in the FIFO's hand-overs, S12. S3, S4 and S8 to S12 are not mended.
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -373,3 +373,13 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - None yet in the RTL. The interface states it. The fix keeps the receiving side's acknowledge from rising again
        for a request that it has already acknowledged, and ends a started access only on the bridge's answer (S3).
      - handshake model (fails, three pulses)
+   * - S12
+     - The same stale acknowledge in the crossing FIFO's reset handshakes, whose receiving side is cleared by its own
+       domain's reset. A core reset while an rx reset is handed to the core side clears the acknowledge while the
+       request is still seen, it rises again, and the rx side takes it for the answer to the next one-cycle rx reset,
+       so the read side may not be reset with the write side. A protocol model of the two hand-overs, written for
+       the mend and not yet part of the project, shows it with three reset pulses.
+     - serious
+     - None yet in the RTL. The fix lets the receiving side's acknowledge only follow the request, with no reset.
+       A four-state start then needs another way to a known state, which is open.
+     - none

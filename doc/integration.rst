@@ -446,6 +446,10 @@ Known weaknesses and open items
   an old request is served with the next access's command fields (design review S11, found by the protocol model
   and not simulated in the testbench). Asserting ``hresetn`` together with the far resets, or only after their
   hand-overs have ended (interface, section Registers), avoids it.
+- The same loss can hit the crossing FIFO's own reset hand-overs: a core reset during an rx reset's hand-over, then
+  an rx reset of one cycle, can leave the read side unreset (design review S12, shown by a protocol model, not
+  simulated in the testbench). Releasing ``rx_rst_n`` and ``core_rst_n`` together, or keeping resets of the two
+  domains apart by more than the hand-over time (section Resets), avoids it.
 - A handshake that starts in the cycle of the 64-cycle time-out ends with ERROR and is carried out. The master cannot
   tell it from an access that never started.
 - In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low
