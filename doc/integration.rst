@@ -448,8 +448,8 @@ Known weaknesses and open items
   hand-overs have ended (interface, section Registers), avoids it.
 - The same loss can hit the crossing FIFO's own reset hand-overs: a core reset during an rx reset's hand-over, then
   an rx reset of one cycle, can leave the read side unreset (design review S12, shown by a protocol model, not
-  simulated in the testbench). Releasing ``rx_rst_n`` and ``core_rst_n`` together, or keeping resets of the two
-  domains apart by more than the hand-over time (section Resets), avoids it.
+  simulated in the testbench). Starting no reset of one domain within the hand-over time (section Resets) after a
+  reset of the other has ended avoids it.
 - A handshake that starts in the cycle of the 64-cycle time-out ends with ERROR and is carried out. The master cannot
   tell it from an access that never started.
 - In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low
