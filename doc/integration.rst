@@ -394,8 +394,9 @@ and 1 into bit 1, each through the polarity that its position gives.
 Release run
 ~~~~~~~~~~~
 
-The views of this hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit
-b6cee35 (run rows-5), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
+The RTL of this revision, with command fields of each far register domain, has no signed-off layout yet: its run
+rows-6 stopped in the ECO stage. The views of the last hand-off are built by ``make handoff`` from the final database
+of ``make signoff`` on commit b6cee35 (run rows-5, the RTL before that change), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
 the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
 count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
 phase 47.0% of the period). ``make handoff`` has not yet been run on this database. The release run (``signoff run

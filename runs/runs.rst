@@ -49,6 +49,9 @@ rows-5       5a81e92   ECO and sign-off, FAIL             +3.3      --        -1
 rows-5       b6cee35   hold stage and sign-off, PASS      +3.3      --        +1.3    0           0       153 Vt swaps, 4 buffers
 release-3    028e9f8   sign-off --release on rows-5,      +3.3      --        +1.3    0           0       153 Vt swaps, 4 buffers
                        SIGNOFF PASS
+rows-6       360d4b7   global route with repair           +0.006    0.0       +15.0   0           --      96,696 cells synth., 22.4% used
+rows-6       360d4b7   detailed route                     -48.6     --        +2.0    0           0       784,608 um of wire
+rows-6       52309d0   ECO, stopped in the shift round    -43.6     --        -6.1    0           0       3 nets split, 5 Vt swaps
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -63,4 +66,7 @@ and hold over every mode and corner, as do the eco rows. The DRC figure of eco-2
 sampled windows, all from the patch shapes that extraction had dropped. The rows-4 rows were built from an empty build folder
 with the flow inputs of commit f5ab7d0, before that commit was made (it changed only the synthesis stamp's rule). The rows-5 rows were
 built in one clean checkout from an empty build folder, the ECO with the fix of commit cbd7122 and the hold stage of
-commit b6cee35 (record rows-5).
+commit b6cee35 (record rows-5). The rows-6 rows were built by one ``make signoff`` in a clean checkout from an empty build
+folder, started at commit 360d4b7; the detailed-route row gives the first ECO round's reading before its edits (func,
+SS and FF), and the ECO row capture's reading after the third round and the shift round's hold at FF (record
+rows-6).
