@@ -70,8 +70,20 @@ not repair::
     Error: eco.tcl, 360 shift: hold -6.1 ps at the output port scan_out[12]
 
 After the tree's hold stage the flow read shift hold at FF at +15.0 ps or more on every endpoint, with placement
-parasitics. With routed parasitics after the three full routings, ``scan_out[12]`` (the end of a clk_rx chain)
-misses by 6.1 ps.
+parasitics. With routed parasitics after the three full routings, both clk_rx chain ends miss at FF. A report on the
+capture round's database with the shift round's extraction gives the cause, the one already open for
+``scan_out[14]`` and ``scan_out[15]``: the chain end is clocked through the clk_rx tree (155 ps at FF), while the
+port's hold requirement counts from the ``scan_clk`` arrival that the longer clk_core tree sets (242 ps). The tree's
+hold stage put two hold buffers before ``scan_out[12]``, which no longer cover it::
+
+    Startpoint: u_rx_bridge.rdata_out[8]$_SDFFCE_PN0P_ (clocked by scan_clk)
+    Endpoint: scan_out[12] (output port clocked by scan_clk)
+    Corner: fast
+      154.9  u_rx_bridge.rdata_out[8]$_SDFFCE_PN0P_/CLK
+      244.3  data arrival time
+      250.4  data required time
+       -6.1  slack (VIOLATED)
+    scan_out[13]: -5.8 ps at FF, scan_out[14]: +4.1 ps at FF
 
 What is open
 ------------

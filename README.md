@@ -66,7 +66,7 @@ Closed on the rows-5 database (RTL before the per-domain command fields):
 - The clk_core controller's registers sit beside their pin, which took their clock slew from 158.5 ps (rows-1) into the limit.
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of an input that misses hold. A round that adds a buffer routes the whole block again and writes its database before extracting, since extraction re-encodes every wire without the router's patch shapes, which was the cause of rows-3's routing, DRC and LVS failures (record eco-2).
 - The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 2, added by the ECO's first round (records eco-3 and rows-5). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
-- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit b6cee35 with an empty HOME took 18 minutes (1070 s) on this machine, with `make signoff` running beside it. Alone it took 11 minutes at commit 679d929.
+- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit 68d519a (the present RTL, tests, model and proofs) with an empty HOME took 15 minutes (921 s) on this machine, the first ten beside the rows-6 ECO stage. Alone it took 11 minutes at commit 679d929.
 - Exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`). `make handoff` last ran on the rows-4 database (commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops) and has not been run on rows-5.
 
 Closed on the present RTL, in simulation, proof and model, without a layout:
