@@ -3,8 +3,6 @@ module ahb_regs (
   input  logic        rst_n,
   input  logic        rx_in_reset,
   input  logic        core_in_reset,
-  input  logic        rx_reset_seen,
-  input  logic        core_reset_seen,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -22,14 +20,14 @@ module ahb_regs (
   input  logic        loss_flag,
   output logic        rx_request,
   input  logic        rx_acknowledge,
-  input  logic        rx_ready,
+  input  logic        rx_refused,
   input  logic [31:0] rx_rdata,
   output logic        rx_write,
   output logic [7:0]  rx_addr,
   output logic [1:0]  rx_wdata,
   output logic        core_request,
   input  logic        core_acknowledge,
-  input  logic        core_ready,
+  input  logic        core_refused,
   input  logic [31:0] core_rdata,
   output logic        core_write,
   output logic [7:0]  core_addr,
@@ -54,13 +52,11 @@ module ahb_regs (
   logic loss_sync;
   logic rx_ack_sync;
   logic core_ack_sync;
-  logic rx_ready_sync;
-  logic core_ready_sync;
 
-  sync_2ff #(.WIDTH(8)) u_sync (
+  sync_2ff #(.WIDTH(6)) u_sync (
     .clk (hclk),
-    .d   ({core_ready, rx_ready, core_acknowledge, rx_acknowledge, loss_flag, drop_flag, init_done, locked}),
-    .q   ({core_ready_sync, rx_ready_sync, core_ack_sync, rx_ack_sync, loss_sync, drop_sync, init_done_sync, locked_sync})
+    .d   ({core_acknowledge, rx_acknowledge, loss_flag, drop_flag, init_done, locked}),
+    .q   ({core_ack_sync, rx_ack_sync, loss_sync, drop_sync, init_done_sync, locked_sync})
   );
 
   // address phase decode
@@ -87,42 +83,45 @@ module ahb_regs (
   assign refused = hsize != 3'd2 || !(is_local || is_rx || is_core) || (is_rx && rx_in_reset) || (is_core && core_in_reset);
 
   // transfer state
-  state_t     state;
-  logic [7:0] addr_q;
-  logic       write_q;
-  logic       to_core;
-  logic       started;
-  logic [5:0] wait_cycles;
-  logic       far_reset;
-  logic       far_reset_seen;
-  logic       far_abort;
-  logic       rx_busy;
-  logic       core_busy;
-  logic       rx_drop;
-  logic       core_drop;
-  logic       far_busy;
-  logic       far_start;
-  logic       far_ack;
-  logic       far_timeout;
-
-  // the in-reset levels refuse new accesses, and a far reset handed over after
-  // the start ends the access with ERROR, even one of a single cycle. the
-  // start waits a cycle, so a reset handed over while hclk was stopped is seen
-  // before it and not after
-  assign far_reset = to_core ? core_in_reset : rx_in_reset;
-  assign far_reset_seen = to_core ? core_reset_seen : rx_reset_seen;
-  assign far_abort = far_reset | (started & far_reset_seen);
+  state_t      state;
+  logic [7:0]  addr_q;
+  logic        write_q;
+  logic        to_core;
+  logic [31:0] wdata_q;
+  logic        started;
+  logic [5:0]  wait_cycles;
+  logic        far_reset;
+  logic        rx_busy;
+  logic        core_busy;
+  logic        far_busy;
+  logic        far_start;
+  logic        far_ack;
+  logic        far_refused;
+  logic        far_timeout;
 
   // a domain's handshake is busy from its request until its acknowledge has
-  // fallen, and after a reset of that domain until its bridge has seen the
-  // request low. an access to a busy domain waits, so a request that an access
-  // left behind is carried out, if at all, with its own command fields
-  assign rx_busy = rx_request | rx_ack_sync | ~rx_ready_sync;
-  assign core_busy = core_request | core_ack_sync | ~core_ready_sync;
+  // fallen. an access to a busy domain waits, so a request that an access left
+  // behind is carried out, if at all, with its own command fields.
+  //
+  // the write data is taken in the first data-phase cycle and the handshake
+  // starts two cycles later at the earliest, while rst_n is high. rst_n then
+  // shows hresetn as it was when the data was taken, so a write whose data
+  // phase hresetn cut before its data was taken never starts. the start is not
+  // made to a domain in reset, nor in the time-out cycle.
+  //
+  // a started access ends only at its answer or at the time-out. the far
+  // bridge answers each request once, and refuses it when its domain is in
+  // reset, which ends the access with ERROR and without effect. an access
+  // that ends at the time-out leaves its request high, and the far domain may
+  // still carry it out.
+  assign far_reset = to_core ? core_in_reset : rx_in_reset;
+  assign rx_busy = rx_request | rx_ack_sync;
+  assign core_busy = core_request | core_ack_sync;
   assign far_busy = to_core ? core_busy : rx_busy;
-  assign far_start = !started && !far_busy && !far_reset && !far_reset_seen && wait_cycles != 6'd0;
-  assign far_ack = started & (to_core ? core_ack_sync : rx_ack_sync);
   assign far_timeout = wait_cycles == 6'd63;
+  assign far_start = state == FAR_WAIT && rst_n && !started && !far_busy && !far_reset && !far_timeout && wait_cycles >= 6'd2;
+  assign far_ack = started & (to_core ? core_ack_sync : rx_ack_sync);
+  assign far_refused = to_core ? core_refused : rx_refused;
   assign hreadyout = state != FAR_WAIT && state != ERROR_1;
   assign hresp = state == ERROR_1 || state == ERROR_2;
 
@@ -132,10 +131,10 @@ module ahb_regs (
     end else begin
       case (state)
         FAR_WAIT: begin
-          if (far_abort || far_timeout)
+          if (far_ack)
+            state <= far_refused ? ERROR_1 : FAR_DONE;
+          else if (far_timeout || (!started && far_reset))
             state <= ERROR_1;
-          else if (far_ack)
-            state <= FAR_DONE;
         end
         ERROR_1:
           state <= ERROR_2;
@@ -161,14 +160,18 @@ module ahb_regs (
     end
   end
 
-  // the access ends at the acknowledge, at a far reset or at the time-out
+  always_ff @(posedge hclk) begin
+    if (state == FAR_WAIT && wait_cycles == 6'd0)
+      wdata_q <= hwdata;
+  end
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       started     <= 1'b0;
       wait_cycles <= 6'd0;
     end else if (state == FAR_WAIT) begin
       wait_cycles <= wait_cycles + 6'd1;
-      if (far_abort || far_timeout || far_ack)
+      if (far_ack || far_timeout || (!started && far_reset))
         started <= 1'b0;
       else if (far_start)
         started <= 1'b1;
@@ -177,42 +180,39 @@ module ahb_regs (
     end
   end
 
-  // four-phase handshake of each domain. the request stays high until its
-  // acknowledge, also after the access has ended with ERROR at the time-out or
-  // been abandoned by hresetn, and falls early only when a reset of its domain
-  // is handed over, since the bridge then does not serve it
-  assign rx_drop = rx_ack_sync | rx_in_reset | rx_reset_seen;
-  assign core_drop = core_ack_sync | core_in_reset | core_reset_seen;
-
+  // four-phase handshake of each domain. the request rises at the start and
+  // falls only at its acknowledge, also after the access has ended at the
+  // time-out or been abandoned by hresetn, since the far bridge answers every
+  // request
   always_ff @(posedge hclk) begin
-    if (rx_drop)
+    if (rx_ack_sync)
       rx_request <= 1'b0;
-    else if (state == FAR_WAIT && far_start && !to_core)
+    else if (far_start && !to_core)
       rx_request <= 1'b1;
   end
 
   always_ff @(posedge hclk) begin
-    if (core_drop)
+    if (core_ack_sync)
       core_request <= 1'b0;
-    else if (state == FAR_WAIT && far_start && to_core)
+    else if (far_start && to_core)
       core_request <= 1'b1;
   end
 
   // command fields of each domain, loaded only at that domain's start and held
   // until its next one
   always_ff @(posedge hclk) begin
-    if (state == FAR_WAIT && far_start && !to_core) begin
+    if (far_start && !to_core) begin
       rx_write <= write_q;
       rx_addr  <= addr_q;
-      rx_wdata <= hwdata[1:0];
+      rx_wdata <= wdata_q[1:0];
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (state == FAR_WAIT && far_start && to_core) begin
+    if (far_start && to_core) begin
       core_write <= write_q;
       core_addr  <= addr_q;
-      core_wdata <= hwdata;
+      core_wdata <= wdata_q;
     end
   end
 

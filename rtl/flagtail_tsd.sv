@@ -61,16 +61,16 @@ module flagtail_tsd #(
     .clk_out   (reg_clk)
   );
 
-  // Each reset pin is sampled in one domain only, and reaches the other
-  // domains by handshake, so a pulse acts in all of them or in none.
+  // Each reset pin is sampled in one domain only. The FIFO hands each side's
+  // reset to the other side by handshake, so a pulse acts in both or in
+  // neither; the register handshakes need no hand-over, since each far bridge
+  // refuses the requests that it answers in reset.
   logic rx_rst_n_rx_sync;
   logic core_rst_n_core_sync;
   logic hresetn_sync;
   logic rx_rst_n_rx;
   logic core_rst_n_core;
   logic hresetn_h;
-  logic rx_reset_h;
-  logic core_reset_h;
 
   sync_2ff u_rx_reset_rx (
     .clk (rx_clk),
@@ -110,24 +110,6 @@ module flagtail_tsd #(
   assign rx_rst_n_rx = rx_rst_n_rx_sync | test_mode;
   assign core_rst_n_core = core_rst_n_core_sync | test_mode;
   assign hresetn_h = hresetn_sync | test_mode;
-
-  reset_handshake u_rx_reset_hclk (
-    .src_clk   (rx_clk),
-    .src_reset (~rx_rst_n_rx),
-    .src_busy  (),
-    .dst_clk   (reg_clk),
-    .dst_init  (~hresetn_h),
-    .dst_reset (rx_reset_h)
-  );
-
-  reset_handshake u_core_reset_hclk (
-    .src_clk   (core_clk),
-    .src_reset (~core_rst_n_core),
-    .src_busy  (),
-    .dst_clk   (reg_clk),
-    .dst_init  (~hresetn_h),
-    .dst_reset (core_reset_h)
-  );
 
   // ingress
   logic         rx_enable;
@@ -191,13 +173,13 @@ module flagtail_tsd #(
   logic [31:0] core_wdata;
   logic        rx_request;
   logic        rx_acknowledge;
-  logic        rx_ready;
+  logic        rx_refused;
   logic [31:0] rx_bridge_rdata;
   logic        rx_reg_valid;
   logic [31:0] rx_reg_rdata;
   logic        core_request;
   logic        core_acknowledge;
-  logic        core_ready;
+  logic        core_refused;
   logic [31:0] core_bridge_rdata;
   logic        core_reg_valid;
   logic [31:0] core_reg_rdata;
@@ -208,7 +190,7 @@ module flagtail_tsd #(
     .rst_n       (rx_rst_n_rx),
     .request     (rx_request),
     .acknowledge (rx_acknowledge),
-    .ready       (rx_ready),
+    .refused     (rx_refused),
     .rdata_out   (rx_bridge_rdata),
     .reg_valid   (rx_reg_valid),
     .reg_rdata   (rx_reg_rdata)
@@ -236,7 +218,7 @@ module flagtail_tsd #(
     .rst_n       (core_rst_n_core),
     .request     (core_request),
     .acknowledge (core_acknowledge),
-    .ready       (core_ready),
+    .refused     (core_refused),
     .rdata_out   (core_bridge_rdata),
     .reg_valid   (core_reg_valid),
     .reg_rdata   (core_reg_rdata)
@@ -271,8 +253,6 @@ module flagtail_tsd #(
     .rst_n            (hresetn_h),
     .rx_in_reset      (~rx_rst_n_h & ~test_mode),
     .core_in_reset    (~core_rst_n_h & ~test_mode),
-    .rx_reset_seen    (rx_reset_h & ~test_mode),
-    .core_reset_seen  (core_reset_h & ~test_mode),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -290,14 +270,14 @@ module flagtail_tsd #(
     .loss_flag        (loss_flag),
     .rx_request       (rx_request),
     .rx_acknowledge   (rx_acknowledge),
-    .rx_ready         (rx_ready),
+    .rx_refused       (rx_refused),
     .rx_rdata         (rx_bridge_rdata),
     .rx_write         (rx_write),
     .rx_addr          (rx_addr),
     .rx_wdata         (rx_wdata),
     .core_request     (core_request),
     .core_acknowledge (core_acknowledge),
-    .core_ready       (core_ready),
+    .core_refused     (core_refused),
     .core_rdata       (core_bridge_rdata),
     .core_write       (core_write),
     .core_addr        (core_addr),

@@ -3,13 +3,14 @@ module reg_bridge (
   input  logic        rst_n,
   input  logic        request,
   output logic        acknowledge,
-  output logic        ready,
+  output logic        refused,
   output logic [31:0] rdata_out,
   output logic        reg_valid,
   input  logic [31:0] reg_rdata
 );
 
   logic request_sync;
+  logic answer;
 
   sync_2ff u_request_sync (
     .clk (clk),
@@ -17,33 +18,24 @@ module reg_bridge (
     .q   (request_sync)
   );
 
-  // after a reset of this domain a request is served only once it has been
-  // seen low, so a request raised before or during the reset is never carried
-  // out after it. hclk drops such a request when the reset is handed over, and
-  // starts none while ready is low.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ready <= 1'b0;
-    else if (!request_sync)
-      ready <= 1'b1;
-  end
-
-  // each high request is served once, and the acknowledge stays high until the
-  // request falls
-  assign reg_valid = request_sync & ready & ~acknowledge & rst_n;
+  // the acknowledge follows the request and has no reset, so every high
+  // request is answered exactly once, at the edge where it is first seen,
+  // whatever the resets of either side do. the answer carries the access out
+  // when this domain is out of reset and refuses it when it is in reset.
+  // refused and rdata_out are held from the answer until the next one, so hclk
+  // takes them while it sees the acknowledge high.
+  assign answer = request_sync & ~acknowledge;
+  assign reg_valid = answer & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      acknowledge <= 1'b0;
-    else if (reg_valid)
-      acknowledge <= 1'b1;
-    else if (!request_sync)
-      acknowledge <= 1'b0;
+    acknowledge <= request_sync;
   end
 
   always_ff @(posedge clk) begin
-    if (reg_valid)
+    if (answer) begin
+      refused   <= ~rst_n;
       rdata_out <= reg_rdata;
+    end
   end
 
 endmodule

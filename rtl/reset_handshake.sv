@@ -3,7 +3,6 @@ module reset_handshake (
   input  logic src_reset,
   output logic src_busy,
   input  logic dst_clk,
-  input  logic dst_init,
   output logic dst_reset
 );
 
@@ -49,15 +48,12 @@ module reset_handshake (
   );
 
   // The acknowledge trails the far side's reset by one cycle, so pointers that
-  // the reset cleared have settled wherever the acknowledge is seen.
+  // the reset cleared have settled wherever the acknowledge is seen. It
+  // follows the request and has no reset: a reset of the far side alone does
+  // not clear it, so it never rises twice for one request.
   always_ff @(posedge dst_clk) begin
-    if (dst_init) begin
-      acknowledge_early <= 1'b0;
-      acknowledge       <= 1'b0;
-    end else begin
-      acknowledge_early <= request_seen;
-      acknowledge       <= acknowledge_early;
-    end
+    acknowledge_early <= request_seen;
+    acknowledge       <= acknowledge_early;
   end
 
   sync_2ff u_acknowledge_sync (

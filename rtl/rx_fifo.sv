@@ -39,7 +39,6 @@ module rx_fifo (
     .src_reset (~rx_rst_n),
     .src_busy  (write_busy),
     .dst_clk   (clk_core),
-    .dst_init  (~core_rst_n),
     .dst_reset (write_request_core)
   );
 
@@ -48,7 +47,6 @@ module rx_fifo (
     .src_reset (~core_rst_n),
     .src_busy  (read_busy),
     .dst_clk   (clk_rx),
-    .dst_init  (~rx_rst_n),
     .dst_reset (read_request_rx)
   );
 

@@ -117,8 +117,8 @@ reason = "asynchronous reset inputs, each sampled by a two-stage synchroniser in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.u_write_handshake.request", "u_fifo.u_write_handshake.pending", "u_fifo.u_write_handshake.acknowledge", "u_fifo.u_read_handshake.request", "u_fifo.u_read_handshake.pending", "u_fifo.u_read_handshake.acknowledge", "u_rx_reset_hclk.request", "u_rx_reset_hclk.pending", "u_rx_reset_hclk.acknowledge", "u_core_reset_hclk.request", "u_core_reset_hclk.pending", "u_core_reset_hclk.acknowledge"]
-reason = "request and acknowledge of the reset handshakes, by which each reset pin sampled in one domain reaches the others"
+from = ["u_fifo.u_write_handshake.request", "u_fifo.u_write_handshake.pending", "u_fifo.u_write_handshake.acknowledge", "u_fifo.u_read_handshake.request", "u_fifo.u_read_handshake.pending", "u_fifo.u_read_handshake.acknowledge"]
+reason = "request and acknowledge of the FIFO's reset handshakes, by which each side's reset reaches the other side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -127,8 +127,8 @@ reason = "present reset state of the rx and core domains, synchronised into hclk
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.core_request", "u_ahb.rx_request", "u_core_bridge.acknowledge", "u_rx_bridge.acknowledge", "u_core_bridge.ready", "u_rx_bridge.ready"]
-reason = "request, acknowledge and ready of the register bridges' handshakes"
+from = ["u_ahb.core_request", "u_ahb.rx_request", "u_core_bridge.acknowledge", "u_rx_bridge.acknowledge"]
+reason = "request and acknowledge of the register bridges' handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -147,8 +147,8 @@ reason = "each domain's command fields, held on hclk from before its request unt
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_bridge.rdata_out", "u_rx_bridge.rdata_out"]
-reason = "read data held in its domain from the acknowledge until the request falls"
+from = ["u_core_bridge.rdata_out", "u_rx_bridge.rdata_out", "u_core_bridge.refused", "u_rx_bridge.refused"]
+reason = "read data and refusal, set in their domain at the edge where the acknowledge rises and held until the next request's"
 
 [[crossing]]
 scheme = "qualified"
