@@ -22,12 +22,17 @@ eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
 	$(call stamp,$(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS))
 
+# The rounds run in a make of their own, which reads this file when the stage starts.
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(MAKE) --no-print-directory eco-rounds
+	touch $@
+
+.PHONY: eco-rounds
+eco-rounds:
 	$(call eco_round,func,5_3_fillcell.odb,5_4_eco_func,0,1)
 	$(call eco_round,func,5_4_eco_func.odb,5_5_eco_func_again,0)
 	$(call eco_round,capture,5_5_eco_func_again.odb,5_6_eco_capture,0)
 	$(call eco_round,shift,5_6_eco_capture.odb,5_7_eco_shift,1)
 	$(call eco_round,func,5_7_eco_shift.odb,5_8_eco_func_last,1)
 	cp $(RESULTS)/5_8_eco_func_last.odb $(RESULTS)/5_route.odb
-	touch $@
 

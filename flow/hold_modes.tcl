@@ -40,6 +40,12 @@ utl::info FLW 950 "$mode: [llength $opened] clock gate pins held at 1 given a ri
 if {[llength $opened]} {
     log_cmd source $sdc
 }
+# The scan_out ports' hold in shift is repaired here with a 15 ps margin. Routing moves
+# their launch by a few ps at the fast corner (rows-6: scan_out[12] at -6.1 ps after route),
+# and the routed repair rounds slow no path to an output port.
+if {$mode eq "shift"} {
+    log_cmd set_output_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports {scan_out[*]}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
