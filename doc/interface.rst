@@ -203,7 +203,8 @@ Resets).
 The slave takes AHB transfers from the third rising edge of ``hclk`` after ``hresetn`` rises, because the pin is
 synchronised first. A transfer whose address phase comes earlier is not taken: it completes with OKAY, read data zero
 and no effect. The system's bus master is expected to leave reset through its own synchroniser, so it starts none.
-A transfer in progress when ``hresetn`` falls is abandoned, and its write may or may not take effect. The aligner takes
+A transfer in progress when ``hresetn`` falls is abandoned, and its write may or may not take effect. Where it takes
+effect, it does so with the data taken before ``hresetn`` fell. The aligner takes
 rx words from the second rising edge of ``clk_rx`` after ``rx_rst_n`` rises, because the pin is synchronised first.
 
 Either side of the FIFO in reset makes both sides reset, and the rx side drops and counts words until both sides
@@ -248,37 +249,25 @@ than an hclk period (four clk_rx or five clk_core cycles) may not show. An acces
 bit 0 is set, or to a core register while bit 1 is set, gets ERROR within two hclk cycles and starts no handshake.
 
 The rx and core domains each have a handshake of their own, with their own command fields (direction, address and
-write data), which hclk loads when a handshake to that domain starts and holds until its next one. Any other access
-to an rx or core register starts its handshake at the second hclk edge after its address phase. The start waits while
-the domain's last handshake is still open, while a reset of the far domain is still being handed to hclk, and after
-a far reset until the far side has seen the request low. That hand-over ends at most seven hclk cycles and four cycles
-of the far clock after hresetn rises or hclk runs again, and at most eight hclk cycles and four cycles of the far
-clock after the far reset ends. An access that has not started within 64 hclk cycles ends with ERROR and has no
-effect.
+write data), which hclk loads when a handshake to that domain starts and holds until its next one. The write data is
+taken at the first hclk edge of the data phase. Any other access to an rx or core register starts its handshake at the
+third hclk edge after its address phase at the earliest, and only while the synchronised hresetn is high. At that edge
+the synchronised hresetn shows the pin as it was when the write data was taken, so a write whose data phase hresetn
+cut before that edge never starts. The start waits while the domain's last handshake is still open, and is not made
+in the time-out cycle. An access that has not started within 64 hclk cycles ends with ERROR and has no effect, and so
+does one whose far domain is shown in reset (STATUS) before its start.
 
-Every access that starts a handshake is carried out by its far domain at most once, with its own direction,
-address and data, and never with another access's fields. A write that ends with OKAY ends only after the far domain
-has taken it. One that has no acknowledge within 64 hclk cycles ends with ERROR, but its request stays high, and the
-far domain carries it out when its clock runs again (a read then has no effect). This also holds for a handshake that
-starts in the last cycle before the time-out. A handshake that hresetn abandons is left open in the same way. Because
-the handshake can still start at the first three hclk edges after hresetn falls, a write abandoned so can be carried
-out with the data that the master drives at that start, which can be a value from the master's own reset. An open
-handshake holds its domain busy until the far domain answers it, so a later access to that domain waits, or ends with
-ERROR and no effect after 64 cycles. A reset of the far domain also closes an open handshake, with the outcome of a
-handshake in flight at that reset.
+The far domain answers each handshake exactly once, at the first edge of its clock at which its synchroniser shows the
+request. Out of reset it carries the access out at that edge, with the access's own direction, address and data, and
+the access ends with OKAY. In reset it refuses the access, which ends with ERROR and has no effect. A read in flight
+when its far domain resets therefore returns the register's value at the answer, which can be the reset value.
+Resets of either side never make the far domain answer a handshake twice or serve it with another access's fields.
 
-A handshake that is in flight when its far domain enters reset, for as little as one cycle of that domain's clock,
-ends with ERROR, or with OKAY where the far domain answered it before the reset. The far side serves no request that
-it saw high during or after its reset until it has seen the request low again, so such an access is not carried out
-after the reset, with two exceptions at far clocks faster than about 100 MHz. Where the far reset begins while the
-request is only in the first stage of the far side's synchroniser, or ends before the handshake's start but too
-short a time before it for hclk to have seen it, the access can end with ERROR and still be carried out after the
-reset, as itself.
-
-One sequence of three resets still breaks these rules. Where hresetn falls while a far reset is being handed to hclk,
-the hand-over of the next far reset can be lost if that reset lasts one far clock cycle. hclk then does not drop a
-request that the reset left unserved, so the domain stays busy and every access to it ends with ERROR until its next
-reset, or an old request is served after the reset with the command fields of the next access to that domain.
+An access with no answer within 64 hclk cycles of its address phase ends with ERROR, but its request stays high, and
+the far domain answers it when its clock runs again, carrying it out as itself (a read then has no effect) or
+refusing it in reset. A handshake that hresetn abandons after its start is left open in the same way. An open
+handshake holds its domain busy until the far domain has answered it and the acknowledge has fallen, so a later access
+to that domain waits, or ends with ERROR and no effect after 64 cycles.
 
 IRQ_STATUS bits are set from events in the rx domain and stay set until written with 1. Every event sets its bit while
 ``hclk`` runs at 125 MHz or faster. Events while ``hclk`` is stopped or slower are counted but may not set it. An rx
@@ -296,12 +285,12 @@ fetch and save of one context in one cycle      the fetch takes the saving data 
 two lanes finish a run in one cycle             both contexts leave over the save bus in turn; order is free
 ROB write and read on one macro in one cycle    the read goes first; the write waits a cycle
 two lanes write one ROB macro in one cycle      the lower lane number goes first
-AHB access while the far domain resets          ERROR, or OKAY where the far domain answered first. A reset close to
-                                                the handshake's start can give ERROR with effect after the reset
-                                                (section Registers). A reset between two handshakes delays the next
-                                                start and shows only in STATUS, if long enough
+AHB access while the far domain resets          ERROR and no effect where the far domain answered in reset, else
+                                                OKAY, carried out at the answer, before or after the reset (section
+                                                Registers). A reset between two handshakes shows only in STATUS,
+                                                if long enough
 AHB access to a domain whose last access        the new access waits until the far domain has answered the old one,
-ended with ERROR at the time-out                which it then carries out as itself (section Registers)
+ended with ERROR at the time-out                which it carries out as itself, or refuses in reset
 W1C and a new event in one cycle                the bit stays set
 rx_sync with a loss in the same word            one new hunt; ALIGN_LOSS counts the loss
 core counter clear and a counted event in the   order is free: an event is counted one cycle after it happens,
