@@ -323,6 +323,7 @@ foreach file [list $swaps_file $splits_file $delays_file] {
 set hold_margin 2
 set setup_room 40
 set delays {}
+set port_misses {}
 if {$hold_worst < $hold_margin} {
     # the paths are read out before any further query, which frees them (rows-5)
     set misses {}
@@ -339,11 +340,12 @@ if {$hold_worst < $hold_margin} {
             lappend delays $name
             continue
         }
-        if {$slack >= 0} {
+        if {$slack >= 0 && !$is_port} {
             continue
         }
         if {$is_port} {
-            error [format "%s: hold %.1f ps at the output port %s" $mode $slack $name]
+            lappend port_misses $name
+            continue
         }
         set setup [worst_endpoint_slack [get_pins $name]]
         if {$setup < $setup_room} {
@@ -356,7 +358,8 @@ if {$hold_worst < $hold_margin} {
     if {[llength $delays] > 200} {
         error "$mode: [llength $delays] inputs under $hold_margin ps of hold"
     }
-    utl::info FLW 980 "$mode: [llength $delays] inputs under $hold_margin ps of hold, to be delayed"
+    set port_misses [lsort -unique $port_misses]
+    utl::info FLW 980 "$mode: [llength $delays] inputs under $hold_margin ps of hold, to be delayed, and [llength $port_misses] output ports"
 }
 set handle [open $delays_file w]
 foreach name $delays {
@@ -366,7 +369,8 @@ close $handle
 # Setup is repaired to a margin above zero: in eco-1 sign-off's own extraction read one
 # shift endpoint 0.18 ps worse than this stage's, after the swaps had left it at -0.0 ps.
 set setup_margin 3
-if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0 && [llength $delays] == 0} {
+if {$hold_worst >= 0 && $setup_worst >= $setup_margin && $electrical == 0 && [llength $delays] == 0 \
+        && [llength $port_misses] == 0} {
     utl::info FLW 972 "$mode: routed database meets setup by $setup_margin ps, hold, slew and capacitance, no repair"
     exit
 }
@@ -380,6 +384,45 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
+# An output port that misses hold cannot take a buffer in front of it here, so the cells
+# that drive it, up to four back from the port and short of its register, go one Vt
+# flavour slower. Shift's port
+# budget counts from the mean scan_clk arrival, which the long clk_core tree sets, while the
+# clk_rx and hclk chain ends are clocked earlier (rows-6: scan_out[12], -6.1 ps at FF).
+set slower {SL L L R}
+foreach name $port_misses {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set slowed {}
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            break
+        }
+        if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} {
+            set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $slower $flavour]]
+            if {$master ne "NULL"} {
+                $inst swapMaster $master
+                lappend slowed [$inst getName]
+            }
+        }
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    if {![llength $slowed]} {
+        error "$mode: hold miss at the output port $name, and no cell within four of it has a slower flavour"
+    }
+    utl::info FLW 984 "$mode: output port $name, [llength $slowed] drivers one Vt flavour slower: $slowed"
+}
+
 # A slew or capacitance miss is repaired by taking the driver of the net, and the driver
 # ahead of it, to SLVT, which also keeps the wires. In the first routed run of the rows
 # floorplan with the controller moved, a placement buffer drove 93 pins at 332 ps against 320.
@@ -389,6 +432,14 @@ proc violating_pins {check} {
     set text [utl::redirectStringEnd]
     return [regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $text]
 }
+# The repair aims a tenth under the 320 ps limit, since a round that splits a net routes the
+# block again in full and moves wires everywhere (rows-6: each of three rounds found a new
+# net over the limit). A net is split only where a real miss remains, and then every net
+# still over the aim is split with it, for that one routing.
+set slew_limit 320
+set slew_aim 288
+set_max_transition $slew_aim [current_design]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 proc swap_to_slvt {inst} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
@@ -432,10 +483,13 @@ for {set round 1} {$electrical > 0 && $round <= 3} {incr round} {
 }
 
 # A net whose far loads still miss the limit is split: the next session puts its farther
-# half of the loads behind a new buffer and routes the two nets again. Setup is then left
-# to the next round, which reads the split database.
+# half of the loads behind a new buffer and routes the block again. Setup swaps are chosen
+# in the same round, so that a split round needs no second routing for setup.
+set_max_transition $slew_limit [current_design]
+set real_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_max_transition $slew_aim [current_design]
 set splits {}
-if {$electrical > 0} {
+if {$real_misses > 0} {
     set nets [dict create]
     foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
         dict set nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName] 1
@@ -443,7 +497,9 @@ if {$electrical > 0} {
     set splits [dict keys $nets]
     report_check_types -max_slew -max_capacitance -violators
     utl::info FLW 977 "$mode: $electrical slew or capacitance misses on [llength $splits] nets, to be split: $splits"
-} elseif {[llength $delays] == 0} {
+}
+set_max_transition $slew_limit [current_design]
+if {[llength $delays] == 0} {
     est::set_parasitics_src placement
     repair_timing_helper -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_buffering \
         -skip_buffer_removal -skip_gate_cloning -skip_size_down -skip_last_gasp

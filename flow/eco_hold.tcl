@@ -74,19 +74,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             continue
         }
         if {$is_port} {
-            error [format "hold %.1f ps at the output port %s" $slack $name]
-        }
-        set setup [setup_slack $name]
-        if {$setup < $setup_room} {
-            utl::warn FLW 993 [format "hold %.1f ps at %s, whose setup slack %.1f ps leaves no room" $slack $name $setup]
-            continue
+            set net [[[ord::get_db_block] findBTerm $name] getNet]
+        } else {
+            set setup [setup_slack $name]
+            if {$setup < $setup_room} {
+                utl::warn FLW 993 [format "hold %.1f ps at %s, whose setup slack %.1f ps leaves no room" $slack $name $setup]
+                continue
+            }
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
         }
 
         # the nearest driver on the path that has a slower flavour
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
         set chosen ""
-        for {set depth 0} {$depth < 4 && $chosen eq ""} {incr depth} {
-            set driver [[$iterm getNet] getFirstOutput]
+        for {set depth 0} {$depth < 4 && $chosen eq "" && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
                 break
             }
@@ -102,17 +103,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                         [$inst getName] $master [$slower_master getName]]
                 }
             }
-            set input ""
+            set net "NULL"
             foreach candidate [$inst getITerms] {
                 if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-                    set input $candidate
+                    set net [$candidate getNet]
                     break
                 }
             }
-            if {$input eq ""} {
-                break
-            }
-            set iterm $input
         }
         if {$chosen eq ""} {
             utl::warn FLW 994 [format "hold %.1f ps at %s: no driver within four cells has a slower flavour" $slack $name]
