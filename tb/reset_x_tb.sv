@@ -1,12 +1,47 @@
 `timescale 1ns/100fs
 
+// handshake loops without reset, each as request, request synchroniser,
+// acknowledge flops and acknowledge synchroniser
+`define WRITE_LOOP {dut.u_fifo.u_write_handshake.request, \
+                    dut.u_fifo.u_write_handshake.u_request_sync.stage_1, \
+                    dut.u_fifo.u_write_handshake.u_request_sync.stage_2, \
+                    dut.u_fifo.u_write_handshake.acknowledge_early, \
+                    dut.u_fifo.u_write_handshake.acknowledge, \
+                    dut.u_fifo.u_write_handshake.u_acknowledge_sync.stage_1, \
+                    dut.u_fifo.u_write_handshake.u_acknowledge_sync.stage_2}
+
+`define READ_LOOP {dut.u_fifo.u_read_handshake.request, \
+                   dut.u_fifo.u_read_handshake.u_request_sync.stage_1, \
+                   dut.u_fifo.u_read_handshake.u_request_sync.stage_2, \
+                   dut.u_fifo.u_read_handshake.acknowledge_early, \
+                   dut.u_fifo.u_read_handshake.acknowledge, \
+                   dut.u_fifo.u_read_handshake.u_acknowledge_sync.stage_1, \
+                   dut.u_fifo.u_read_handshake.u_acknowledge_sync.stage_2}
+
+`define RX_LOOP {dut.u_ahb.rx_request, \
+                 dut.u_rx_bridge.u_request_sync.stage_1, \
+                 dut.u_rx_bridge.u_request_sync.stage_2, \
+                 dut.u_rx_bridge.acknowledge, \
+                 dut.u_ahb.u_sync.stage_1[4], \
+                 dut.u_ahb.u_sync.stage_2[4]}
+
+`define CORE_LOOP {dut.u_ahb.core_request, \
+                   dut.u_core_bridge.u_request_sync.stage_1, \
+                   dut.u_core_bridge.u_request_sync.stage_2, \
+                   dut.u_core_bridge.acknowledge, \
+                   dut.u_ahb.u_sync.stage_1[5], \
+                   dut.u_ahb.u_sync.stage_2[5]}
+
 module reset_x_tb;
 
   localparam real RESET_TIME = 40.0;
+  localparam real POWER_UP_TIME = 20.0;
   localparam real SETTLE_TIME = 400.0;
   localparam int CHECK_CYCLES = 128;
   localparam real TIME_LIMIT = 3000.0;
   localparam int OUTPUTS = 5;
+  localparam int LOOPS = 4;
+  localparam int LOOP_FLOPS = 26;
 
   // clocks at unrelated phases
   logic clk_core = 1'b0;
@@ -79,8 +114,55 @@ module reset_x_tb;
     .scan_out      (scan_out)
   );
 
-  // checks
+  // power-up of the handshake loops
+  logic [6:0] write_loop;
+  logic [6:0] read_loop;
+  logic [5:0] rx_loop;
+  logic [5:0] core_loop;
+
+  assign write_loop = `WRITE_LOOP;
+  assign read_loop = `READ_LOOP;
+  assign rx_loop = `RX_LOOP;
+  assign core_loop = `CORE_LOOP;
+
   string case_name = "";
+  string pattern_name = "";
+  string run_name = "";
+  logic [LOOP_FLOPS-1:0] power_up = 'x;
+
+  task automatic choose_pattern();
+    int seed;
+    logic [63:0] random_state;
+
+    if (pattern_name == "zeros") begin
+      power_up = '0;
+    end else if (pattern_name == "ones") begin
+      power_up = '1;
+    end else if ($sscanf(pattern_name, "mixed-%d", seed) == 1 && !$isunknown(seed)
+                 && pattern_name == $sformatf("mixed-%0d", seed)) begin
+      // two steps of the 64-bit mmix generator, whose high bits are well mixed
+      // even for small seeds where the first value of $random is not
+      random_state = 64'(seed);
+      repeat (2)
+        random_state = random_state * 64'd6364136223846793005 + 64'd1442695040888963407;
+      power_up = random_state[63:64-LOOP_FLOPS];
+    end else begin
+      $display("%s: FAIL, loop pattern not given or not known", run_name);
+      $fatal(1);
+    end
+  endtask
+
+  // the loops have no reset, so an x in one is fed back for ever, where a real
+  // flop holds 0 or 1. the pattern is loaded halfway through the first reset
+  // and not at time 0, because the reset synchronisers and the hclk state
+  // around the loops put an x into any pattern until they have taken their
+  // reset (the last at the third hclk edge, 11 ns).
+  initial begin
+    #(POWER_UP_TIME);
+    {`WRITE_LOOP, `READ_LOOP, `RX_LOOP, `CORE_LOOP} = power_up;
+  end
+
+  // checks
   logic checking = 1'b0;
   logic [OUTPUTS-1:0] unknown = '0;
   int core_cycles = 0;
@@ -99,7 +181,7 @@ module reset_x_tb;
   task automatic check(input int index, input logic value);
     if ($isunknown(value) && !unknown[index]) begin
       unknown[index] = 1'b1;
-      $display("%s: %s is %b at %0.3f ns", case_name, output_name(index), value, $realtime);
+      $display("%s: %s is %b at %0.3f ns", run_name, output_name(index), value, $realtime);
     end
   endtask
 
@@ -120,6 +202,15 @@ module reset_x_tb;
     end
   end
 
+  int loops_busy = 0;
+
+  task automatic check_loop(input string name, input logic busy, input string state);
+    if (busy) begin
+      loops_busy++;
+      $display("%s: %s loop is %s at %0.3f ns", run_name, name, state, $realtime);
+    end
+  endtask
+
   // a reset alone presumes the other domains hold known state, so every case
   // asserts all three together first
   task automatic assert_reset(input string name);
@@ -139,6 +230,9 @@ module reset_x_tb;
       $display("reset case not given or not known: '%s'", case_name);
       $fatal(1);
     end
+    void'($value$plusargs("loops=%s", pattern_name));
+    run_name = {case_name, ", loops ", pattern_name};
+    choose_pattern();
 
     assert_reset("together");
     if (case_name != "together")
@@ -149,21 +243,30 @@ module reset_x_tb;
     checking = 1'b0;
 
     if (hclk_cycles == 0) begin
-      $display("%s: FAIL, no hclk cycle sampled", case_name);
+      $display("%s: FAIL, no hclk cycle sampled", run_name);
       $fatal(1);
     end
-    if (unknown != '0) begin
-      $display("%s: FAIL, %0d of %0d control outputs unknown", case_name, $countones(unknown), OUTPUTS);
+
+    // every loop back at rest, with its request and acknowledge low
+    check_loop("u_write_handshake", write_loop !== '0, $sformatf("%b", write_loop));
+    check_loop("u_read_handshake", read_loop !== '0, $sformatf("%b", read_loop));
+    check_loop("u_rx_bridge", rx_loop !== '0, $sformatf("%b", rx_loop));
+    check_loop("u_core_bridge", core_loop !== '0, $sformatf("%b", core_loop));
+
+    if (unknown != '0)
+      $display("%s: FAIL, %0d of %0d control outputs unknown", run_name, $countones(unknown), OUTPUTS);
+    if (loops_busy != 0)
+      $display("%s: FAIL, %0d of %0d handshake loops not at rest", run_name, loops_busy, LOOPS);
+    if (unknown != '0 || loops_busy != 0)
       $fatal(1);
-    end
-    $display("%s: pass, %0d control outputs known for %0d clk_core and %0d hclk cycles", case_name, OUTPUTS,
-             core_cycles, hclk_cycles);
+    $display("%s: pass, %0d control outputs known for %0d clk_core and %0d hclk cycles, %0d handshake loops at rest from %0d'h%h",
+             run_name, OUTPUTS, core_cycles, hclk_cycles, LOOPS, LOOP_FLOPS, power_up);
     $finish(0);
   end
 
   initial begin
     #(TIME_LIMIT);
-    $display("%s: FAIL, time-out at %0.3f ns", case_name, $realtime);
+    $display("%s: FAIL, time-out at %0.3f ns", run_name, $realtime);
     $fatal(1);
   end
 
