@@ -1,6 +1,5 @@
 [tasks]
-rated
-slow
+outputs
 
 [options]
 mode prove
@@ -10,8 +9,7 @@ timeout 600
 abc pdr
 
 [script]
-rated: read_slang --top ahb_regs_miter sync_2ff.sv ahb_regs.sv ahb_regs_mutant.sv ahb_regs_miter.sv
-slow: read_slang --top ahb_regs_miter -G WINDOW=8 sync_2ff.sv ahb_regs.sv ahb_regs_mutant.sv ahb_regs_miter.sv
+read_slang --top ahb_regs_miter sync_2ff.sv ahb_regs.sv ahb_regs_mutant.sv ahb_regs_miter.sv
 prep -top ahb_regs_miter
 
 [files]

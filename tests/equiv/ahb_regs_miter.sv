@@ -1,12 +1,8 @@
-module ahb_regs_miter #(
-  parameter int WINDOW = 1
-) (
+module ahb_regs_miter (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        rx_in_reset,
   input  logic        core_in_reset,
-  input  logic        rx_reset_seen,
-  input  logic        core_reset_seen,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -19,10 +15,10 @@ module ahb_regs_miter #(
   input  logic        drop_flag,
   input  logic        loss_flag,
   input  logic        rx_acknowledge,
-  input  logic        rx_ready,
+  input  logic        rx_refused,
   input  logic [31:0] rx_rdata,
   input  logic        core_acknowledge,
-  input  logic        core_ready,
+  input  logic        core_refused,
   input  logic [31:0] core_rdata
 );
 
@@ -56,8 +52,6 @@ module ahb_regs_miter #(
     .rst_n            (rst_n),
     .rx_in_reset      (rx_in_reset),
     .core_in_reset    (core_in_reset),
-    .rx_reset_seen    (rx_reset_seen),
-    .core_reset_seen  (core_reset_seen),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -75,14 +69,14 @@ module ahb_regs_miter #(
     .loss_flag        (loss_flag),
     .rx_request       (original_rx_request),
     .rx_acknowledge   (rx_acknowledge),
-    .rx_ready         (rx_ready),
+    .rx_refused       (rx_refused),
     .rx_rdata         (rx_rdata),
     .rx_write         (original_rx_write),
     .rx_addr          (original_rx_addr),
     .rx_wdata         (original_rx_wdata),
     .core_request     (original_core_request),
     .core_acknowledge (core_acknowledge),
-    .core_ready       (core_ready),
+    .core_refused     (core_refused),
     .core_rdata       (core_rdata),
     .core_write       (original_core_write),
     .core_addr        (original_core_addr),
@@ -94,8 +88,6 @@ module ahb_regs_miter #(
     .rst_n            (rst_n),
     .rx_in_reset      (rx_in_reset),
     .core_in_reset    (core_in_reset),
-    .rx_reset_seen    (rx_reset_seen),
-    .core_reset_seen  (core_reset_seen),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -113,14 +105,14 @@ module ahb_regs_miter #(
     .loss_flag        (loss_flag),
     .rx_request       (mutant_rx_request),
     .rx_acknowledge   (rx_acknowledge),
-    .rx_ready         (rx_ready),
+    .rx_refused       (rx_refused),
     .rx_rdata         (rx_rdata),
     .rx_write         (mutant_rx_write),
     .rx_addr          (mutant_rx_addr),
     .rx_wdata         (mutant_rx_wdata),
     .core_request     (mutant_core_request),
     .core_acknowledge (core_acknowledge),
-    .core_ready       (core_ready),
+    .core_refused     (core_refused),
     .core_rdata       (core_rdata),
     .core_write       (mutant_core_write),
     .core_addr        (mutant_core_addr),
@@ -147,6 +139,7 @@ module ahb_regs_miter #(
       assume (mutant.addr_q == original.addr_q);
       assume (mutant.write_q == original.write_q);
       assume (mutant.to_core == original.to_core);
+      assume (mutant.wdata_q == original.wdata_q);
       assume (mutant.started == original.started);
       assume (mutant.wait_cycles == original.wait_cycles);
       assume (mutant.rx_request == original.rx_request);
@@ -167,8 +160,8 @@ module ahb_regs_miter #(
       assume (mutant.u_sync.stage_2 == original.u_sync.stage_2);
     end
 
-  // AHB-Lite master: hwdata holds while the data phase is extended. The proof
-  // passes without it, and the counterexamples of the companions keep to it.
+  // the AHB-Lite master holds hwdata while the data phase is extended, so a
+  // counterexample is a legal transfer
   logic        extended;
   logic [31:0] hwdata_before;
 
@@ -181,19 +174,21 @@ module ahb_regs_miter #(
     if (started && extended)
       hwdata_held: assume (hwdata == hwdata_before);
 
-  // The far side takes the core fields only while its synchronised request is
-  // high, at most three clk_core edges after core_request falls. The fields are
-  // compared while core_request is high and for WINDOW cycles after it falls.
-  // One cycle covers clk_core at 750 MHz or faster, eight cycles 100 MHz. A
-  // request from before the first edge is not counted, since the far side is
-  // then in reset.
-  logic [WINDOW-1:0] request_history = '0;
-  logic              observed;
+  // a far bridge takes its fields only at its answer, the edge of its clock at
+  // which its acknowledge rises, and hclk drops the request at the third hclk
+  // edge after that at the earliest. the fields are therefore compared while
+  // their request is high, which holds for any ratio of the far clocks to hclk.
+  // a request that is high from the first cycle is not compared, since the far
+  // side answers it in reset.
+  logic rx_power_up_request = 1'b1;
+  logic core_power_up_request = 1'b1;
 
-  always_ff @(posedge hclk)
-    request_history <= (request_history << 1) | WINDOW'(started && original_core_request);
-
-  assign observed = original_core_request || request_history != '0;
+  always_ff @(posedge hclk) begin
+    if (!original_rx_request)
+      rx_power_up_request <= 1'b0;
+    if (!original_core_request)
+      core_power_up_request <= 1'b0;
+  end
 
   // outputs
   always_comb begin
@@ -202,12 +197,13 @@ module ahb_regs_miter #(
     hresp_match:        assert (mutant_hresp == original_hresp);
     irq_match:          assert (mutant_irq == original_irq);
     rx_request_match:   assert (mutant_rx_request == original_rx_request);
-    rx_fields_match:    assert (
-        mutant_rx_write == original_rx_write
-        && mutant_rx_addr == original_rx_addr
-        && mutant_rx_wdata == original_rx_wdata);
     core_request_match: assert (mutant_core_request == original_core_request);
-    if (observed)
+    if (original_rx_request && !rx_power_up_request)
+      rx_fields_match: assert (
+          mutant_rx_write == original_rx_write
+          && mutant_rx_addr == original_rx_addr
+          && mutant_rx_wdata == original_rx_wdata);
+    if (original_core_request && !core_power_up_request)
       core_fields_match: assert (
           mutant_core_write == original_core_write
           && mutant_core_addr == original_core_addr

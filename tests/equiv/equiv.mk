@@ -21,12 +21,6 @@ loss_timer_flip = $(rx_regs_rename) \
 ram_1_write_tied = $(rob_rename) \
     -e "s/^    \.we    (macro_write\[1\]),$$/    .we    (1'b$(1)),/"
 
-# Load condition of the core command fields replaced by $(1). Tying its FAR_WAIT term
-# also loads them in the cycle after a core access leaves FAR_WAIT, where far_start can
-# still be true while core_request is low.
-core_load_condition = $(ahb_regs_rename) \
-    -e "s/^    if (state == FAR_WAIT && far_start && to_core) begin$$/    if ($(1)) begin/"
-
 # equivalent mutants
 equiv_unit_loss_timer_1 := rx_regs
 equiv_task_loss_timer_1 := aligned
@@ -43,11 +37,6 @@ equiv_unit_ram_1_write_high := rob
 equiv_task_ram_1_write_high := invariant
 equiv_edit_ram_1_write_high = $(call ram_1_write_tied,1)
 equiv_lines_ram_1_write_high := 2 2
-
-equiv_unit_core_load_wait_high := ahb_regs
-equiv_task_core_load_wait_high := rated
-equiv_edit_core_load_wait_high = $(call core_load_condition,1'b1 \&\& far_start \&\& to_core)
-equiv_lines_core_load_wait_high := 2 2
 
 # Not equivalent. After the reset the bit 2 timer reads nonzero for four cycles, and a
 # loss from the aligner can start it in the fourth.
@@ -75,20 +64,14 @@ equiv_task_ram_1_write_low := outputs
 equiv_edit_ram_1_write_low = $(call ram_1_write_tied,0)
 equiv_lines_ram_1_write_low := 2 2
 
-# loads in every cycle of FAR_WAIT, so an access that waits behind the request that
-# hresetn left open overwrites its fields
-equiv_unit_core_load_start_high := ahb_regs
-equiv_task_core_load_start_high := rated
-equiv_edit_core_load_start_high = $(call core_load_condition,state == FAR_WAIT \&\& 1'b1 \&\& to_core)
-equiv_lines_core_load_start_high := 2 2
-
-# The fields compared for eight cycles after the request falls. A waiting access that a
-# one-cycle core reset ends, with core_reset_seen still low in the next cycle, is loaded
-# a cycle after the request that it waited behind was dropped.
-equiv_unit_core_load_wait_high_slow := ahb_regs
-equiv_task_core_load_wait_high_slow := slow
-equiv_edit_core_load_wait_high_slow = $(call core_load_condition,1'b1 \&\& far_start \&\& to_core)
-equiv_lines_core_load_wait_high_slow := 2 2
+# The FAR_WAIT term of far_start tied to 1. An access that a far in-reset level of one
+# cycle ends with ERROR before its start, at its second edge or later, is started in the
+# ERROR_1 cycle, so the far side carries out an access that ended with ERROR.
+equiv_unit_far_start_wait_high := ahb_regs
+equiv_task_far_start_wait_high := outputs
+equiv_edit_far_start_wait_high := $(ahb_regs_rename) \
+    -e "s/^  assign far_start = state == FAR_WAIT && /  assign far_start = 1'b1 \&\& /"
+equiv_lines_far_start_wait_high := 2 2
 
 # unit outputs, as named in the miter assertions
 equiv_outputs_rx_regs := reg_rdata|rx_enable|resync|drop_flag|loss_flag
@@ -96,9 +79,9 @@ equiv_outputs_rx_fifo := drop|fifo_valid|fifo_data|fifo_loss
 equiv_outputs_rob := write_ack|release_beat|beat_valid|beat_data|beat_last
 equiv_outputs_ahb_regs := hreadyout|hrdata|hresp|irq|rx_request|rx_fields|core_request|core_fields
 
-EQUIV_PROOFS := loss_timer_1 read_enable_reset ram_1_write_high core_load_wait_high
+EQUIV_PROOFS := loss_timer_1 read_enable_reset ram_1_write_high
 EQUIV_FAILURES := loss_timer_2 loss_timer_1_alone read_enable_empty ram_1_write_low \
-    core_load_start_high core_load_wait_high_slow
+    far_start_wait_high
 
 # guarantees that the assumptions of a proof rest on, proved on the unit that gives them
 EQUIV_GUARANTEES := parser_outstanding
