@@ -84,7 +84,7 @@
       "+test=short_runs",
       "+test=rx_reset",
       "+test=core_reset",
-      "+test=ahb",
+      "+test=ahb,hresetn_data",
       "+test=overflow",
       "+test=realign",
       "+test=reset_pulses,hunt_mark,pad_fill,hresetn_last,hclk_stopped,stopped_far_clock,far_reset_slow,hresetn_abandon"

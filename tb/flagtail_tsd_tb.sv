@@ -1686,11 +1686,15 @@ module flagtail_tsd_tb;
   localparam real HCLK_PERIOD = 4.0;
   localparam int MAX_LOGGED = 256;
 
+  // a far handshake starts at the third hclk edge after its address phase at the earliest
+  localparam int START_EDGES = 3;
+
   logic [11:0] logged_address [MAX_LOGGED];
   logic [31:0] logged_data [MAX_LOGGED];
   bit logged_error [MAX_LOGGED];
   realtime logged_taken [MAX_LOGGED];
   realtime logged_ended [MAX_LOGGED];
+  int logged_words [MAX_LOGGED];
   int logged = 0;
 
   realtime rx_edge = 0.0;
@@ -1732,7 +1736,7 @@ module flagtail_tsd_tb;
     period = core ? core_period : RX_PERIOD;
     tenth = edge_after(rx_edge, RX_PERIOD, $realtime) + 9.0 * RX_PERIOD;
     pulse_edge = core ? edge_after(core_edge, period, tenth) : tenth + RX_PERIOD;
-    latest = pulse_edge + period - 2.0 * HCLK_PERIOD;
+    latest = pulse_edge + period - START_EDGES * HCLK_PERIOD;
 
     taken = edge_after(hclk_edge, HCLK_PERIOD, $realtime);
     while (taken + HCLK_PERIOD <= latest)
@@ -1746,16 +1750,21 @@ module flagtail_tsd_tb;
   int pulses_status_late = 0;
   int pairs_status_late = 0;
   int pulses_read_late = 0;
+  int flight_refused = 0;
+  int flight_before = 0;
+  int flight_after = 0;
 
   // logged reads against the reset state of one pulsed domain. entry is the earliest at which its first pulse can
-  // take effect, entered a time by which a reset that acted has surely taken effect, and rose the rise of its last
-  // pulse
+  // take effect, entered a time by which a reset that acted has surely taken effect, rose the rise of its last
+  // pulse, and words_from the words sent when its first pulse fell
   task automatic check_window(input bit core, input bit acted, input realtime entry, input realtime entered,
-                              input realtime rose, input int prior, input string setting, output bit seen,
-                              output bit in_flight, output bit status_late, output bit read_late);
+                              input realtime rose, input int prior, input int words_from, input string setting,
+                              output bit seen, output bit in_flight, output bit status_late, output bit read_late);
     real period;
     realtime bound;
     string pin;
+    int value;
+    int most_after;
     period = core ? core_period : RX_PERIOD;
     pin = core ? "core_rst_n" : "rx_rst_n";
 
@@ -1776,14 +1785,28 @@ module flagtail_tsd_tb;
         end
       end
       else if (logged_address[r][11:8] == (core ? 4'h2 : 4'h1)) begin
-        // handshake started a cycle of the domain's clock before the reset. the counters only grow between resets,
-        // so an OKAY value below the one read before the pulse was read after the reset
-        if (logged_taken[r] + 2.0 * HCLK_PERIOD + period <= entry) begin
-          in_flight |= acted && logged_ended[r] > entered;
-          if (!logged_error[r] && int'(logged_data[r]) < prior)
-            fail($sformatf("%s: read of 0x%03h taken at %.3f ns, before %s took effect at %.3f ns, %s", setting,
-                           logged_address[r], logged_taken[r], pin, entry,
-                           $sformatf("ended with OKAY and %0d, below the %0d read before", logged_data[r], prior)));
+        // OKAY returns the value at the answer. the counters only grow between resets, so a value below the one read
+        // before the pulse was counted after a reset, from zero and from words sent since the pulse fell. after a
+        // core reset the parser takes nothing for 256 cycles, so PKTS_IN holds 0
+        value = int'(logged_data[r]);
+        most_after = logged_words[r] - words_from;
+        if (core)
+          most_after = (logged_ended[r] < entry + 256.0 * core_period) ? 0 : 2 * most_after;
+        if (!logged_error[r] && value < prior && !(acted && value <= most_after))
+          fail($sformatf("%s: read of 0x%03h taken at %.3f ns ended with OKAY and %0d, below the %0d read before, %s",
+                         setting, logged_address[r], logged_taken[r], value, prior,
+                         acted ? $sformatf("and above the %0d counted at most after the reset", most_after)
+                               : "and the pulse did not act"));
+
+        // handshake started a cycle of the domain's clock before the reset
+        if (logged_taken[r] + START_EDGES * HCLK_PERIOD + period <= entry && acted && logged_ended[r] > entered) begin
+          in_flight = 1'b1;
+          if (logged_error[r])
+            flight_refused++;
+          else if (value >= prior)
+            flight_before++;
+          else
+            flight_after++;
         end
 
         // the address phase lies a whole hclk cycle past the bound of STATUS, so the access cannot be refused
@@ -1946,8 +1969,8 @@ module flagtail_tsd_tb;
         fail($sformatf("%s pulse of %.2f ns: RX_WORDS %0d, RX_DROPS %0d and ALIGN_LOSS %0d after it, %0d words sent",
                        pin, length, words, drops, loss, words_after));
     end
-    check_window(core, acted, entry, entry, start + length, prior, $sformatf("%s pulse of %.2f ns", pin, length),
-                 status_seen, in_flight, status_late, read_late);
+    check_window(core, acted, entry, entry, start + length, prior, words_at_pulse,
+                 $sformatf("%s pulse of %.2f ns", pin, length), status_seen, in_flight, status_late, read_late);
     if (!acted && error_seen)
       fail($sformatf("%s pulse of %.2f ns did not act but an access to its domain got ERROR", pin, length));
     if (!acted && status_seen)
@@ -2171,13 +2194,15 @@ module flagtail_tsd_tb;
     if (has_rx) begin
       entered = entry[length[first_rx] >= 1.4 ? first_rx : last_rx];
       check_window(1'b0, rx_acted, entry[first_rx], entered, start[last_rx] + length[last_rx],
-                   first_core ? 0 : prior, {"pair of ", pair}, rx_seen, rx_in_flight, rx_status_late, read_late);
+                   first_core ? 0 : prior, words_at_pulse[first_rx], {"pair of ", pair}, rx_seen, rx_in_flight,
+                   rx_status_late, read_late);
     end
     if (has_core) begin
       entered = entry[length[first_core_pulse] >= 1.0 ? first_core_pulse : last_core_pulse];
       check_window(1'b1, core_acted, entry[first_core_pulse], entered,
-                   start[last_core_pulse] + length[last_core_pulse], first_core ? prior : 0, {"pair of ", pair},
-                   core_seen, core_in_flight, core_status_late, read_late);
+                   start[last_core_pulse] + length[last_core_pulse], first_core ? prior : 0,
+                   words_at_pulse[first_core_pulse], {"pair of ", pair}, core_seen, core_in_flight, core_status_late,
+                   read_late);
     end
     if (!(first_core ? core_acted : rx_acted) && error_seen)
       fail($sformatf("pair of %s %s, but the read of 0x%03h got ERROR", pair, outcome, far));
@@ -2253,6 +2278,8 @@ module flagtail_tsd_tb;
     $display("%s: of the pulses and pairs that acted, %0d and %0d had a read in flight at the reset, %0d and %0d %s",
              test_name, pulses_in_flight, pairs_in_flight, pulses_status_late, pairs_status_late,
              $sformatf("a STATUS read past its bound, and %0d pulses a far read past it", pulses_read_late));
+    $display("%s: reads in flight at a reset that acted: %0d ERROR, %0d OKAY with a value from before it, %0d %s",
+             test_name, flight_refused, flight_before, flight_after, "from after");
   endtask
 
   // pipelined reads of queued_address. each address phase goes out in the cycle in which the data phase before it
@@ -2379,6 +2406,7 @@ module flagtail_tsd_tb;
       logged_error[logged] = queued_error[t];
       logged_taken[logged] = hclk_edge - HCLK_PERIOD * (last_edge - queued_edge[t]);
       logged_ended[logged] = hclk_edge - HCLK_PERIOD * (last_edge - queued_edge[t] - queued_waits[t] - 1);
+      logged_words[logged] = words_sent;
       logged++;
     end
   endtask
@@ -2463,7 +2491,31 @@ module flagtail_tsd_tb;
              test_name, shortest, longest, taken, worst_waits);
   endtask
 
-  // an rx or core reset that begins and ends while hclk is stopped, then a read of its domain in flight at a pulse of
+  // an access to a far register with a pulse of its domain's reset, falling a quarter cycle after the edges-th edge of
+  // that clock after the hclk edge lead edges from now. the address phase is taken at the second edge. the pin is
+  // low for 1.5 cycles, so it spans exactly one rising edge
+  task automatic pulsed_access(input bit core, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                               input int lead, input int edges, output logic [31:0] data, output bit error,
+                               output realtime fell, output realtime ended);
+    int cycles;
+    fell = 0.0;
+    ended = 0.0;
+    fork
+      begin
+        ahb_transfer(write, address, 3'd2, wdata, data, error, cycles);
+        ended = $realtime;
+      end
+      begin
+        repeat (lead) @(posedge hclk);
+        far_edges(core, edges);
+        #(0.25 * far_period(core));
+        fell = $realtime;
+        reset_low(core, 1.5 * far_period(core));
+      end
+    join
+  endtask
+
+  // an rx or core reset that begins and ends while hclk is stopped, then accesses of its domain about a pulse of
   // one cycle of its clock with hclk running
   task automatic run_hclk_stopped();
     logic [11:0] rx_registers [4] = '{RX_WORDS, RX_CTRL, ALIGN_LOSS, RX_DROPS};
@@ -2472,12 +2524,19 @@ module flagtail_tsd_tb;
     logic [31:0] data;
     bit core;
     bit error;
-    int cycles;
     int taken;
     int worst_waits;
-    int errors;
+    int lead;
+    int edges;
+    int prior;
+    int counted;
+    int read_refused;
+    int read_before;
+    int read_after;
+    int write_refused;
+    int write_before;
+    int write_after;
     real delay;
-    real period;
     real shortest;
     real longest;
     realtime rose;
@@ -2487,7 +2546,12 @@ module flagtail_tsd_tb;
     string setting;
     taken = 0;
     worst_waits = 0;
-    errors = 0;
+    read_refused = 0;
+    read_before = 0;
+    read_after = 0;
+    write_refused = 0;
+    write_before = 0;
+    write_after = 0;
     shortest = 1.0e9;
     longest = 0.0;
 
@@ -2529,53 +2593,73 @@ module flagtail_tsd_tb;
       wait_init();
     end
 
-    // one-cycle pulse in a handshake. the pin falls a quarter cycle after an edge of its clock and is low for 1.5
-    // cycles, so it spans exactly one rising edge
-    for (int k = 0; k < 8; k++) begin
+    // one-cycle pulse about a handshake, falling 1 to 4 edges of its clock after the address phase, before the
+    // start, or after the hclk edge that comes just before the earliest start. a read gets ERROR or OKAY with the
+    // count from before the reset or from after it, which is 0 since no word follows
+    for (int k = 0; k < 16; k++) begin
       core = k % 2;
+      lead = (k < 8) ? 2 : 1 + START_EDGES;
+      edges = 1 + (k / 2) % 4;
       pin = core ? "core_rst_n" : "rx_rst_n";
-      period = core ? core_period : RX_PERIOD;
       far = core ? PKTS_IN : RX_WORDS;
-      fell = 0.0;
-      ended = 0.0;
-      fork
-        begin
-          ahb_transfer(1'b0, far, 3'd2, 32'h0, data, error, cycles);
-          ended = $realtime;
-        end
-        begin
-          @(posedge hclk);
-          @(posedge hclk);
-          for (int c = 0; c <= k / 2; c++)
-            if (core)
-              @(posedge clk_core);
-            else
-              @(posedge clk_rx);
-          #(0.25 * period);
-          fell = $realtime;
-          if (core)
-            core_rst_n = 1'b0;
-          else
-            rx_rst_n = 1'b0;
-          #(1.5 * period);
-          if (core)
-            core_rst_n = 1'b1;
-          else
-            rx_rst_n = 1'b1;
-        end
-      join
+      if (core)
+        packets_decoded(prior);
+      else begin
+        repeat (4)
+          send_word(128'h0);
+        send_idle(8);
+        read_counter(RX_WORDS, prior);
+      end
+      pulsed_access(core, 1'b0, far, 32'h0, lead, edges, data, error, fell, ended);
+      setting = $sformatf("read of 0x%03h with a %s pulse of %.3f ns at %.3f ns, %0d %s after the address phase",
+                          far, pin, 1.5 * far_period(core), fell, lead, "hclk edges");
       if (fell >= ended)
-        fail($sformatf("%s pulse at %.3f ns fell after the read of 0x%03h had ended at %.3f ns", pin, fell, far,
-                       ended));
-      else if (!error)
-        fail($sformatf("read of 0x%03h in flight at a %s pulse of %.3f ns at %.3f ns ended with OKAY at %.3f ns",
-                       far, pin, 1.5 * period, fell, ended));
+        fail($sformatf("%s: the pulse fell after the read had ended at %.3f ns", setting, ended));
+      else if (error)
+        read_refused++;
+      else if (data == prior)
+        read_before++;
+      else if (data == 32'h0)
+        read_after++;
       else
-        errors++;
+        fail($sformatf("%s: OKAY with %0d, expected %0d from before the reset or 0 from after it", setting, data,
+                       prior));
       wait_init();
+      read_counter(far, counted);
+      if (counted != 0)
+        fail($sformatf("%s: 0x%03h reads %0d after the pulse, not its reset value 0", setting, far, counted));
     end
-    $display("%s: hclk restarted %.1f to %.1f ns after a reset, %0d reads, %0d wait states at most, %0d of 8 %s",
-             test_name, shortest, longest, taken, worst_waits, errors, "one-cycle resets in a read gave ERROR");
+
+    // the same pulses of rx_rst_n about a write of 0x0 to RX_CTRL. ERROR must leave the reset value
+    for (int k = 0; k < 8; k++) begin
+      lead = (k < 4) ? 2 : 1 + START_EDGES;
+      edges = 1 + k % 4;
+      pulsed_access(1'b0, 1'b1, RX_CTRL, 32'h0, lead, edges, data, error, fell, ended);
+      setting = $sformatf("write of 0x0 to RX_CTRL with a rx_rst_n pulse of %.3f ns at %.3f ns, %0d %s",
+                          1.5 * RX_PERIOD, fell, lead, "hclk edges after the address phase");
+      wait_init();
+      reg_read(RX_CTRL, data);
+      if (fell >= ended)
+        fail($sformatf("%s: the pulse fell after the write had ended at %.3f ns", setting, ended));
+      else if (error && data != 32'h1)
+        fail($sformatf("%s: ERROR, and RX_CTRL reads 0x%08h", setting, data));
+      else if (data != 32'h0 && data != 32'h1)
+        fail($sformatf("%s: OKAY, and RX_CTRL reads 0x%08h", setting, data));
+      else if (error)
+        write_refused++;
+      else if (data == 32'h0)
+        write_after++;
+      else
+        write_before++;
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
+    end
+    $display("%s: hclk restarted %.1f to %.1f ns after a reset, %0d reads, %0d wait states at most", test_name,
+             shortest, longest, taken, worst_waits);
+    $display("%s: 16 one-cycle resets about a read %0d ERROR, %0d OKAY from before, %0d from after, %s", test_name,
+             read_refused, read_before, read_after,
+             $sformatf("8 about a write %0d ERROR, %0d OKAY before, %0d after", write_refused, write_before,
+                       write_after));
   endtask
 
   // far clock stop and restart
@@ -2636,7 +2720,7 @@ module flagtail_tsd_tb;
     realtime start;
     far_clock_stop(core);
     @(posedge hclk);
-    start = $realtime + 4.0 * HCLK_PERIOD;
+    start = $realtime + (2 + START_EDGES) * HCLK_PERIOD;
     fork
       ahb_transfer(write, address, 3'd2, wdata, data, error, cycles);
       begin
@@ -2952,7 +3036,7 @@ module flagtail_tsd_tb;
       // address phase at the 21st hclk edge from here
       far_clock_stop(1'b0);
       @(posedge hclk);
-      start = $realtime + 23.0 * HCLK_PERIOD;
+      start = $realtime + (21 + START_EDGES) * HCLK_PERIOD;
       sampled = at_end ? start + offset - 11.0 + lead : start + offset;
       fell = sampled - lead;
       rose = fell + 11.0;
@@ -3033,7 +3117,7 @@ module flagtail_tsd_tb;
       // address phase at the 21st hclk edge from here
       far_clock_stop(1'b0);
       @(posedge hclk);
-      start = $realtime + 23.0 * HCLK_PERIOD;
+      start = $realtime + (21 + START_EDGES) * HCLK_PERIOD;
       sampled = start + offset;
       fell = sampled - lead;
       rose = fell + 11.0;
@@ -3078,9 +3162,14 @@ module flagtail_tsd_tb;
     far_edges(1'b0, 8);
   endtask
 
-  // hresetn abandons a read whose request waits in the first stage of the stopped clk_rx domain
+  // hresetn abandons a read of RX_WORDS or a write of 0x0 to RX_CTRL whose request waits in the first stage of the
+  // stopped clk_rx domain. the master then drives all ones on hwdata, and writes them to CORE_CTRL from the third
+  // edge after hresetn rises. the write is left open and must be carried out with its own data once clk_rx runs
   task automatic run_hresetn_abandon();
     logic [31:0] data;
+    logic [31:0] other;
+    logic [11:0] address;
+    bit write;
     bit error;
     bit write_error;
     int cycles;
@@ -3096,17 +3185,20 @@ module flagtail_tsd_tb;
     shortest = 64;
     longest = 0;
 
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
+      write = i >= 8;
+      address = write ? RX_CTRL : RX_WORDS;
+      other = write ? 32'hFFFF_FFFF : 32'h0;
       phase = free_fraction();
       delay = 4 + free_draw(44);
       fall = 0.2 + real'(free_draw(3601)) / 1000.0;
       read_counter(RX_WORDS, words);
       far_clock_stop(1'b0);
       @(posedge hclk);
-      start = $realtime + 4.0 * HCLK_PERIOD;
+      start = $realtime + (2 + START_EDGES) * HCLK_PERIOD;
       rose = 0.0;
       fork
-        ahb_transfer(1'b0, RX_WORDS, 3'd2, 32'h0, data, error, cycles);
+        ahb_transfer(write, address, 3'd2, 32'h0, data, error, cycles);
         begin
           far_clock_start(1'b0, series_edge(start, phase, rx_period));
           #(start - $realtime);
@@ -3114,43 +3206,159 @@ module flagtail_tsd_tb;
           rx_clock_on = 1'b0;
         end
 
-        // the write's address phase at the third edge after hresetn rises
+        // the next address phase at the third edge after hresetn rises
         begin
           #(start + 1.0 - $realtime);
           repeat (delay) @(posedge hclk);
           #(fall);
           hresetn = 1'b0;
+          hwdata = other;
           #40.0;
           hresetn = 1'b1;
           rose = $realtime;
           repeat (2) @(posedge hclk);
-          ahb_transfer(1'b1, CORE_CTRL, 3'd2, 32'h0, data, write_error, cycles, 1'b1);
+          ahb_transfer(1'b1, CORE_CTRL, 3'd2, other, data, write_error, cycles, 1'b1);
         end
       join
-      setting = $sformatf("read of RX_WORDS, clk_rx stopped 1 edge after the start at %.3f ns %s", start,
+      setting = $sformatf("%s, clk_rx stopped 1 edge after the start at %.3f ns %s",
+                          write ? "write of 0x0 to RX_CTRL" : "read of RX_WORDS", start,
                           $sformatf("(first edge %.2f cycles after it), hresetn low 40 ns to %.3f ns", phase, rose));
       if (write_error)
-        fail($sformatf("%s: write of 0x0 to CORE_CTRL from the third edge got ERROR", setting));
+        fail($sformatf("%s: write of 0x%08h to CORE_CTRL from the third edge got ERROR", setting, other));
       far_clock_restart(1'b0);
       far_edges(1'b0, 30);
       reg_read(RX_CTRL, data);
-      if (data != 32'h1) begin
+      if (data != (write ? 32'h0 : 32'h1))
         fail($sformatf("%s: RX_CTRL reads 0x%08h after clk_rx ran again", setting, data));
-        reg_write(RX_CTRL, 32'h1);
+      if (write) begin
+        repeat (4)
+          send_word(128'h0);
+        send_idle(8);
       end
       reg_check(RX_WORDS, words);
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
       if (delay < shortest)
         shortest = delay;
       if (delay > longest)
         longest = delay;
     end
-    $display("%s: 8 reads of RX_WORDS abandoned by hresetn %0d to %0d cycles after their start, clk_rx stopped",
-             test_name, shortest, longest);
+    $display("%s: 8 reads of RX_WORDS and 8 writes of RX_CTRL abandoned by hresetn %0d to %0d cycles after %s",
+             test_name, shortest, longest, "their start, clk_rx stopped");
+  endtask
+
+  // a write cut by hresetn in its data phase. from the fall the master drives its own reset value on hwdata, so the
+  // write may take effect only with the data taken before it. hresetn falls 0.3 to 7.9 ns after the address phase,
+  // then 8.3 to 26.3 ns after it, by when the write has ended
+  localparam int CUT_EARLY = 32;
+  localparam int CUT_LATE = 16;
+
+  function automatic real cut_fall(input int index);
+    return (index < CUT_EARLY) ? 0.3 + 7.6 * index / (CUT_EARLY - 1) : 8.3 + 1.2 * (index - CUT_EARLY);
+  endfunction
+
+  task automatic cut_write(input logic [11:0] address, input logic [31:0] wdata, input logic [31:0] reset_data,
+                           input real fall, output realtime taken);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel <= 1'b1;
+    htrans <= 2'b10;
+    haddr <= address;
+    hwrite <= 1'b1;
+    hsize <= 3'd2;
+    do
+      @(posedge hclk);
+    while (!hready);
+    taken = $realtime;
+    #(DRIVE_DELAY);
+    hsel <= 1'b0;
+    htrans <= 2'b00;
+    hwdata <= wdata;
+    #(fall - DRIVE_DELAY);
+    hresetn = 1'b0;
+    hwdata = reset_data;
+    #40.0;
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  task automatic core_counts(output int counts [4]);
+    read_counter(PKTS_IN, counts[0]);
+    read_counter(RECORDS_OUT, counts[1]);
+    read_counter(FETCHES, counts[2]);
+    read_counter(BEATS_OUT, counts[3]);
+  endtask
+
+  task automatic run_hresetn_data();
+    logic [31:0] data;
+    int words;
+    int counted;
+    int packets;
+    int expected_counts [4];
+    int counts [4];
+    int kept [2][2] = '{'{0, 0}, '{0, 0}};
+    bit late;
+    bit changed;
+    real fall;
+    realtime taken;
+    string setting;
+    word_gap = 0;
+
+    // RX_CTRL at 0x1, a write of 0x1 and the reset value 0x0
+    for (int i = 0; i < CUT_EARLY + CUT_LATE; i++) begin
+      fall = cut_fall(i);
+      late = i >= CUT_EARLY;
+      read_counter(RX_WORDS, words);
+      cut_write(RX_CTRL, 32'h1, 32'h0, fall, taken);
+      setting = $sformatf("write of 0x1 to RX_CTRL taken at %.3f ns, hresetn falling %.3f ns after it, hwdata 0x0",
+                          taken, fall);
+      reg_read(RX_CTRL, data);
+      repeat (2)
+        send_word(128'h0);
+      send_idle(8);
+      read_counter(RX_WORDS, counted);
+      if (data != 32'h1 || counted != words + 2)
+        fail($sformatf("%s: RX_CTRL reads 0x%08h, and RX_WORDS grew by %0d with 2 more words", setting, data,
+                       counted - words));
+      else
+        kept[0][late]++;
+      if (data != 32'h1)
+        reg_write(RX_CTRL, 32'h1);
+    end
+
+    // CORE_CTRL, a write of 0x0 and a reset value whose bit 0 clears the counters
+    packets_decoded(packets);
+    core_counts(expected_counts);
+    for (int i = 0; i < CUT_EARLY + CUT_LATE; i++) begin
+      fall = cut_fall(i);
+      late = i >= CUT_EARLY;
+      cut_write(CORE_CTRL, 32'h0, 32'hFFFF_FFFF, fall, taken);
+      setting = $sformatf("write of 0x0 to CORE_CTRL taken at %.3f ns, hresetn falling %.3f ns after it, %s", taken,
+                          fall, "hwdata 0xFFFFFFFF");
+      core_counts(counts);
+      changed = 1'b0;
+      for (int c = 0; c < 4; c++)
+        changed |= counts[c] != expected_counts[c];
+      if (changed) begin
+        fail($sformatf("%s: PKTS_IN, RECORDS_OUT, FETCHES and BEATS_OUT read %0d %0d %0d %0d, before %0d %0d %0d %0d",
+                       setting, counts[0], counts[1], counts[2], counts[3], expected_counts[0], expected_counts[1],
+                       expected_counts[2], expected_counts[3]));
+        packets_decoded(packets);
+        core_counts(expected_counts);
+      end
+      else
+        kept[1][late]++;
+    end
+    $display("%s: RX_CTRL kept at 0x1 after %0d of %0d falls %.1f to %.1f ns after the address phase, %0d of %0d %s",
+             test_name, kept[0][0], CUT_EARLY, cut_fall(0), cut_fall(CUT_EARLY - 1), kept[0][1], CUT_LATE,
+             $sformatf("from %.1f to %.1f ns", cut_fall(CUT_EARLY), cut_fall(CUT_EARLY + CUT_LATE - 1)));
+    $display("%s: core counters kept after %0d of %0d early and %0d of %0d late falls in a write of 0x0 to CORE_CTRL",
+             test_name, kept[1][0], CUT_EARLY, kept[1][1], CUT_LATE);
   endtask
 
   // watchdog
   initial begin
-    #300us;
+    #400us;
     fail("watchdog");
     finish_run();
   end
@@ -3185,7 +3393,8 @@ module flagtail_tsd_tb;
       // the directed tests keep their own expected records
       if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill"
           && test_name != "hresetn_last" && test_name != "hclk_stopped" && test_name != "stopped_far_clock"
-          && test_name != "far_reset_slow" && test_name != "hresetn_abandon") begin
+          && test_name != "far_reset_slow" && test_name != "hresetn_abandon"
+          && test_name != "hresetn_data") begin
         meta[15] = '0;
         $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
         $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
@@ -3259,6 +3468,7 @@ module flagtail_tsd_tb;
       "stopped_far_clock": run_stopped_far_clock();
       "far_reset_slow": run_far_reset_slow();
       "hresetn_abandon": run_hresetn_abandon();
+      "hresetn_data": run_hresetn_data();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
