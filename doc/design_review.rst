@@ -11,7 +11,9 @@ the loss mark after a hunt, were reviewed in the same way before their layout (H
 change seen at the ports afterwards, and the mend of STATUS and the register refusal that followed was reviewed in
 the same way (S2 to S7). S2 to S4 were there before it. The mend of S2, command fields of each far domain's own,
 was reviewed in the same way before its layout (S8 to S10, and S3 again), and a protocol model of the handshakes
-found S11 and, in the FIFO's hand-overs, S12. S3, S4 and S8 to S12 are not mended.
+found S11 and, in the FIFO's hand-overs, S12. One change mends S3 and S8 to S12: each far bridge answers every request
+exactly once and refuses it in reset, and no acknowledge has a reset. It was reviewed in the same way before its
+layout (S13 to S15).
 
 Run names refer to the records under runs/. Test names without a prefix are runs of the top-level testbench
 (``+test=NAME``).
@@ -306,16 +308,17 @@ Run names refer to the records under runs/. Test names without a prefix are runs
        request rose, or it ends before the start but before ``hclk`` has seen it (76 of 900 directed trials at the
        rated clocks, none with ``clk_rx`` at 12 ns or slower).
      - moderate
-     - None yet in the RTL. The interface states where such an access can end with ERROR and take effect. The fix
-       lets the far side decide: the bridge answers a request that it sees high while ready is low with a refused
-       acknowledge, and ``hclk`` ends a started access only on the acknowledge or the time-out.
-     - far_reset_slow (``clk_rx`` at 50 MHz, where the mend of S2 closes it)
+     - The far side decides. Its bridge answers each request once, at the first edge at which it sees it, and refuses
+       it when its domain is in reset, and ``hclk`` ends a started access only on that answer (ERROR when refused) or
+       the time-out. The hand-overs of the far resets to ``hclk`` are gone. ERROR at a far reset now means no effect.
+     - far_reset_slow, reset_pulses, hclk_stopped (ERROR leaves RX_CTRL unchanged), handshake model
    * - S4
      - A one-cycle far reset after the far side has answered a write but before ``hclk`` has seen the acknowledge.
        The write ends with OKAY, and the reset undoes it.
      - minor
-     - The interface states OKAY where the far domain answered before the reset.
-     - reset_pulses (reads in flight)
+     - The interface states OKAY where the far domain answered out of reset, before or after the reset, with the
+       value at the answer.
+     - reset_pulses, hclk_stopped (reads in flight)
    * - S5
      - An rx reset sampled by the last ``hclk`` edge before ``hclk`` stops. At the first edge after ``hclk`` runs again
        STATUS bit 0 still reads 1 and an access to RX_CTRL gets ERROR, although the domain left reset 400 ns before.
@@ -327,8 +330,8 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - A four-state start with all resets low for 5 ns at the rated clocks. The hand-overs to ``hclk`` stay unknown,
        and a later read of RX_WORDS ends with OKAY without being served.
      - minor
-     - None in the RTL, since real flops settle. The integration notes give the start length that a four-state
-       simulation needs, and the reset check holds 40 ns.
+     - The hand-overs to ``hclk`` are gone with the mend of S11. The loops that remain have no reset by design
+       (S13).
      - reset-x
    * - S7
      - The checks of reset_pulses that every pulse which acted gives some read ERROR and shows in STATUS rested on
@@ -343,24 +346,26 @@ Run names refer to the records under runs/. Test names without a prefix are runs
        it in its reset. A write of 1 to RX_CTRL became a write of 0. With the request now held until it is served,
        this happens at any far clock.
      - minor
-     - None yet in the RTL. The interface states it. The fix takes ``hwdata`` in the first data-phase cycle and starts
-       only while the synchronised ``hresetn`` is high.
-     - none
+     - ``hwdata`` is taken at the first data-phase edge, and the handshake starts at the third edge after the address
+       phase, one later than before, only while the synchronised ``hresetn`` is high. At that edge the two-stage
+       synchroniser shows the pin as it was when the data was taken, so a write whose data phase ``hresetn`` cut
+       before the data was taken never starts. Taking the data early and starting at the second edge would still
+       start the write of the failing case, since the synchronised ``hresetn`` is then still high.
+     - hresetn_data (64 of its 96 cases fail before the mend), hresetn_abandon
    * - S9
      - Power-up or the end of test mode with a request flop at 1 and the far side's ready at 0, followed by
        ``hresetn`` alone. The domain stays busy, and every access to it ends with ERROR after the time-out, since
        ``hresetn`` no longer clears a request and ready rises only once the request is seen low.
      - minor
-     - The integration notes require ``rx_rst_n`` and ``core_rst_n`` at power-up and after test mode. The refused
-       acknowledge of S3's fix would also clear this state.
+     - The integration notes require ``rx_rst_n`` and ``core_rst_n`` at power-up and after test mode. With the mend
+       of S3 the far domain answers a request that powers up high, and refuses it in reset, so no domain stays busy.
      - reset-x (all resets together)
    * - S10
      - The last handshake of a domain closes in the cycle of a waiting access's time-out. The access starts and ends
        with ERROR in the same cycle, and the far domain carries it out later (39 times in 140 random runs).
      - minor
-     - None yet in the RTL. The interface states that a handshake that starts in the last cycle before the time-out
-       is carried out. The fix starts no handshake in the time-out cycle.
-     - none
+     - No handshake starts in the time-out cycle.
+     - handshake model
    * - S11
      - A reset of the rx domain is handed to ``hclk``, and ``hresetn`` falls while the hand-over's request is still
        seen on ``hclk``. ``hresetn`` clears the hand-over's acknowledge, which then rises a second time, and the
@@ -370,9 +375,10 @@ Run names refer to the records under runs/. Test names without a prefix are runs
        with ERROR until the next rx reset, or, with the request still in the first synchroniser stage, the old request
        is served after the next access to rx has loaded its fields.
      - serious
-     - None yet in the RTL. The interface states it. The fix keeps the receiving side's acknowledge from rising again
-       for a request that it has already acknowledged, and ends a started access only on the bridge's answer (S3).
-     - handshake model (fails, three pulses)
+     - The hand-overs of the far resets to ``hclk`` are removed, since the bridge's answer now tells ``hclk`` whether the
+       access was carried out. The bridge's acknowledge follows the request with no reset, so it rises once for each
+       request whatever either side's resets do.
+     - handshake model (three pulses; the protocol before the mend is one of its mutants)
    * - S12
      - The same stale acknowledge in the crossing FIFO's reset handshakes, whose receiving side is cleared by its own
        domain's reset. A core reset while an rx reset is handed to the core side clears the acknowledge while the
@@ -380,6 +386,31 @@ Run names refer to the records under runs/. Test names without a prefix are runs
        so the read side may not be reset with the write side. A protocol model of the two hand-overs, written for
        the mend and not yet part of the project, shows it with three reset pulses.
      - serious
-     - None yet in the RTL. The fix lets the receiving side's acknowledge only follow the request, with no reset.
-       A four-state start then needs another way to a known state, which is open.
-     - none
+     - The reset handshake's acknowledge follows the request with no reset (the destination's own reset no longer
+       clears it). The four-state start of such a loop is S13.
+     - reset hand-over model (three pulses; the acknowledge cleared by the destination's reset is its mutant)
+   * - S13
+     - A four-state start of the mended RTL. The four handshake loops (the FIFO's two reset handshakes and the two
+       register bridges with their requests on ``hclk``) have no reset, so each stays X for ever, and
+       ``m_axis_tvalid`` and ``m_axis_tlast`` stay X after every reset. In silicon each flop holds 0 or 1, and the
+       loops settle while the resets are held.
+     - minor
+     - None in the RTL, since a reset in the loop is what let an acknowledge rise twice. The reset check loads the
+       loops' 26 flops 20 ns into the first reset with four power-up patterns (all 0, all 1, two mixed), and each loop
+       must be at rest at the end. The integration notes tell a chip-level four-state simulation to do the same.
+     - reset-x (16 runs; each loop left X fails)
+   * - S14
+     - The checks of reset_pulses and hclk_stopped that a read in flight at a far reset ends with ERROR or a value
+       from before the reset, and several tests' timing aimed at the start at the second edge, fail on the mend (every
+       short pulse of reset_pulses).
+     - moderate
+     - The tests check the rule that now holds: ERROR without effect, or OKAY with a value from before the reset or
+       counted from zero after it, with the start at the third edge.
+     - reset_pulses, hclk_stopped, stopped_far_clock, far_reset_slow
+   * - S15
+     - Power-up with only ``hresetn`` asserted and a register request that powers up high. The far domain, out of
+       reset, carries the request out with the command fields that powered up, which can be a write to RX_CTRL or
+       CORE_CTRL.
+     - minor
+     - None in the RTL. The integration notes require all three resets at power-up, so that such a request is refused.
+     - reset-x (all resets together)

@@ -104,11 +104,10 @@ IRQ_STATUS to record rx events.
 
 Register accesses complete within the 64-cycle time-out with ``clk_rx`` and ``clk_core`` at 30 MHz or faster. An access
 that follows another to the same domain takes up to six cycles of that domain's clock and six of ``hclk``, which is
-56 ``hclk`` cycles at 30 MHz. The first access after ``hresetn``, after ``hclk`` runs again or after a reset of its
-domain may also wait for that reset's hand-over to ``hclk`` (interface, section Registers), up to four more cycles of
-the domain's clock and seven of ``hclk``, so it needs the domain's clock at 50 MHz or faster. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
-stopped domain then ends with ERROR after 64 ``hclk`` cycles. Its request stays open, and the domain carries it out
-when its clock runs again, so a write that ended with ERROR this way still takes effect then. Until then every
+56 ``hclk`` cycles at 30 MHz. ``clk_rx`` and ``clk_core`` may stop outside their resets. A register access to a
+stopped domain then ends with ERROR after 64 ``hclk`` cycles. Its request stays open, and the domain answers it when
+its clock runs again, so a write that ended with ERROR this way still takes effect then, unless the domain is in reset
+at that answer. Until then every
 access to that domain also ends with ERROR after 64 cycles, without effect, while the other domain answers as usual.
 
 Clock controllers
@@ -222,9 +221,9 @@ four-phase request and acknowledge handshake. It drives only synchronous resets.
 reset           sampled on                           effect
 ==============  ===================================  ===================================================================
 ``rx_rst_n``    ``clk_rx``, handed to ``clk_core``   aligner back to hunting, rx counters and RX_CTRL to their reset
-                and ``hclk``                         values, both FIFO sides emptied. STATUS bit 0 reads 1 meanwhile
+                                                     values, both FIFO sides emptied. STATUS bit 0 reads 1 meanwhile
 ``core_rst_n``  ``clk_core``, handed to ``clk_rx``   lanes, scheduler, reorder buffer, egress, core counters and
-                and ``hclk``                         CORE_CTRL cleared, both FIFO sides emptied, STATUS bit 1 at 1.
+                                                     CORE_CTRL cleared, both FIFO sides emptied, STATUS bit 1 at 1.
                                                      All 256 contexts are then initialised in 256 cycles, and STATUS
                                                      bit 3 rises when this is done
 ``hresetn``     ``hclk``                             all ``hclk`` registers to their reset values, a register handshake
@@ -240,8 +239,8 @@ Each clock must run while its reset is low and for four cycles after it rises. B
 them is low and until the FIFO's reset handshake has completed. The handshake takes up to five cycles of the reset's
 own clock and four of the other after the pin rises, at most 10 ns at the rated clocks.
 
-At power-up all three resets must be asserted together, since a register handshake that powers up open is closed
-only by its far domain's reset. A reset of one domain alone is allowed at any time, also in mid-traffic. While a domain is in reset its ports behave
+At power-up all three resets must be asserted together, so that a register request that powers up high is refused
+by its far domain in reset rather than carried out with unknown command fields. A reset of one domain alone is allowed at any time, also in mid-traffic. While a domain is in reset its ports behave
 as follows.
 
 =========================================  ===========================================================================
@@ -436,28 +435,11 @@ Known weaknesses and open items
   lane and bank clock gates' enables, which capture's case analysis leaves untimed (record eco-3).
   Extraction in OpenROAD re-encodes every wire without the router's patch shapes, so a script that extracts
   parasitics from a routed database must not write that database back.
-- A far reset close to a register handshake's start can end the access with ERROR and yet let the far domain carry
-  it out after the reset, as itself, at far clocks faster than about 100 MHz (interface, section Registers). A master
-  that repeats a write after ERROR may then write twice. A reset of one cycle after the far side has answered ends
-  the access with OKAY, and the reset then undoes a write.
-- A write that ``hresetn`` abandons can be carried out with the write data that the master drives during its own
-  reset, since the handshake can still start at the first three ``hclk`` edges after ``hresetn`` falls.
-- ``hresetn`` falling while a far reset is handed to ``hclk`` can make the hand-over of the next far reset of one
-  cycle be lost. An access left unserved by that reset then holds its domain busy until the domain's next reset, or
-  an old request is served with the next access's command fields (design review S11, found by the protocol model
-  and not simulated in the testbench). Asserting ``hresetn`` together with the far resets, or only after their
-  hand-overs have ended (interface, section Registers), avoids it.
-- The same loss can hit the crossing FIFO's own reset hand-overs: a core reset during an rx reset's hand-over, then
-  an rx reset of one cycle, can leave the read side unreset (design review S12, shown by a protocol model, not
-  simulated in the testbench). Starting no reset of one domain within the hand-over time (section Resets) after a
-  reset of the other has ended avoids it.
-- A handshake that starts in the cycle of the 64-cycle time-out ends with ERROR and is carried out. The master cannot
-  tell it from an access that never started.
-- In a four-state simulation the reset hand-overs to ``hclk`` start known only when all three resets are held low
-  together long enough at the start (at least 12 ns at the rated clocks, more with slower clocks; 10 and 11 ns left
-  them unknown at one phase). A shorter start leaves
-  them unknown, which real flops do not see, since the handshake settles from any state. The block's four-state
-  check holds the resets low for 40 ns.
+- The four handshake loops (the FIFO's two reset handshakes, and the two register bridges with ``u_ahb.rx_request``
+  and ``u_ahb.core_request``) have no reset, so that no acknowledge rises twice for one request. In a four-state
+  simulation they stay unknown for ever, and so do ``m_axis_tvalid`` and ``m_axis_tlast``. Real flops hold 0 or 1,
+  and the loops settle while the resets are held. A chip-level four-state simulation must deposit 0 or 1 on their 26
+  flops during the first reset, as the block's reset check does (plan, section Reset check).
 - From a random initial state some RTL assertions (in the reorder buffer, the egress, the scheduler and the lanes)
   fire in the first two cycles, because they are guarded only by the synchronised reset. A chip-level simulation
   that starts from random values will see them. The block's testbench starts from zeros.

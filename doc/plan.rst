@@ -266,12 +266,20 @@ rise, one of them alone while the other two stay high. From 400 ns after the las
 synchronisers and the 256-cycle context initialisation, ``hreadyout``, ``hresp``, ``irq``, ``m_axis_tvalid`` and
 ``m_axis_tlast`` are sampled for 128 ``clk_core`` cycles, and an X or Z on any of them fails the case.
 
+The four handshake loops (the FIFO's two reset handshakes and the two register bridges with their requests on
+``hclk``) have no reset, so that a reset of one side never makes an acknowledge rise twice for one request. In a
+four-state simulation such a loop would stay X for ever, where a real flop holds 0 or 1 and the loop settles while
+the resets are held. Their 26 flops are therefore loaded 20 ns into the first reset, once the synchronisers and the
+``hclk`` state around them have taken their reset, and each case runs with four power-up patterns: all 0, all 1 and
+two mixed ones from fixed seeds. Every other flop starts X. Each loop must also be back at rest at the end of the run,
+since an X left in the core bridge's loop reaches no sampled output.
+
 Icarus cannot elaborate the RTL as written (a variable index into a multi-dimensional packed array followed by a
 select), so the slang front end of Yosys reads the design files as synthesis does and writes a register-level model,
 in which the macros and clock cells keep their simulation models. Branches become multiplexers in that model, so it can
 be more pessimistic about an unknown condition than a simulation of the RTL. ``make reset-x-test`` builds a copy of
 ``axis_out`` in which the valid bits of the skid buffer have no reset, and passes only when every case fails with
-``m_axis_tvalid`` unknown.
+``m_axis_tvalid`` unknown, in each of the 16 runs.
 
 Floorplan
 ---------
@@ -512,5 +520,16 @@ flagtail_tsd            request stays high until its acknowledge, also after the
                         request dropped at every ERROR, a far side whose synchroniser had already taken the request
                         served it later with the next access's fields, so a read of RX_WORDS became a write to RX_CTRL.
                         The tests stopped_far_clock, far_reset_slow and hresetn_abandon fail before the change.
+ahb_regs, reg_bridge,   Each far bridge answers every request exactly once, at the first edge at which it sees it, carrying
+reset_handshake,        the access out when its domain is out of reset and refusing it in reset. Its acknowledge follows the
+rx_fifo, flagtail_tsd   request with no reset, as does the FIFO reset handshake's. hclk ends a started access only at that
+                        answer (ERROR when refused) or at the time-out, and the far resets' hand-overs to hclk and the ready
+                        flag are removed. The write data is taken at the first data-phase edge, and the handshake starts at
+                        the third edge after the address phase, while the synchronised hresetn is high, and not in the
+                        time-out cycle. A reset that cleared an acknowledge while its request was still high made it rise
+                        twice, so a far reset's hand-over could be lost (design review S11, S12). An access could end with
+                        ERROR near a far reset and still be carried out (S3), a write cut by hresetn took the master's
+                        reset data (S8), and a handshake could start in the time-out cycle (S10). The test hresetn_data and
+                        the protocol models fail before the change.
 ======================  ======================================================================================================
 
