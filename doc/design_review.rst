@@ -365,7 +365,7 @@ Run names refer to the records under runs/. Test names without a prefix are runs
        with ERROR in the same cycle, and the far domain carries it out later (39 times in 140 random runs).
      - minor
      - No handshake starts in the time-out cycle.
-     - handshake model
+     - none (the bench does not reach that cycle, and the handshake model lets the time-out fire at any edge)
    * - S11
      - A reset of the rx domain is handed to ``hclk``, and ``hresetn`` falls while the hand-over's request is still
        seen on ``hclk``. ``hresetn`` clears the hand-over's acknowledge, which then rises a second time, and the
@@ -378,17 +378,18 @@ Run names refer to the records under runs/. Test names without a prefix are runs
      - The hand-overs of the far resets to ``hclk`` are removed, since the bridge's answer now tells ``hclk`` whether the
        access was carried out. The bridge's acknowledge follows the request with no reset, so it rises once for each
        request whatever either side's resets do.
-     - handshake model (three pulses; the protocol before the mend is one of its mutants)
+     - handshake model (a bridge acknowledge cleared by its own reset is one of its mutants and fails with one pulse)
    * - S12
      - The same stale acknowledge in the crossing FIFO's reset handshakes, whose receiving side is cleared by its own
        domain's reset. A core reset while an rx reset is handed to the core side clears the acknowledge while the
        request is still seen, it rises again, and the rx side takes it for the answer to the next one-cycle rx reset,
-       so the read side may not be reset with the write side. A protocol model of the two hand-overs, written for
-       the mend and not yet part of the project, shows it with three reset pulses.
+       so the read side may not be reset with the write side. The reset hand-over model shows it with three reset
+       pulses.
      - serious
      - The reset handshake's acknowledge follows the request with no reset (the destination's own reset no longer
        clears it). The four-state start of such a loop is S13.
-     - reset hand-over model (three pulses; the acknowledge cleared by the destination's reset is its mutant)
+     - reset hand-over model (the acknowledge cleared by the destination's reset is its mutant, which passes with two
+       resets and fails with three)
    * - S13
      - A four-state start of the mended RTL. The four handshake loops (the FIFO's two reset handshakes and the two
        register bridges with their requests on ``hclk``) have no reset, so each stays X for ever, and

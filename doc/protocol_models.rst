@@ -9,8 +9,9 @@ stall and bypass that the plan states and no others. Both are run by ``make mode
 ``gcc -O2 -mcx16`` and runs it with a limit of five minutes. Output goes to ``build/model``. The target is not part of
 CI.
 
-A third model checks the register handshakes between ``hclk`` and the rx and core domains. The same target runs it in
-the same way, and section Register handshake model describes it.
+Two further models check the register handshakes between ``hclk`` and the rx and core domains, and the reset
+hand-over of the crossing FIFO. The same target runs them in the same way, and sections Register handshake model and
+FIFO reset hand-over model describe them.
 
 Properties
 ----------
@@ -276,246 +277,270 @@ Register handshake model
 ------------------------
 
 ``model/protocol/handshake.m`` checks the register handshakes between ``hclk`` and the rx and core domains as the RTL
-of commit 360d4b7 builds them in ``ahb_regs``, ``reg_bridge``, ``reset_handshake`` and the reset synchronisers of
-``flagtail_tsd``. Each rule is one rising edge of one clock (``hclk`` or the clock of far domain A or B), one change of
-a reset pin, or an ``hclk`` edge that takes an access, and the rules fire in any order. The clocks can therefore run
-at any ratio, change the ratio at any time and stop for any time. The two far domains are a scalarset, so the checker
-explores one state of each pair that differs only in their names.
+from commit 8f93f94 on builds them in ``ahb_regs``, ``reg_bridge`` and the reset synchronisers of ``flagtail_tsd``.
+Each rule is one rising edge of one clock (``hclk`` or the clock of far domain A or B), one change of a reset pin, or
+an ``hclk`` edge that takes an access, and the rules fire in any order. The clocks can therefore run at any ratio,
+change the ratio at any time and stop for any time. The two far domains are a scalarset, so the checker explores one
+state of each pair that differs only in their names.
 
 Structure
 ~~~~~~~~~
 
 Each far domain has the following state, named after the rx domain's instances.
 
-==========================================  =======  =====================================================
-state                                       clock    RTL
-==========================================  =======  =====================================================
-request, command fields (direction,         hclk     ``rx_request``, ``rx_write``, ``rx_addr`` and
-address, write data)                                 ``rx_wdata`` in ``ahb_regs``
-acknowledge and ready synchronisers         hclk     ``u_sync`` in ``ahb_regs``
-present reset state                         hclk     ``u_rx_state_hclk``
-hand-over, receiving side                   hclk     ``u_rx_reset_hclk``: request and pending synchronisers,
-                                                     ``acknowledge_early`` and ``acknowledge``, cleared by
-                                                     the synchronised ``hresetn``
-synchronised reset                          far      ``u_rx_reset_rx``
-bridge                                      far      ``reg_bridge``: request synchroniser, ``ready``,
-                                                     ``acknowledge`` and the stored read data
-hand-over, sending side                     far      ``u_rx_reset_hclk``: ``request``, ``pending`` and the
-                                                     acknowledge synchroniser
-==========================================  =======  =====================================================
+============================  =====  ============================================================
+state                         clock  RTL
+============================  =====  ============================================================
+request and command fields    hclk   ``rx_request``, ``rx_write``, ``rx_addr`` and ``rx_wdata``
+                                     in ``ahb_regs``
+acknowledge synchroniser      hclk   ``u_sync`` in ``ahb_regs``
+present reset state           hclk   ``u_rx_state_hclk``
+synchronised reset            far    ``u_rx_reset_rx``
+bridge                        far    ``u_rx_bridge``: request synchroniser, ``acknowledge``,
+                                     ``refused`` and the stored read data
+============================  =====  ============================================================
 
-Every synchroniser has its two stages. The ``hclk`` side also has the ``hresetn`` synchroniser and the transfer state
-of ``ahb_regs`` (idle, waiting for a far domain, first ERROR cycle), with ``started`` and a mark for the first cycle
-of a wait, in which no handshake starts. Each edge computes every flop of its clock from the state before the edge,
-with the start, busy, drop, abort and acknowledge conditions of the RTL. A synchroniser stage whose input changes
+Every synchroniser has its two stages. The ``hclk`` side also has the ``hresetn`` synchroniser, the transfer state of
+``ahb_regs`` (idle, waiting for a far domain, first ERROR cycle), ``started``, the write data register and the wait
+count, which the model holds as 0, 1 and 2 or more. Each edge computes every flop of its clock from the state before
+the edge, with the start, busy, acknowledge and end conditions of the RTL. A synchroniser stage whose input changes
 near an edge may take the old or the new value, and the interleaving gives both.
 
-The bus takes an access at an ``hclk`` edge while it is idle and ``hresetn`` is synchronised high. The access goes to
-A or B, reads or writes, and carries an address from NADDR values and write data from NDATA values. The 64-cycle
-time-out is a choice at any ``hclk`` edge of a wait after its first. This covers the counter at every clock ratio,
-but it also ends a wait before the ``hclk`` synchronisers have settled, which the counter never does, so a
-counterexample that ends a wait early must be checked against the 64 cycles. Both counterexamples below also hold
-with the time-out removed.
+The bus takes an access at an ``hclk`` edge while it is idle, the synchronised ``hresetn`` is high and the present
+reset state of the target domain is clear. The access goes to A or B, reads or writes, and carries an address from
+NADDR values and write data from NDATA values. The first edge of the wait takes the write data and marks it as cut
+when the ``hresetn`` pin is low at that edge. The handshake can start from the third edge. The 64-cycle time-out is a
+choice at any edge from the third on. This covers the counter at every clock ratio, but it also ends a wait before
+the ``hclk`` synchronisers have settled, which the counter never does.
 
-Each reset pin falls and rises by rules of its own. The falls of the two far pins and of ``hresetn`` share a budget
-(RESETS), and a rule can set the budget to zero at any time, so every reachable state has a copy from which no reset
-falls. A clock that has stopped and one that has not yet reached its next edge give the same sequences of edges. The
-requirement that a far clock runs while its reset is low and for four cycles after it rises (integration notes,
-section Resets) therefore removes no sequence of edges, and no safety property depends on it. The model takes it as a
-constraint on progress only, in the liveness property, whose path back to idle runs every clock and lets no reset
-fall.
+Each reset pin falls and rises by rules of its own, so a far reset lasts any number of far cycles from none, and a
+pulse that spans one edge gives a synchronised reset of one cycle. The falls of the two far pins and of ``hresetn``
+share a budget (RESETS), and a rule can set the budget to zero at any time, so every reachable state has a copy from
+which no reset falls. The requirement that each clock runs while its reset is low and for four cycles after it rises
+(integration notes, section Resets) removes no sequence of edges, since a stopped clock and one that has not yet
+reached its next edge give the same sequences. The model takes it as a constraint on progress only.
 
 Each access takes an identity from a pool of NID, which is a scalarset as well. The identity is freed when neither
-the bus, a request flop nor a far synchroniser stage refers to it, and the command fields and the stored read data
-then forget it. A request level carries the identity of the access that raised it through both far synchroniser
-stages, and the command fields carry the identity of the access that loaded them. For each access the model records
-its domain, direction, address and data, how it ended (open, OKAY, time-out, far reset, abandoned by ``hresetn``),
-whether its request was served, whether its fields were used, and whether a reset of its domain came after its serve.
+the bus, a request flop nor a far synchroniser stage refers to it. The command fields, the ``refused`` flag and the
+stored read data are then forgotten with it, since nothing reads them again before they are loaded anew. A request
+level carries the identity of the access that raised it through both far synchroniser stages, the command fields
+carry the identity of the access that loaded them, and the stored read data carries the identity of the request that
+the bridge last answered. For each access the model records its domain, direction, address and data, how it ended
+(open, OKAY, refused, time-out, far reset before the start, abandoned by ``hresetn``) and whether it was carried out.
 
 Properties
 ~~~~~~~~~~
 
-=============  ======================================================================  ================================
-property       rule                                                                    reported as
-=============  ======================================================================  ================================
-own fields     every serve uses the command fields loaded by the access whose request  serve with the fields of another
-               it serves. That access is to this domain and has the same direction,    access
-               address and write data.
-once           no request is served twice, and the fields of no access are used twice  access served twice
-OKAY           an access that ends with OKAY was served, and the read data that it     OKAY without its own serve
-               takes is that serve's
-far reset      an access that a far reset ends with ERROR was served, if at all,       ERROR at a far reset after a
-               before that reset. It is checked at the end and at every later serve.   serve that followed the reset
-field hazard   the command fields of a domain change value only while no request of    command fields change while the
-               that domain is high on ``hclk`` or in either far synchroniser stage     far side may serve
-progress       from every state the block can return to idle: bus idle, requests and   liveness "back to idle", and
-               acknowledges low, ``ready`` high, every synchroniser and hand-over      deadlock (stuttering)
-               settled, every reset pin high
-=============  ======================================================================  ================================
+A carry-out is an answer of the bridge while its domain is out of reset (``reg_valid``).
 
-A reset of the domain that enters after the serve marks the access. An access that a far reset ends with ERROR,
-served and without the mark, was therefore served after the reset that ended it. The check can miss a serve between
-two resets, but it never fails on a serve that came first. Every wait can end by the time-out, so deadlock detection
-finds only a state in which no rule changes anything, which happens with the time-out removed. The liveness property
-is what shows that every handshake closes. The invariant "free access id" guards the model itself, since an idle bus
-must always find an identity.
+==============  ==============================================================  ======================================
+property        rule                                                            reported as
+==============  ==============================================================  ======================================
+own fields      every carry-out uses the command fields that the access of the  carried out with the fields of another
+                answered request loaded. That access is to this domain and has  access
+                the same direction and address, and a write has the data taken
+                in its own wait.
+once            no access is carried out twice                                  access carried out twice
+OKAY            an access that ends with OKAY was carried out                   OKAY without its own carry-out
+refusal         an access that ends with ERROR by refusal was not carried out,  ERROR by refusal for an access that
+                before its end or later                                         was carried out, and access carried
+                                                                                out after it ended with a refusal
+own answer      the acknowledge that ends an access comes with the answer to    acknowledge taken for another access's
+                that access's own request                                       answer
+cut write data  no write whose data ``hresetn`` cut is carried out              write carried out with data that
+                                                                                hresetn cut
+field hazard    the command fields of a domain change value only while no       command fields change while the far
+                request of that domain is high on ``hclk`` or in either far     side may answer
+                synchroniser stage
+progress        from every state the block can return to idle: bus idle,        liveness "back to idle", and deadlock
+                requests and acknowledges low, every synchroniser settled,      (stuttering)
+                every reset pin high
+==============  ==============================================================  ======================================
+
+Own fields and once together give the rule that each started access is carried out at most once and only with its
+own fields. With OKAY, an access that ends with OKAY was carried out exactly once. The cut write data property is the
+rule that a write abandoned by ``hresetn`` before its data was taken is never carried out. The progress property is
+checked as rumur's liveness, which requires that a state in which it holds can be reached from every reachable state.
+With the rule that ends the resets, this is the statement that no domain stays busy once resets stop and the clocks
+run. Every wait can end by the time-out, so deadlock detection alone finds no handshake that never closes. The
+invariant "free access id" guards the model itself, since an idle bus must always find an identity.
 
 Each of these covers must be reached, or the run fails.
 
-=====================================================  =============================================================
-cover                                                  reached when
-=====================================================  =============================================================
-time-out with the request in the far synchroniser      an access ends at the time-out, not served, with its request
-                                                       in a far synchroniser stage
-serve after a time-out                                 a request is served after its access ended at the time-out
-far reset with a request open                          a far domain enters reset with a request high and not served
-hresetn with a request open                            ``hresetn`` abandons an access and leaves a request high
-access waits for its domain's open handshake           an access in its wait finds the request of an earlier access
-                                                       to its domain still high
-=====================================================  =============================================================
+==================================================  ================================================================
+cover                                               reached when
+==================================================  ================================================================
+access refused in reset                             an access ends with ERROR because the bridge answered in reset
+time-out with the request in the far synchroniser   an access ends at the time-out, not carried out, with its
+                                                    request in a far synchroniser stage
+carry-out after a time-out                          a request is carried out after its access ended at the time-out
+carry-out after hresetn abandoned its access        a request is carried out after ``hresetn`` abandoned its access
+far reset with a request open                       a far domain enters reset with a request not yet carried out
+hresetn with a request open                         ``hresetn`` abandons an access and leaves its request high
+write whose data hresetn cut                        a write's data is taken while the ``hresetn`` pin is low
+access waits for its domain's open handshake        an access that may start finds the request of an earlier access
+                                                    to its domain still high
+==================================================  ================================================================
 
-Sizes
-~~~~~
+Sizes and results
+~~~~~~~~~~~~~~~~~
 
-Two far domains with one reset pulse (of any of the three pins) and one value of address and data explore 515,060
-states with the far reset property removed. With two values of each they explore about 10.2 million states in 95 s, and with two pulses about 16.9
-million in 132 s. In both the liveness proof that follows moved at a few thousand states a second and did not end
-within the five minutes, so the two domains run with one value and one pulse, and the values and further pulses run
-on one domain. The identities make the values redundant for the own-fields property, and the values show that the
-fields carry the access's content. The second counterexample below needs three pulses (a far reset, ``hresetn`` and
-a second far reset). NID is 3 for the mended protocol, since at most the bus's access and one request per domain are
-referred to at once. The protocol before the mend needs 5.
+NID is 3, since at most the bus's access and one request per domain are referred to at once. The liveness proof
+takes most of the time. Two domains with two values of each and one pulse explored 4,329,664 states in 236 s, close
+to the five-minute limit, and with two addresses and one data value 1,392,048 states in 65 s. Neither is part of the
+target. Two domains therefore run with one value, and the values and the longer reset sequences run on one domain. The
+identities make the values redundant for the own-fields property, and the values show that the fields carry the
+access's content. The figures are from one run of the handshake and hand-over lines of the target on two cores of a
+shared machine, with four threads, so the times vary with its load.
 
-=================  ===============================================================================
-run                size
-=================  ===============================================================================
-handshake          two domains, one pulse, one address and one data value
-handshake_values   one domain, two pulses, two address and two data values
-handshake_resets   one domain, three pulses, one address and one data value
-=================  ===============================================================================
+====================  ==========================================================  =========  =======
+run                   size                                                        states     seconds
+====================  ==========================================================  =========  =======
+handshake             two domains, one pulse, one address and one data value      221,392    8
+handshake_values      one domain, three pulses, two address and two data values   740,410    26
+handshake_resets      one domain, six pulses, one address and one data value      434,944    14
+handshake_two_resets  two domains, two pulses, one address and one data value     3,339,128  164
+====================  ==========================================================  =========  =======
+
+Every run ends with no error and reaches every cover, so the RTL keeps each property at these sizes. A pulse is a
+fall of any of the three pins, so the runs with three or more pulses also explore a far reset, then ``hresetn``, then
+a second far reset of one cycle, which is the input of case S11 of the design review.
+
+Every property is shown to fail on a broken handshake. ``make model`` runs these mutants after the models, and each
+must report its error. The first four clear the bridge's ``acknowledge`` at its domain's reset, as the bridge before
+commit 8f93f94 did, so the acknowledge can rise a second time for one request. This is the stale acknowledge of case
+S11 of the design review. The later three of them remove the checks that would otherwise report first, to reach the
+other symptoms of S11.
+
+==================================  ================================================  ==================================  =======
+mutant                              rule broken                                       reported                            states
+==================================  ================================================  ==================================  =======
+mutant_handshake_stale_acknowledge  ``acknowledge`` cleared by the far reset, every   access carried out twice            7,048
+                                    property
+mutant_handshake_stale_fields       the same, without once, field hazard and refusal  carried out with the fields of      44,384
+                                                                                      another access
+mutant_handshake_stale_refusal      the same, without once, field hazard and own      ERROR by refusal for an access      11,658
+                                    fields                                            that was carried out
+mutant_handshake_stale_late_carry   the same, also without OKAY, own answer and the   access carried out after it ended   28,742
+                                    check of refusal at the end                       with a refusal
+mutant_handshake_serve_in_reset     the bridge carries out every answer, also in      ERROR by refusal for an access      908
+                                    reset                                             that was carried out
+mutant_handshake_second_edge        the handshake starts from the second edge of the  write carried out with data that    791
+                                    wait                                              hresetn cut
+mutant_handshake_start_in_hresetn   the start does not wait for the synchronised      write carried out with data that    2,650
+                                    ``hresetn``                                       hresetn cut
+mutant_handshake_refusal_ignored    a refused answer ends the access with OKAY        OKAY without its own carry-out      1,004
+mutant_handshake_busy_request       busy is the request alone, without the            command fields change while the     1,128
+                                    synchronised acknowledge                          far side may answer
+mutant_handshake_busy_answer        the same, without the field hazard                acknowledge taken for another       1,240
+                                                                                      access's answer
+mutant_handshake_timeout_drop       the request also falls at the time-out            command fields change while the     1,000
+                                                                                      far side may answer
+mutant_handshake_shared_fields      both domains' fields are loaded at every start    command fields change while the     996
+                                                                                      far side may answer
+mutant_handshake_shared_own         the same, without the field hazard                carried out with the fields of      2,478
+                                                                                      another access
+mutant_handshake_drop_at_own_ack    the request falls only at the acknowledge of the  liveness "back to idle" violated    167,816
+                                    access that waits for it, so a timed-out request
+                                    stays high
+==================================  ================================================  ==================================  =======
+
+Each mutant took a second or less except mutant_handshake_drop_at_own_ack (15 s). The number of states up to a
+failure varies from run to run with the threads, and where more than one check can fail, so can the check that is
+reported. Each mutant in the table was run six times and reported the same error every time.
+
+The stale acknowledge fails with one pulse. A request is carried out, and a far reset of one cycle clears the
+acknowledge while the request is still in the second synchroniser stage, so the bridge answers it a second time. The
+second answer carries the access out again where the reset has ended. Where ``hclk`` has already ended the access and
+loaded the next access's fields, it carries the old request out with those fields. Where the far domain is still in
+reset, it refuses the request after the carry-out, and ``hclk`` ends the access with ERROR.
 
 What is left out:
 
-- two domains with two or more pulses (resets of both far domains, or ``hresetn`` and a far reset, with handshakes to
-  both domains open), more than three pulses, and two values with two domains.
-- the register contents and the effect of a write. A serve stands for the access being carried out.
+- two domains with three or more pulses, and two values with two domains.
+- the register contents and the effect of a write. A carry-out stands for the access.
+- the master's data during its reset. A write's data taken while ``hresetn`` is low keeps the access's value and is
+  marked as cut. A pulse that falls and rises between two ``hclk`` edges does not count as a cut.
 - accesses refused at the address phase (STATUS shows the domain in reset), which start no handshake and only hold
   the bus, the local registers, STATUS, IRQ_STATUS and ``test_mode``.
-- the ERROR_2 cycle, which takes the next address phase as the idle state does, and the AHB address and data phases,
-  which are one event.
+- the LOCAL, FAR_DONE and ERROR_2 states, which take the next address phase as the idle state does, and the AHB
+  address and data phases of one transfer, which are one event.
+- power-up. The model starts with every flop settled, while the RTL's request, acknowledge, ``refused`` and
+  synchroniser flops have no reset. The integration notes' rule that all three resets are asserted together at
+  power-up is not checked.
+- time. The 64-cycle time-out and the clock rates at which accesses complete within it are not checked.
 
-Results
-~~~~~~~
+FIFO reset hand-over model
+--------------------------
 
-The mended protocol fails the far reset property in every run, so ``make model`` stops at ``handshake`` until the
-RTL is mended. ``make -k model`` still runs the mutants. The target ``make model-handshake-rest``, which is not part
-of ``make model``, runs the same sizes with the far reset property removed. The figures are from one run of each
-line with four threads on a shared machine, so the times vary with its load, and the number of states up to a
-failure varies from run to run.
+``model/protocol/reset_handover.m`` checks the two ``reset_handshake`` instances of ``rx_fifo`` with the resets of
+their two sides. ``u_write_handshake`` hands the rx reset to the core side, and ``u_read_handshake`` hands the core
+reset to the rx side. Each rule is one rising edge of ``clk_rx`` or ``clk_core``, and the rules fire in any order. Each
+edge computes every flop of its clock in both instances from the state before the edge, with ``write_reset`` and
+``read_reset`` of ``rx_fifo``, and ``test_mode`` low.
 
-=====================  ================================================  ==========  =======
-run                    result                                            states      seconds
-=====================  ================================================  ==========  =======
-handshake              far reset property fails (11 steps)               5,593       0
-handshake_values       far reset property fails                          9,076       0
-handshake_resets       far reset property fails                          53,674      0
-handshake_rest         no error, every cover reached                     515,060     22
-handshake_values_rest  no error, every cover reached                     675,012     28
-handshake_resets_rest  field hazard fails (32 steps)                     190,185     1
-=====================  ================================================  ==========  =======
+The model holds the synchronised reset of each side (``rx_rst_n`` and ``core_rst_n`` of ``rx_fifo``) and chooses its
+value for the next cycle at each edge of that side's clock. A reset therefore lasts any number of cycles from one,
+which is every sequence that the pin and its two-stage synchroniser can give. The starts of resets of either side
+share a budget (RESETS), and a rule can set it to zero as in the register handshake model.
 
-These runs were made once outside the target, on the three-pulse size unless noted, to separate the faults.
+Every level of an instance that stands for a request (the request synchroniser stages, ``acknowledge_early``,
+``acknowledge`` and the acknowledge synchroniser stages) carries the age of the request that it answers. The request
+raised last has age 0, and each new request makes the levels still high for the earlier ones older. Two marks per side
+record the hand-over. A side owes a reset from every edge of the other side in reset until an edge of its own at which
+its FIFO reset is asserted. A side's own handshake is unanswered from every edge of that side in reset until the edge
+at which its request takes an acknowledge.
 
-====================================================================  ==========================  ==========
-run                                                                   result                      states
-====================================================================  ==========================  ==========
-time-out removed, two domains, one pulse                              far reset property fails    2,173
-time-out and far reset property removed                               deadlock (35 steps)         212,232
-as above, deadlock detection off, field hazard removed                own fields fails            150,832
-far reset, own fields, once, OKAY and field hazard removed            liveness "back to idle"     641,800
-                                                                      violated
-====================================================================  ==========================  ==========
+=================  ============================================================  ====================================
+property           rule                                                          reported as
+=================  ============================================================  ====================================
+own acknowledge    a request takes only an acknowledge of age 0, raised for      acknowledge taken for another
+                   itself                                                        request
+acknowledge first  a side's FIFO reset is low at an edge of its clock only when  side leaves reset before the other
+                   its own handshake has taken an acknowledge since the side's   side acknowledged
+                   last reset cycle
+other side reset   from every state a state can be reached in which neither      liveness "every reset handed over"
+                   side owes a reset, no handshake is unanswered, both resets    violated
+                   are low and both instances are idle
+=================  ============================================================  ====================================
 
-Every property is shown to fail on a broken protocol. ``make model`` runs these mutants after the models, and each
-must report its error. The first five are the protocol before the mend (commit c6f800d): fields shared and loaded at
-every start, every request dropped at the end of every access and at ``hresetn``, no ``ready`` at either side, and a
-bridge that serves a rising request. Its first run keeps every property, and the next four keep one each. Mutants that
-are not meant to report the far reset property run without it, since the mended protocol fails it too.
+The third property says that every reset of either side is followed by a reset of the other side, the read side
+after any rx reset and the write side after any core reset, once resets stop and both clocks run. It is a liveness
+property because the other side may still run a few cycles before the request reaches it. Each run must reach three
+covers: an acknowledge seen while the rx reset still holds its request high, a core reset that arrives while the last
+acknowledge is still seen, and both sides in reset of their own at once.
 
-=====================================  ========================================================  ===================================  =========
-mutant                                 rule broken                                               reported                             states
-=====================================  ========================================================  ===================================  =========
-mutant_handshake_before_mend           the protocol before the mend, every property              field hazard                         310
-mutant_handshake_before_fields         the same, own fields only                                 serve with the fields of another     1,351
-                                                                                                 access
-mutant_handshake_before_twice          the same, once only                                       access served twice                  2,844
-mutant_handshake_before_okay           the same, OKAY only                                       OKAY without its own serve           8,284
-mutant_handshake_before_reset          the same, far reset only                                  ERROR at a far reset after a serve   5,374
-                                                                                                 that followed the reset
-mutant_handshake_shared_fields         the fields are shared and loaded at every start, the      field hazard                         387
-                                       rest is mended
-mutant_handshake_timeout_drop          the request is also dropped at the time-out               field hazard                         1,729
-mutant_handshake_serve_without_ready   the bridge serves without ``ready``, so a request that    access served twice                  19,975
-                                       stays high through a far reset is served again
-mutant_handshake_start_without_ready   a start does not wait for ``ready`` after a far reset     ERROR at a far reset after a serve   7,496
-                                                                                                 that followed the reset
-mutant_handshake_no_reset_drop         the request is not dropped when a far reset is seen       liveness "back to idle" violated     652,136
-=====================================  ========================================================  ===================================  =========
+===================  ============  =======  =======
+run                  size          states   seconds
+===================  ============  =======  =======
+reset_handover       three resets  4,917    0
+reset_handover_long  six resets    26,416   1
+===================  ============  =======  =======
 
-Each mutant took less than a second except mutant_handshake_no_reset_drop (43 s). The protocol before the mend
-fails each safety property but not the progress property. With every other property removed it passes on one domain
-with one pulse (36,522 states) and with two (270,002 states), and only the covers of ``hresetn`` and of an access
-waiting for an open handshake are not reached, because that protocol drops every request at the end of its access.
-The progress property fails on mutant_handshake_no_reset_drop, and on the mended protocol (below).
+Both runs end with no error. These mutants must each report their error.
 
-mutant_handshake_start_without_ready gives a serve after the reset, not a handshake that never closes. It fails
-after fewer states than the mended protocol, and with the far reset property removed it passes with the same 515,060
-states. At these sizes ``ready`` holds back no start that the reset hand-over does not already hold back (a cover of
-that case, added for one run, was not reached with one pulse and was reached with three), so the condition matters
-only where the hand-over is lost, as in the second counterexample.
+======================================  ==============================================  ================================  ======
+mutant                                  rule broken                                     reported                          states
+======================================  ==============================================  ================================  ======
+mutant_handover_destination_reset       ``acknowledge_early`` and ``acknowledge``       acknowledge taken for another     809
+                                        cleared by the receiving side's own reset (the  request
+                                        former ``dst_init``), three resets
+mutant_handover_destination_reset_lost  the same, without the own acknowledge property  liveness "every reset handed      7,675
+                                                                                        over" violated
+mutant_handover_busy_without_pending    ``src_busy`` without ``pending``                side leaves reset before the      114
+                                                                                        other side acknowledged
+mutant_handover_early_request           the request rises while the last acknowledge    acknowledge taken for another     605
+                                        is still seen                                   request
+======================================  ==============================================  ================================  ======
 
-Counterexamples on the mended protocol
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The former ``dst_init`` passes with two resets (979 states, every cover reached) and fails with three, which is case
+S12 of the design review. In the trace of mutant_handover_destination_reset, an rx reset of two cycles raises the
+write handshake's request, and the core side sees it and raises its acknowledge. A core reset of one cycle then
+clears ``acknowledge_early`` and ``acknowledge`` while the request is still seen, so the acknowledge rises a second
+time for the same request. The rx side takes the first acknowledge and drops its request, and a second rx reset of one
+cycle raises a new request while the second acknowledge is on its way. The new request takes that acknowledge at the
+next rx edge and falls before any core edge has seen it, so the read side is never reset for the second rx reset. In
+mutant_handover_destination_reset_lost the mirror case leaves the rx side owing a reset after a core reset.
 
-1. Far reset at the start (``handshake``, 11 steps, and with the time-out removed). A write to A is taken and a reset
-   pulse of one A cycle reaches A's synchronised reset. ``hclk`` starts the handshake at its second edge in the wait,
-   since the present-state synchroniser has not yet passed the reset on. The reset then clears ``ready`` while the request is in
-   the first stage of the bridge's synchroniser. ``hclk`` sees the reset, ends the write with ERROR and drops the
-   request, but the second stage is still low at the first A edge after the reset, so ``ready`` rises, and the request
-   reaches the second stage and is served at the next edge. The write ends with ERROR and takes effect after the reset
-   that ended it. This is case S3 of the design review, which the mend does not close, because ``ready`` does not
-   cover a request that reaches the bridge after its reset has begun.
-
-   ====  ===============  ===================================================================================
-   step  edge             effect
-   ====  ===============  ===================================================================================
-   1     hclk             write to A taken, wait begins
-   2     A pin            reset pin of A falls
-   3     A                reset synchroniser, first stage low
-   4     A pin            reset pin of A rises
-   5     A                A's synchronised reset low
-   6     hclk             first wait cycle. The present-state synchroniser's first stage takes the reset
-   7     hclk             handshake starts, request high and fields loaded
-   8     A                reset clears ``ready``. Request in the first stage, reset released, hand-over
-                          request and pending high
-   9     hclk             present state shows the reset, so ERROR and the request dropped
-   10    A                second stage low before the edge, so ``ready`` rises. Request in the second stage
-   11    A                serve of the write
-   ====  ===============  ===================================================================================
-
-2. Acknowledge of a hand-over cleared by ``hresetn`` (three pulses, ``handshake_resets_rest``, and with the time-out
-   removed). A reset of A is handed to ``hclk``, and ``acknowledge`` rises. ``hresetn`` clears ``acknowledge_early``
-   and ``acknowledge`` while the hand-over's request is still in the ``hclk`` synchroniser, so ``acknowledge`` rises a
-   second time after ``hresetn`` ends. A second reset of A raises its hand-over request in an A cycle in which the
-   sending side sees the acknowledge low, and the next A edge sees the second acknowledge, which drops request and
-   pending after one A cycle. With no ``hclk`` edge in that cycle, and a reset of one A cycle, ``hclk`` never sees the
-   second reset. That reset has cleared ``ready``.
-
-   - A request that has reached the second bridge stage keeps ``ready`` low, and nothing drops it, so the handshake
-     never closes. The access ends with ERROR at the time-out, and every later access to A waits and ends with ERROR
-     until the next reset of A (liveness violated, and deadlock with the time-out removed).
-   - A request still in the first stage is served after the reset. Where ``hclk`` saw the short hand-over, it ended
-     the access with ERROR and dropped the request, and ``ready`` rose again at the A edge at which the old request
-     reached the second stage. The next access to A then starts and loads its fields before the old request is
-     served, so the old request is served with the next access's fields (field hazard, and own fields with the hazard
-     removed). This is the fault that the mend was made for.
+What is left out: the pointers, the memory and the Gray-code synchronisers of the FIFO, the words and the drops,
+``test_mode``, power-up (both instances start idle), and the hand-over time that the integration notes state.

@@ -11,14 +11,22 @@ type
   id_t: scalarset(NID);
   addr_t: 0..NADDR-1;
   data_t: 0..NDATA-1;
+  wait_t: 0..2;
 
   bus_e: enum { IDLE, WAIT, ERROR_1 };
-  ending_e: enum { OPEN, OKAY, TIMEOUT, FAR_RESET, ABANDONED };
+  ending_e: enum { OPEN, OKAY, REFUSED, TIMEOUT, FAR_RESET, ABANDONED };
 
   -- a request level, with the access that raised it while it is high
   level_t: record
     high: boolean;
     id: id_t;
+  end;
+
+  -- cut: hresetn was low at the edge that took a write's data
+  wdata_t: record
+    taken: boolean;
+    data: data_t;
+    cut: boolean;
   end;
 
   fields_t: record
@@ -27,6 +35,8 @@ type
     data: data_t;
     owner_valid: boolean;
     owner: id_t;
+    data_taken: boolean;
+    data_cut: boolean;
   end;
 
   access_t: record
@@ -35,9 +45,7 @@ type
     addr: addr_t;
     data: data_t;
     ending: ending_e;
-    served: boolean;
     carried: boolean;
-    reset_after_serve: boolean;
   end;
 
   -- hclk side of one domain
@@ -45,12 +53,7 @@ type
     request: level_t;
     fields: fields_t;
     ack_sync: array [0..1] of boolean;
-    ready_sync: array [0..1] of boolean;
     state_sync: array [0..1] of boolean;
-    request_seen: array [0..1] of boolean;
-    pending_seen: array [0..1] of boolean;
-    acknowledge_early: boolean;
-    acknowledge: boolean;
   end;
 
   -- far side of one domain
@@ -58,12 +61,9 @@ type
     pin: boolean;
     reset_sync: array [0..1] of boolean;
     request_sync: array [0..1] of level_t;
-    ready: boolean;
     acknowledge: boolean;
-    rdata: level_t;
-    handover_request: boolean;
-    handover_pending: boolean;
-    acknowledge_seen: array [0..1] of boolean;
+    refused: boolean;
+    answered: level_t;
   end;
 
 var
@@ -73,8 +73,9 @@ var
 
   bus: bus_e;
   current: id_t;
-  first: boolean;
+  wait_cycles: wait_t;
   started: boolean;
+  wdata: wdata_t;
 
   host: array [domain_t] of host_t;
   far: array [domain_t] of far_t;
@@ -87,18 +88,13 @@ begin
   return !host[d].state_sync[1];
 end;
 
-function reset_seen(d: domain_t): boolean;
-begin
-  return host[d].request_seen[1] | host[d].pending_seen[1];
-end;
-
 function busy(d: domain_t): boolean;
 begin
-  return host[d].request.high | host[d].ack_sync[1] | !host[d].ready_sync[1];
+  return host[d].request.high | host[d].ack_sync[1];
 end;
 
--- a request that the far side can still take
-function may_serve(d: domain_t): boolean;
+-- a request that the far side can still answer
+function may_answer(d: domain_t): boolean;
 begin
   return host[d].request.high | far[d].request_sync[0].high | far[d].request_sync[1].high;
 end;
@@ -126,33 +122,7 @@ begin
        & access[c].domain = d
        & host[d].fields.write = access[c].write
        & host[d].fields.addr = access[c].addr
-       & host[d].fields.data = access[c].data;
-end;
-
--- each request is served once, and each access's fields are used once
-function first_serve(d: domain_t; c: id_t): boolean;
-begin
-  if access[c].served then
-    return false;
-  endif;
-  return !host[d].fields.owner_valid | !access[host[d].fields.owner].carried;
-end;
-
-function okay_served(d: domain_t; c: id_t): boolean;
-begin
-  return access[c].served & far[d].rdata.high & far[d].rdata.id = c;
-end;
-
--- a reset of the domain after the serve marks the access. an access that a far
--- reset ends with ERROR, served and without the mark, was served after that reset
-function reset_end_ok(c: id_t): boolean;
-begin
-  return !access[c].served | access[c].reset_after_serve;
-end;
-
-function reset_serve_ok(c: id_t): boolean;
-begin
-  return access[c].ending != FAR_RESET;
+       & (!access[c].write | (host[d].fields.data_taken & host[d].fields.data = access[c].data));
 end;
 
 function same_fields(d: domain_t; c: id_t): boolean;
@@ -162,7 +132,9 @@ begin
        & host[d].fields.data = access[c].data;
 end;
 
--- free every access that can no longer be served, and forget its identity
+-- free every access that can no longer be answered, and forget its identity.
+-- the fields and the refused flag that it left are forgotten too, since no
+-- later access reads them before they are loaded again
 procedure collect();
 begin
   for c: id_t do
@@ -173,10 +145,16 @@ begin
         if host[d].fields.owner_valid & host[d].fields.owner = c then
           host[d].fields.owner_valid := false;
           undefine host[d].fields.owner;
+          undefine host[d].fields.write;
+          undefine host[d].fields.addr;
+          undefine host[d].fields.data;
+          host[d].fields.data_taken := false;
+          host[d].fields.data_cut := false;
         endif;
-        if far[d].rdata.high & far[d].rdata.id = c then
-          far[d].rdata.high := false;
-          undefine far[d].rdata.id;
+        if far[d].answered.high & far[d].answered.id = c then
+          far[d].answered.high := false;
+          undefine far[d].answered.id;
+          undefine far[d].refused;
         endif;
       endfor;
     endif;
@@ -185,12 +163,18 @@ end;
 
 procedure load_fields(d: domain_t);
 begin
-  assert !may_serve(d) | same_fields(d, current) "command fields change while the far side may serve";
+  assert !may_answer(d) | (host[d].fields.owner_valid & same_fields(d, current)) "command fields change while the far side may answer";
   host[d].fields.write := access[current].write;
   host[d].fields.addr := access[current].addr;
-  host[d].fields.data := access[current].data;
+  if wdata.taken then
+    host[d].fields.data := wdata.data;
+  else
+    host[d].fields.data := 0;
+  endif;
   host[d].fields.owner_valid := true;
   host[d].fields.owner := current;
+  host[d].fields.data_taken := wdata.taken;
+  host[d].fields.data_cut := wdata.cut;
 end;
 
 procedure end_access(ending: ending_e; target: domain_t);
@@ -198,13 +182,14 @@ begin
   access[current].ending := ending;
   switch ending
   case OKAY:
-    assert okay_served(target, current) "OKAY without its own serve";
-  case FAR_RESET:
-    assert reset_end_ok(current) "ERROR at a far reset after a serve that followed the reset";
+    assert access[current].carried "OKAY without its own carry-out";
+  case REFUSED:
+    assert !access[current].carried "ERROR by refusal for an access that was carried out";
+    cover "access refused in reset" true;
   case TIMEOUT:
-    cover "time-out with the request in the far synchroniser" in_far_sync(target, current) & !access[current].served;
+    cover "time-out with the request in the far synchroniser" in_far_sync(target, current) & !access[current].carried;
   case ABANDONED:
-    cover "hresetn with a request open" host[target].request.high & !access[current].served;
+    cover "hresetn with a request open" host[target].request.high & host[target].request.id = current;
   endswitch;
   undefine current;
 end;
@@ -213,37 +198,42 @@ procedure hclk_edge(timeout: boolean);
 var
   rst_n: boolean;
   target: domain_t;
+  far_reset: boolean;
   start: boolean;
-  abort: boolean;
   ack: boolean;
   ending: ending_e;
   drop: array [domain_t] of boolean;
 begin
   rst_n := hreset_sync[1];
+  far_reset := false;
   start := false;
-  abort := false;
   ack := false;
   ending := OPEN;
 
   -- access in flight
   if bus = WAIT then
     target := access[current].domain;
-    abort := in_reset(target) | (started & reset_seen(target));
+    far_reset := in_reset(target);
     ack := started & host[target].ack_sync[1];
-    start := !started & !busy(target) & !in_reset(target) & !reset_seen(target) & !first;
+    start := rst_n & !started & !busy(target) & !far_reset & !timeout & wait_cycles >= 2;
     if !rst_n then
       ending := ABANDONED;
-    elsif abort then
-      ending := FAR_RESET;
+    elsif ack then
+      assert far[target].answered.high & far[target].answered.id = current "acknowledge taken for another access's answer";
+      if far[target].refused then
+        ending := REFUSED;
+      else
+        ending := OKAY;
+      endif;
     elsif timeout then
       ending := TIMEOUT;
-    elsif ack then
-      ending := OKAY;
+    elsif !started & far_reset then
+      ending := FAR_RESET;
     endif;
   endif;
 
   for d: domain_t do
-    drop[d] := host[d].ack_sync[1] | in_reset(d) | reset_seen(d);
+    drop[d] := host[d].ack_sync[1];
   endfor;
 
   -- command fields and requests
@@ -263,7 +253,15 @@ begin
     endif;
   endfor;
 
-  -- bus state
+  -- write data, taken whatever hresetn does
+  if bus = WAIT & wait_cycles = 0 then
+    wdata.taken := true;
+    wdata.data := access[current].data;
+    wdata.cut := !hresetn & access[current].write;
+    cover "write whose data hresetn cut" access[current].write & !hresetn;
+  endif;
+
+  -- transfer state
   if bus = WAIT & ending != OPEN then
     end_access(ending, target);
   endif;
@@ -271,9 +269,9 @@ begin
   if !rst_n then
     bus := IDLE;
   elsif bus = WAIT then
-    if abort | timeout then
+    if ending = REFUSED | ending = TIMEOUT | ending = FAR_RESET then
       bus := ERROR_1;
-    elsif ack then
+    elsif ending = OKAY then
       bus := IDLE;
     endif;
   elsif bus = ERROR_1 then
@@ -281,18 +279,18 @@ begin
   endif;
 
   started := bus = WAIT & (started | start);
-  first := false;
+  if bus = WAIT & wait_cycles < 2 then
+    wait_cycles := wait_cycles + 1;
+  elsif bus != WAIT then
+    wait_cycles := 0;
+  endif;
 
-  -- reset hand-over, receiving side
-  for d: domain_t do
-    if !rst_n then
-      host[d].acknowledge := false;
-      host[d].acknowledge_early := false;
-    else
-      host[d].acknowledge := host[d].acknowledge_early;
-      host[d].acknowledge_early := host[d].request_seen[1];
-    endif;
-  endfor;
+  -- the write data is not read again after the start
+  if bus != WAIT | started then
+    wdata.taken := false;
+    undefine wdata.data;
+    wdata.cut := false;
+  endif;
 
   -- synchronisers into hclk
   hreset_sync[1] := hreset_sync[0];
@@ -300,14 +298,8 @@ begin
   for d: domain_t do
     host[d].ack_sync[1] := host[d].ack_sync[0];
     host[d].ack_sync[0] := far[d].acknowledge;
-    host[d].ready_sync[1] := host[d].ready_sync[0];
-    host[d].ready_sync[0] := far[d].ready;
     host[d].state_sync[1] := host[d].state_sync[0];
     host[d].state_sync[0] := far[d].reset_sync[1];
-    host[d].request_seen[1] := host[d].request_seen[0];
-    host[d].request_seen[0] := far[d].handover_request;
-    host[d].pending_seen[1] := host[d].pending_seen[0];
-    host[d].pending_seen[0] := far[d].handover_pending;
   endfor;
 end;
 
@@ -315,66 +307,38 @@ procedure far_edge(d: domain_t);
 var
   rst_n: boolean;
   request: level_t;
-  serve: boolean;
-  acknowledge_seen: boolean;
-  handover_request: boolean;
+  answer: boolean;
+  carry: boolean;
   c: id_t;
 begin
   rst_n := far[d].reset_sync[1];
   request := far[d].request_sync[1];
-  acknowledge_seen := far[d].acknowledge_seen[1];
-  handover_request := far[d].handover_request;
 
   -- bridge
-  serve := request.high & far[d].ready & !far[d].acknowledge & rst_n;
-  if serve then
+  answer := request.high & !far[d].acknowledge;
+  carry := answer & rst_n;
+  if carry then
     c := request.id;
-    assert own_fields(d, c) "serve with the fields of another access";
-    assert first_serve(d, c) "access served twice";
-    assert reset_serve_ok(c) "ERROR at a far reset after a serve that followed the reset";
-    cover "serve after a time-out" access[c].ending = TIMEOUT;
-    access[c].served := true;
-    if host[d].fields.owner_valid then
-      access[host[d].fields.owner].carried := true;
-    endif;
-    far[d].rdata := request;
+    assert own_fields(d, c) "carried out with the fields of another access";
+    assert !access[c].carried "access carried out twice";
+    assert access[c].ending != REFUSED "access carried out after it ended with a refusal";
+    assert !(host[d].fields.write & host[d].fields.data_cut) "write carried out with data that hresetn cut";
+    cover "carry-out after a time-out" access[c].ending = TIMEOUT;
+    cover "carry-out after hresetn abandoned its access" access[c].ending = ABANDONED;
+    access[c].carried := true;
   endif;
-
-  far[d].ready := rst_n & (far[d].ready | !request.high);
-
-  if !rst_n then
-    far[d].acknowledge := false;
-  elsif serve then
-    far[d].acknowledge := true;
-  elsif !request.high then
-    far[d].acknowledge := false;
+  if answer then
+    far[d].refused := !rst_n;
+    far[d].answered := request;
   endif;
-
-  -- reset hand-over, sending side
-  if !rst_n then
-    far[d].handover_pending := true;
-  elsif handover_request & acknowledge_seen then
-    far[d].handover_pending := false;
-  endif;
-  if handover_request then
-    far[d].handover_request := !rst_n | !acknowledge_seen;
-  else
-    far[d].handover_request := (!rst_n | far[d].handover_pending) & !acknowledge_seen;
-  endif;
+  far[d].acknowledge := request.high;
 
   -- the domain enters reset at this edge
   if rst_n & !far[d].reset_sync[0] then
     cover "far reset with a request open" exists e: id_t do
-      used[e] & access[e].domain = d & !access[e].served
+      used[e] & !access[e].carried
       & ((host[d].request.high & host[d].request.id = e) | in_far_sync(d, e))
     endexists;
-    for e: id_t do
-      if used[e] then
-        if access[e].domain = d & access[e].served then
-          access[e].reset_after_serve := true;
-        endif;
-      endif;
-    endfor;
   endif;
 
   -- synchronisers into the far domain
@@ -382,23 +346,15 @@ begin
   far[d].reset_sync[0] := far[d].pin;
   far[d].request_sync[1] := far[d].request_sync[0];
   far[d].request_sync[0] := host[d].request;
-  far[d].acknowledge_seen[1] := far[d].acknowledge_seen[0];
-  far[d].acknowledge_seen[0] := host[d].acknowledge;
 end;
 
 function domain_idle(d: domain_t): boolean;
 begin
   return !host[d].request.high & !host[d].ack_sync[0] & !host[d].ack_sync[1]
-       & host[d].ready_sync[0] & host[d].ready_sync[1]
        & host[d].state_sync[0] & host[d].state_sync[1]
-       & !host[d].request_seen[0] & !host[d].request_seen[1]
-       & !host[d].pending_seen[0] & !host[d].pending_seen[1]
-       & !host[d].acknowledge_early & !host[d].acknowledge
        & far[d].pin & far[d].reset_sync[0] & far[d].reset_sync[1]
        & !far[d].request_sync[0].high & !far[d].request_sync[1].high
-       & far[d].ready & !far[d].acknowledge
-       & !far[d].handover_request & !far[d].handover_pending
-       & !far[d].acknowledge_seen[0] & !far[d].acknowledge_seen[1];
+       & !far[d].acknowledge;
 end;
 
 startstate "settled"
@@ -408,36 +364,33 @@ startstate "settled"
   hreset_sync[1] := true;
   bus := IDLE;
   undefine current;
-  first := false;
+  wait_cycles := 0;
   started := false;
+  wdata.taken := false;
+  undefine wdata.data;
+  wdata.cut := false;
   for d: domain_t do
     host[d].request.high := false;
     undefine host[d].request.id;
-    host[d].fields.write := false;
-    host[d].fields.addr := 0;
-    host[d].fields.data := 0;
+    undefine host[d].fields.write;
+    undefine host[d].fields.addr;
+    undefine host[d].fields.data;
     host[d].fields.owner_valid := false;
     undefine host[d].fields.owner;
+    host[d].fields.data_taken := false;
+    host[d].fields.data_cut := false;
     for i: 0..1 do
       host[d].ack_sync[i] := false;
-      host[d].ready_sync[i] := true;
       host[d].state_sync[i] := true;
-      host[d].request_seen[i] := false;
-      host[d].pending_seen[i] := false;
       far[d].reset_sync[i] := true;
       far[d].request_sync[i].high := false;
       undefine far[d].request_sync[i].id;
-      far[d].acknowledge_seen[i] := false;
     endfor;
-    host[d].acknowledge_early := false;
-    host[d].acknowledge := false;
     far[d].pin := true;
-    far[d].ready := true;
     far[d].acknowledge := false;
-    far[d].rdata.high := false;
-    undefine far[d].rdata.id;
-    far[d].handover_request := false;
-    far[d].handover_pending := false;
+    undefine far[d].refused;
+    far[d].answered.high := false;
+    undefine far[d].answered.id;
   endfor;
   for c: id_t do
     used[c] := false;
@@ -448,7 +401,7 @@ endstartstate;
 -- one rising edge of hclk, with or without the time-out
 ruleset timeout: boolean do
 rule "hclk"
-  !timeout | (bus = WAIT & !first)
+  !timeout | (bus = WAIT & wait_cycles >= 2)
 ==>
 begin
   hclk_edge(timeout);
@@ -471,12 +424,10 @@ begin
   access[c].addr := addr;
   access[c].data := data;
   access[c].ending := OPEN;
-  access[c].served := false;
   access[c].carried := false;
-  access[c].reset_after_serve := false;
   bus := WAIT;
   current := c;
-  first := true;
+  wait_cycles := 0;
   started := false;
   collect();
 end;
@@ -531,7 +482,7 @@ begin
 end;
 
 cover "access waits for its domain's open handshake"
-  bus = WAIT & !first & !started & host[access[current].domain].request.high;
+  bus = WAIT & wait_cycles >= 2 & !started & host[access[current].domain].request.high;
 
 invariant "free access id"
   bus != IDLE | exists c: id_t do !used[c] endexists;
