@@ -179,6 +179,10 @@ if {[env_var_equals ECO_APPLY 1]} {
                 lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
             }
         }
+        if {[llength $loads] < 2} {
+            utl::warn FLW 985 "$mode: $name has [llength $loads] cell loads and is not split"
+            continue
+        }
         set loads [lsort -real -index 0 $loads]
         set far [lrange $loads [expr {[llength $loads] / 2}] end]
         set sum_x 0
@@ -452,14 +456,28 @@ proc swap_to_slvt {inst} {
     $inst swapMaster $master
     return 1
 }
+# a violator is a cell pin or an output port
+proc violator_net {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$::mode: $name is neither a pin nor a port"
+        }
+        set net [$bterm getNet]
+    }
+    if {$net eq "NULL"} {
+        error "$::mode: no net at $name"
+    }
+    return $net
+}
+
 for {set round 1} {$electrical > 0 && $round <= 3} {incr round} {
     set drivers [dict create]
     foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
-        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "$mode: no net at $pin_name"
-        }
-        set driver [[$iterm getNet] getFirstOutput]
+        set driver [[violator_net $pin_name] getFirstOutput]
         if {$driver eq "NULL"} {
             continue
         }
@@ -492,7 +510,7 @@ set splits {}
 if {$real_misses > 0} {
     set nets [dict create]
     foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
-        dict set nets [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getName] 1
+        dict set nets [[violator_net $pin_name] getName] 1
     }
     set splits [dict keys $nets]
     report_check_types -max_slew -max_capacitance -violators
