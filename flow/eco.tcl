@@ -438,8 +438,8 @@ proc violating_pins {check} {
 }
 # The repair aims a tenth under the 320 ps limit, since a round that splits a net routes the
 # block again in full and moves wires everywhere (rows-6: each of three rounds found a new
-# net over the limit). A net is split only where a real miss remains, and then every net
-# still over the aim is split with it, for that one routing.
+# net over the limit). Nets still over the aim are split only in a round that routes anyway,
+# for a real miss, a delayed input or the count registers' joins.
 set slew_limit 320
 set slew_aim 288
 set_max_transition $slew_aim [current_design]
@@ -507,10 +507,14 @@ set_max_transition $slew_limit [current_design]
 set real_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set_max_transition $slew_aim [current_design]
 set splits {}
-if {$real_misses > 0} {
+if {$real_misses > 0 || [llength $delays] || [env_var_equals ECO_SCAN_COUNTS 1]} {
     set nets [dict create]
     foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
-        dict set nets [[violator_net $pin_name] getName] 1
+        set net [violator_net $pin_name]
+        if {[$net getSigType] eq "CLOCK"} {
+            error "$mode: clock net [$net getName] over the slew aim at $pin_name"
+        }
+        dict set nets [$net getName] 1
     }
     set splits [dict keys $nets]
     report_check_types -max_slew -max_capacitance -violators
