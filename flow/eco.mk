@@ -13,7 +13,7 @@ ECO_RUN = $(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 # $(call eco_round,mode,input,output,last[,scan counts])
 define eco_round
-$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb RUN_LOG_NAME_STEM=$(3)_choose run
+$(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb ECO_SCAN_COUNTS=$(5) RUN_LOG_NAME_STEM=$(3)_choose run
 $(ECO_RUN) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3).odb ECO_APPLY=1 ECO_LAST=$(4) ECO_SCAN_COUNTS=$(5) RUN_LOG_NAME_STEM=$(3)_apply run
 endef
 

@@ -512,7 +512,8 @@ if {$real_misses > 0 || [llength $delays] || [env_var_equals ECO_SCAN_COUNTS 1]}
     foreach pin_name [concat [violating_pins -max_slew] [violating_pins -max_capacitance]] {
         set net [violator_net $pin_name]
         if {[$net getSigType] eq "CLOCK"} {
-            error "$mode: clock net [$net getName] over the slew aim at $pin_name"
+            utl::warn FLW 986 "$mode: clock net [$net getName] over the slew aim at $pin_name, not split"
+            continue
         }
         dict set nets [$net getName] 1
     }
