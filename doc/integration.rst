@@ -393,9 +393,11 @@ and 1 into bit 1, each through the polarity that its position gives.
 Release run
 ~~~~~~~~~~~
 
-The RTL of this revision, with command fields of each far register domain, has no signed-off layout yet: its run
-rows-6 stopped in the ECO stage. The views of the last hand-off are built by ``make handoff`` from the final database
-of ``make signoff`` on commit b6cee35 (run rows-5, the RTL before that change), which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
+The RTL of this revision has no signed-off layout. Its run rows-7 routed clean but ends the ECO stage 35.7 ps short
+of setup at SS, on a lane's shadow data select, so it stops before the sign-off command. The views of the last
+hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit b6cee35 (run rows-5, the
+RTL two changes back, before each far domain had its own command fields and before the handshakes answered once),
+which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
 the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
 count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
 phase 47.0% of the period). ``make handoff`` has not yet been run on this database. The release run (``signoff run

@@ -52,6 +52,9 @@ release-3    028e9f8   sign-off --release on rows-5,      +3.3      --        +1
 rows-6       360d4b7   global route with repair           +0.006    0.0       +15.0   0           --      96,696 cells synth., 22.4% used
 rows-6       360d4b7   detailed route                     -48.6     --        +2.0    0           0       784,608 um of wire
 rows-6       52309d0   ECO, stopped in the shift round    -43.6     --        -6.1    0           0       3 nets split, 5 Vt swaps
+rows-7       61b4782   global route with repair           +0.005    0.0       +15.0   0           --      96,105 cells synth., 23.5% used
+rows-7       61b4782   detailed route                     -49.1     --        +6.3    0           0       822,959 um of wire
+rows-7       0abd755   ECO, setup not closed              -35.7     --        +2.7    0           0       4 nets split, 594 Vt swaps
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -69,4 +72,7 @@ built in one clean checkout from an empty build folder, the ECO with the fix of 
 commit b6cee35 (record rows-5). The rows-6 rows were built by one ``make signoff`` in a clean checkout from an empty build
 folder, started at commit 360d4b7; the detailed-route row gives the first ECO round's reading before its edits (func,
 SS and FF), and the ECO row capture's reading after the third round and the shift round's hold at FF (record
-rows-6).
+rows-6). The rows-7 rows were built by ``make signoff`` in a clean
+checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at commit 0abd755
+after the ECO fixes, reusing synthesis to routing; the detailed-route row gives the first ECO round's reading before
+its edits, and the ECO row the capture round's reading after the rounds (record rows-7).

@@ -8,13 +8,13 @@ The picture is the routed block of run rows-5 (`make final` in a clean checkout 
 
 ## Status
 
-The RTL of this commit is **not signed off**. It gives each far register domain command fields of its own (design review S2), and its layout, run rows-6 (record runs/rows-6.rst), stopped in the ECO stage on a shift hold miss of 6.1 ps at the output port scan_out[12], before the sign-off command. The bench with the new tests, mutants, coverage, the mutant proofs, the four-state check and CI pass on this RTL. The register handshakes still have the open faults S3 and S8 to S12 (section Closed and open), whose fix changes the RTL again.
+The RTL of this commit is **not signed off**. It mends the register and reset handshakes (design review S3 and S8 to S12): each far bridge answers every request exactly once and refuses it in reset, no acknowledge has a reset, and a write whose data hresetn cut is never started. The bench with its new test, mutants, coverage, the mutant proofs, the protocol models, the four-state reset check and CI pass on it. Its layout, run rows-7 (record runs/rows-7.rst), routed clean with no overflow, but setup after routing is -35.7 ps at SS in func and capture, on lane 1's shadow data select, and the ECO stage's Vt swaps have no move left on that path. The run therefore stops in the hold stage's setup check, before the sign-off command (section Closed and open).
 
-The last signed-off database is run rows-5 (record runs/rows-5.rst), of the RTL before that change (commit b6cee35): `make signoff` gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passed on the same database. The release run (`signoff run --release`, record runs/release-3.rst) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5.
+The last signed-off database is run rows-5 (record runs/rows-5.rst), of the RTL two changes back (commit b6cee35): `make signoff` gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passed on the same database. The release run (`signoff run --release`, record runs/release-3.rst) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5.
 
 ## Targets
 
-Figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-5.rst), the RTL before the per-domain command fields, unless the row names another command. No layout of the present RTL has reached sign-off. runs/runs.rst gives every run's commit.
+Layout figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-5.rst), the RTL two changes back, unless the row names rows-7 or another command. No layout of the present RTL has reached sign-off. Simulation, mutant, coverage and reset-check figures are of the present RTL. runs/runs.rst gives every run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,19 +27,20 @@ Figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-
 | slew and capacitance at every pin | within the limits | pass, 19 of 19 items | rows-5, sign-off |
 | static IR drop per rail | 3% | 2.25% (15.8 mV), fed as the integration notes describe (estimate, the macros' power is estimated) | rows-5, sign-off |
 | routing, DRC and LVS | no violation | none (DRC on 107 of 532 windows; 52,779 markers in 15 rules that stock blocks also break are not judged) | rows-5, sign-off |
-| global route overflow | none | none, 22.98% of the resources used | rows-5, `make grt` |
+| global route overflow | none | none, 22.98% of the resources used (rows-7: none, 23.51%) | rows-5, `make grt` |
+| setup after routing and ECO, present RTL | no negative slack | -35.7 ps at SS (func and capture), shift +52.5 ps; hold +2.7 ps at FF, scan_out[12] +5.5 ps in shift | rows-7, ECO rounds |
 | SLVT share of cells | at most 35% | 9.98% of 104,517 cells | rows-5, `make vt-share` |
 | starting utilization | 56% | 56.85% (sign-off's utilisation of the final layout: 59.49%) | rows-5, `make check` and sign-off |
-| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s | rows-5, sign-off's bench and goals |
+| throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s, also on the present RTL | rows-5, sign-off's bench and goals; `make bench` |
 | power, func workload at TT | none set | 120.8 mW (estimate, 67.8 mW of it in the macros) | rows-5, sign-off |
-| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,422 at synthesis, 104,517 in the final layout | rows-5, sign-off |
+| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,422 at synthesis, 104,517 in the final layout (rows-7: 96,105 by synthesis's report) | rows-5, sign-off |
 | netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass on the final netlist | rows-5, sign-off |
-| mutants and coverage | 26 of 30, 14 of 20, 90% lines and branches | 93.3% of mutants, every control mutant, 98.6% lines, 98.5% branches | rows-5, sign-off; `make mutant-proofs` for the two survivors |
+| mutants and coverage, present RTL | 26 of 30, 14 of 20, 90% lines and branches | 28 of 30 (93.3%), 20 of 20 control mutants, 98.5% lines, 98.3% branches | `make verify`; `make mutant-proofs` for the two survivors |
 | chain flush, every chain | pass | 16 of 16 on the final netlist, count registers included | rows-5, `make flush` on 6_final.odb |
 | capture bounds (second review, case 5) | no negative slack, every scan enable bounded | gate enables +673.9 ps setup (SS) and +58.4 ps hold (FF) at worst, scan_en to 14,366 of 14,366 enables (the count registers' among them) with 966.9 ps to spare | rows-5, `make capture-report` |
 | controller pulses on the final netlist with routed delays (exit criterion 2) | exactly two per capture, none under 45% | 18 of 18 captures with two pulses in each controller at SS and FF, the count shifted in from the chains, narrowest phase 47.0% (clk_core leaf, SS) | rows-5, `make occ-gate` |
 | controller pulses, RTL | exactly two per capture, none under 45% | pass, four broken controllers rejected | rows-5, `make occ-test` (also in CI) |
-| four-state reset check | no unknown control output | pass, four cases | rows-5, `make reset-x` (also in CI) |
+| four-state reset check, present RTL | no unknown control output | pass, four cases with four power-up patterns of the handshake loops each | `make reset-x` (also in CI) |
 | constraints of func, shift and capture | sign-off's early checks | all pass | `make early` in CI |
 
 ### Worst slack by mode and corner
@@ -59,38 +60,42 @@ Generated by scripts/slack_table.py from the sign-off run of commit b6cee35 (PAS
 Closed on the rows-5 database (RTL before the per-domain command fields):
 
 - Sign-off in func, shift and capture at SS, TT and FF, with every check passing, on the rows floorplan with the store in north and south rows, after the mends of rows-4 and the STATUS mend.
-- STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset through a synchroniser on hclk, and the reset hand-over to hclk only ends a handshake in flight with ERROR. After rx and core resets released before hresetn, STATUS reads 0 and the far registers answer from the third edge (test `hresetn_last`), and after a reset while hclk is stopped from the first edge after it runs again (`hclk_stopped`). Both tests fail on the RTL of rows-4. `reset_pulses` now checks that no STATUS read or refusal is stale after the bound, and that a read in flight at a reset ends with ERROR or a value from before it.
+- STATUS bits 0 and 1 and the refusal of new rx and core accesses follow each domain's own synchronised reset through a synchroniser on hclk. After rx and core resets released before hresetn, STATUS reads 0 and the far registers answer from the third edge (test `hresetn_last`), and after a reset while hclk is stopped from the first edge after it runs again (`hclk_stopped`). Both tests fail on the RTL of rows-4.
 - A hold stage after the ECO rounds slows, by one Vt flavour, the driver of every input under 6 ps of hold at FF, which keeps every wire. It took the two ingress inputs that sign-off read 1.7 and 1.5 ps short, where the rounds saw +0.7 and +0.9 ps, to +1.3 and +1.6 ps (record rows-5).
 - A reset pulse of any length acts in every domain that its reset acts on, or in none, and neither FIFO side resets alone, so no word is read twice (test `reset_pulses`, single pulses and close pairs). The first word written after any hunt carries a loss mark, so a short address after it is unsynced (`hunt_mark`). PAD or SYNC fill no longer holds the last beat of a burst back (`pad_fill`). Each of the three tests fails on the RTL before the mend.
 - `make signoff` runs every own check that the targets table cites and fails when one fails, and the ECO stage's stamp covers the file that defines its rounds.
 - The clk_core controller's registers sit beside their pin, which took their clock slew from 158.5 ps (rows-1) into the limit.
 - The ECO repairs setup by Vt swaps, splits a net that still misses the slew limit, and puts a buffer in front of an input that misses hold. A round that adds a buffer routes the whole block again and writes its database before extracting, since extraction re-encodes every wire without the router's patch shapes, which was the cause of rows-3's routing, DRC and LVS failures (record eco-2).
 - The controllers' capture count registers are on the scan chains, at the ends of clk_core chains 5 and 2, added by the ECO's first round (records eco-3 and rows-5). The tester loads the count with every shift, and the controller testbench on the final netlist shifts it in (a broken copy with the chain ends inverted gives one pulse in every controller).
-- CI takes the flow through global placement only and runs its targets four at a time. A clean run of commit 68d519a (the present RTL, tests, model and proofs) with an empty HOME took 15 minutes (921 s) on this machine, the first ten beside the rows-6 ECO stage. Alone it took 11 minutes at commit 679d929.
+- CI takes the flow through global placement only and runs its targets four at a time.
 - Exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`). `make handoff` last ran on the rows-4 database (commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops) and has not been run on rows-5.
 
-Closed on the present RTL, in simulation, proof and model, without a layout:
+Closed on the present RTL, in simulation, proof, model and CI, without a signed-off layout:
 
-- Each far register domain has command fields of its own, loaded only at its own handshake start, and a request stays high until its acknowledge, also after the time-out and hresetn. A far domain whose clock stops while a read waits in its synchroniser no longer carries that read out later as a write with the next access's fields, to either domain (tests `stopped_far_clock`, `far_reset_slow` and `hresetn_abandon`; 48 of their runs fail on the RTL before, and the write sweeps of `far_reset_slow` add 23 more). A timed-out write is carried out later with its own data (`stopped_far_clock`, which also catches control mutant 100). The handshake model's ten mutants, among them the protocol before the change, report their errors.
+- Each far register domain answers every request exactly once, at the first edge at which it sees it, carrying the access out when it is out of reset and refusing it in reset, and its acknowledge has no reset. An access that ends with ERROR at a far reset has no effect, a read in flight at a far reset returns the value at the answer, and no reset of either side makes an acknowledge rise twice (design review S3, S11). The far resets' hand-overs to hclk and the ready flag are gone. `reset_pulses`, `hclk_stopped`, `stopped_far_clock` and `far_reset_slow` check the rule at the ports, and the hand-over's stale acknowledge is shown by the handshake model, whose 14 mutants (among them a bridge acknowledge cleared by its own reset) each report their error.
+- A write whose data phase hresetn cuts before its data is taken never starts, and one cut later is carried out with its own data (S8). The write data is taken at the first data-phase edge, and the handshake starts at the third edge while the synchronised hresetn is high. `hresetn_data` sweeps hresetn over a write to RX_CTRL and to CORE_CTRL with the master's reset value on hwdata, and 64 of its 96 cases fail on the RTL before the mend.
+- The crossing FIFO's reset handshakes: the acknowledge follows the request with no reset, so a core reset during an rx reset's hand-over no longer lets the next one-cycle rx reset leave the read side unreset (S12). The reset hand-over model checks that every reset of one side is handed to the other, and its mutant with the acknowledge cleared by the destination's reset, the RTL before the mend, fails with three resets.
+- No handshake starts in the time-out cycle (S10). No test reaches that cycle, and the handshake model lets the time-out fire at any edge, so this rests on the start condition alone.
+- The four-state reset check loads the four handshake loops, which have no reset by design, with four power-up patterns 20 ns into the first reset, every other flop starting unknown, and passes in 16 runs; each loop left unknown fails it (design review S13).
+- The ECO's slew repair aims at 288 ps of the 320 ps limit and splits every net over that aim in a round that routes anyway, so rows-7 routed the block again once, where rows-6 did three times. The shift hold stage's 15 ps margin on the scan_out ports left scan_out[12] at +5.5 ps at FF after routing, where rows-6 read -6.1 ps. The rounds and the hold stage slow the drivers of an output port that misses hold (not needed in rows-7).
+- A clean CI run of commit 0abd755 (the present RTL, tests, models, proofs and flow) with an empty HOME took 16 minutes (938 s) on this machine, beside the rows-7 ECO stage. Later commits change documents and run records only.
 
 Open, each with its figure and cause:
 
-- The present RTL has no signed-off layout. Run rows-6 (`make signoff` in a clean checkout from an empty build folder, started at commit 360d4b7 and moved to commit 52309d0 during the ECO stage) split a net and routed the block again in full in each of the first three ECO rounds, and the shift round stopped on a hold miss of 6.1 ps at FF at the output port scan_out[12], which the rounds do not repair (record rows-6).
+- The present RTL has no signed-off layout. Run rows-7 (`make signoff` in a clean checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at 0abd755 after the ECO fixes, reusing synthesis to routing) routed clean, but detailed routing took setup from +0.005 ps at global route to -49.1 ps at SS, and the ECO's Vt swaps closed only 14 ps of it (-35.7 ps after the rounds). The worst path, lane 1's `queue_count[3]` to its `shadow_data` bits through a select of 73 loads, is all SLVT already between two scan flops, with 80 ps routed wires and 50 ps of clock skew against it. A fix needs setup margin before routing, where the repair can still buffer and size, or an ECO round that sizes and routes again; neither is in the flow yet. The global route repair run once more on this run's tree database with a 40 ps setup margin reached only +6.8 ps, so a margin there buys about 7 ps, and the select needs a change of structure, such as a copy per shadow data bank placed with its loads (record rows-7).
+- The ECO's first session stopped on a port among the new slew violators, and the first round's split rule was corrected twice before its routing began, so rows-7 was not made by one uninterrupted `make signoff` (record rows-7).
 - The rows-5 layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
-- The register handshakes have faults that the mend of the command fields leaves, all stated in the interface and the integration notes with the design review's ids. A far reset close to a handshake's start can end an access with ERROR and still let the far domain carry it out after the reset, as itself, at far clocks faster than about 100 MHz (S3; the handshake model fails its far reset property on it). A write that hresetn abandons can take the data that the master drives during its own reset (S8). A handshake that starts in the time-out cycle ends with ERROR and is carried out (S10). hresetn during a far reset's hand-over can make the next one-cycle far reset's hand-over be lost, leaving the domain busy until its next reset or serving an old request with the next access's fields (S11, found by the handshake model with three reset pulses), and the same stale acknowledge can leave one side of the crossing FIFO unreset (S12). The fix, a bridge that answers every request once and refuses it in reset, an access that ends only on that answer or its time-out, write data taken in the first data-phase cycle, and a hand-over acknowledge with no reset, needs a new layout and a new way to a known four-state start.
-- `make model` fails on the mended RTL: the handshake model's far reset property (S3) in all three sizes. `make model-handshake-rest` runs them without it, and its three-pulse size fails the field hazard (S11). Every model mutant reports its error.
-- Control mutant 102 (the core command fields also loaded outside FAR_WAIT) is proved equivalent only with clk_core at 750 MHz or faster, and is not equivalent at the ports between about 125 and 250 MHz in one case that no test reaches, since the bench has no delays.
-- A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). In a four-state simulation the reset hand-overs stay unknown unless all resets are held low together for about 10 ns at the start (S6).
+- A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). A chip-level four-state simulation must deposit 0 or 1 on the 26 flops of the four handshake loops during the first reset, as the block's reset check does (S13), and power-up needs all three resets together, since a request that powers up high is otherwise carried out with the fields that powered up (S15).
+- The handshake model does not run two far domains with three or more reset pulses, does not model power-up, and lets the time-out fire at any edge from the third. hresetn falling inside the synchroniser's sampling window at the edge that takes the write data, where the data flop and the first synchroniser stage can resolve differently, is not simulated; the rule then rests on the master's reset-to-output delay exceeding that window.
 - The worst hold slack is +1.3 ps at FF, from the input `rx_data[10]` to `u_align.data_in[10]`, after the hold stage's Vt swap. The ECO rounds read that input 2.4 ps better than sign-off does, so their 2 ps margin did not cover it; the hold stage's 6 ps margin rests on that one comparison.
 - The count registers join the chains in the ECO on the routed database rather than at stitching, with five delay buffers at each join for the 60 ps by which the chain end is clocked ahead of them in shift. Counts other than 2 are simulated only on the RTL.
-- The hold of `scan_out[14]` and `scan_out[15]` in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets. The hold stage pads those ports, and a delay on the hclk controller's scan leg, which would fix the cause, has not been made.
+- The hold of the clk_rx and hclk chain ends (`scan_out[12]` to `scan_out[15]`) in shift is set by the mean arrival of scan_clk, which the long clk_core tree sets, while those chain ends are clocked 60 to 90 ps earlier. The shift hold stage repairs these ports with a 15 ps margin, which routing consumed to +5.5 ps at FF on `scan_out[12]` in rows-7. A delay on the clk_rx and hclk controllers' scan legs, which would fix the cause, has not been made.
 - The clk_core trunk routes at the default rule on M4 to M7 like the rest of the tree, not on M6 and M7 at twice the width and spacing, because the global router takes every clock net into one layer range and counted 200 tracks of use for any net with a non-default rule.
 - The views are built and not committed, so the sign-off configuration lists no [[rebuilt]] view.
-- Two of the 30 mutants survive in sign-off's run, the rx loss timer's bit 1 and the write enable of reorder buffer macro 1. `make mutant-proofs` (SymbiYosys, in CI, about a minute) proves each equivalent to the RTL, and a third, the FIFO read enabled during its read reset, which an earlier draw held. It also proves control mutant 102 of sign-off's mutation run on the RTL with command fields per far domain equivalent at the rated clocks. `make mutant-proofs-test` shows six mutants of the same lines that are not equivalent refuted by counterexamples:
+- Two of the 30 mutants survive in sign-off's run, the rx loss timer's bit 1 and the write enable of reorder buffer macro 1. `make mutant-proofs` (SymbiYosys, in CI, about a minute) proves each equivalent to the RTL, and a third, the FIFO read enabled during its read reset, which an earlier draw held. Control mutant 102 of the present draw (the FAR_WAIT term of the handshake start tied to 1) is not equivalent and is caught by the bench run of the reset and handshake tests; `make mutant-proofs-test` refutes it and four mutants of the proved lines that are not equivalent by counterexamples:
   - The rx loss timer's bit 1 inverted (`u_rx_regs.loss_timer[1]`), proved by PDR on rx_regs with the aligner that drives its loss count. At the ports of rx_regs alone it is not equivalent, since a loss count in the first cycle after the reset, which the aligner (reset with the timer) cannot give, tells the two apart.
   - The FIFO read enabled during its read reset, proved by k-induction with the invariant that every register matches except the RAM read data and `read_loss` while `read_pending` is low.
   - The write enable of reorder buffer macro 1 stuck at 1, proved by k-induction at the buffer's ports. It assumes that no lane write finds its pair flag set, which is the buffer's own assertion and holds in every testbench run but is not proved. The parser's bound on outstanding sequence numbers that it rests on is proved on the parser: at most 1,020, because the parser's room flag is registered (the margin to the 1,027 at which macro 1's slot is written again is 7).
-  - The load of the core command fields with its `state == FAR_WAIT` term tied to 1 (`u_ahb.core_addr`), proved by PDR on ahb_regs with the far acknowledges, readies and reset levels free. The mutant also loads the fields in the cycle after a core access leaves FAR_WAIT, when `core_request` is already low. The far side takes them only while its synchronised request is high, at most three clk_core edges after `core_request` falls, which is within one hclk cycle with clk_core at 750 MHz or faster. The proof therefore compares them while `core_request` is high and in the cycle after it falls. Compared for eight cycles (clk_core down to 100 MHz), it is not equivalent. A read that hresetn abandons at its start leaves its request open, a core access waiting behind it is ended by a one-cycle core reset whose hand-over shows a cycle later, and the mutant loads the waiting access's fields one cycle after the open request is dropped. With clk_core between about 125 and 250 MHz the far side can still serve that request then, where an hclk edge samples the end of the reset level but not the start of the hand-over or the fall of ready, which one clk_core edge launches. There the mutant is not equivalent at the block's ports, and no project test covers that case. With far_start tied to 1 in its place the mutant is refuted in the one-cycle window, since an access waiting behind the open request overwrites its fields. The miter assumes every reset at power-up and a master that holds hwdata while the data phase is extended (AHB-Lite), which the proof does not need.
   - The macros are stand-ins that store nothing and return a free word on each read, the same word in both copies for the same address and cycle while both have written that address alike. This covers every content. The reorder buffer's proof needs the macro's read-before-write order, and fails with a write-first stand-in.
 - Sign-off notes that the false path inside one clock at constraints/shift.sdc line 36 needs the project's proof. Shift hold between domains is declared false there on the scan flops' D pins, and `make shift-proof` proves it exact: under the shift constraints' case analysis SE is at 1 on every scan flop that the exception names, and those are the flops of the chain description (in CI on the globally placed database, and after sign-off on the routed one; `make shift-proof-test` shows it failing on a cut enable).
 - The reset tests (`reset_pulses` in the testbench) simulate without delays, so the 0.1 ns of setup and hold in the shortest pulse that always acts (integration notes, Resets) is not simulated, and no `hresetn` pulse shorter than 40 ns is tested. A core reset empties, uncounted, the words written in the last four or fewer clk_rx cycles before it reaches the rx side.
@@ -110,9 +115,9 @@ Open, each with its figure and cause:
 
     make ci
 
-This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit b6cee35 with an empty HOME took 18 minutes (1070 s) on this machine, with `make signoff` running beside it. Alone it took 11 minutes at commit 679d929.
+This is what CI runs (`.ci/run` installs the Debian packages it needs first). In its first half, four at a time, it checks the locked limits, runs the design checks and the testbench (`signoff run signoff/flagtail_tsd.toml --only design,bench`), the mutants and coverage, the equivalence proofs of the surviving mutants with their refuted companions, the four-state reset check and its broken copy, parses the documents, runs the clock controller testbench with its four broken controllers, and takes the flow from synthesis through global placement. In its second half it holds the globally placed design to the floorplan and scan plan (`make check`, and `make check-test`, which must catch each injected fault), flushes every scan chain of its netlist (`make flush-test`, with its broken chains and descriptions), proves the shift constraints' hold exception (`make shift-proof` and `make shift-proof-test`), and runs `signoff run --early` on it in all three modes. At global placement the floorplan check reads the rows, which must stay clear of every macro halo, in place of the cells, which the placer has not yet made legal. A clean run of commit 0abd755 with an empty HOME took 16 minutes (938 s) on this machine, beside the rows-7 ECO stage. Alone it took 11 minutes at commit 679d929.
 
-Other targets: `make model` runs the protocol models (outside CI, about 16 minutes), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold` (the hold stage after the ECO rounds) and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF (`make occ-gate-test` with its four broken copies), `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off: the layout to GDS, `signoff run --record`, and then every own check that the targets table cites (chain flush, clock report, SLVT share, shift proof, capture report and controller pulses on the final database, the floorplan check on the placed one, the four-state reset check, the controller testbench and the mutant proofs), failing when any of them fails. In rows-5, synthesis took 3 minutes, placement 11, the tree and hold stages 22, global routing with repair 17, detailed routing 52 minutes at 12 threads with 37.8 GB of memory, the ECO 95 minutes with one full routing of 46 minutes, the hold stage 12, the final stage 8 and the sign-off command 18 minutes, then the own checks 11.
+Other targets: `make model` runs the protocol models (outside CI; the handshake and reset hand-over models take about 6 minutes on two cores), `make units` the synthesis by unit and at five lanes, `make place` the detailed placement and `make report` its timing (or a routed database's, with TIMING_DB, TIMING_SPEF and TIMING_CORNER), `make image` and `make routed-image` the layout pictures, `make cts`, `make grt`, `make route`, `make eco`, `make eco-hold` (the hold stage after the ECO rounds) and `make final` the later stages, `make clock-report`, `make vt-share` and `make capture-report` the clock, SLVT and capture-bound measurements (`make measure-test` and `make capture-test` show each failing on a bad input), `make occ-gate` the clock controllers cut from the final netlist and simulated with routed delays at SS and FF (`make occ-gate-test` with its four broken copies), `make handoff` the views for chip integration, `make slack-table` the slack table above from the last sign-off report, and `make signoff` the full sign-off: the layout to GDS, `signoff run --record`, and then every own check that the targets table cites (chain flush, clock report, SLVT share, shift proof, capture report and controller pulses on the final database, the floorplan check on the placed one, the four-state reset check, the controller testbench and the mutant proofs), failing when any of them fails. In rows-5, synthesis took 3 minutes, placement 11, the tree and hold stages 22, global routing with repair 17, detailed routing 52 minutes at 12 threads with 37.8 GB of memory, the ECO 95 minutes with one full routing of 46 minutes, the hold stage 12, the final stage 8 and the sign-off command 18 minutes, then the own checks 11.
 
 ## Tools
 
