@@ -67,7 +67,8 @@ the block again in full (46 minutes, 39.3 GB). No later round found a slew miss 
 
 Setup does not close. Routing took the worst setup from +0.005 ps at global route to -49.1 ps at SS, and Vt swaps
 recovered 14 ps of it in the first round and nothing in the second. The worst path runs from lane 1's
-``queue_count[3]`` to its ``shadow_data`` bits through a select that fans out in four buffer stages to 73 loads. Every
+``queue_count[3]`` to its ``shadow_data`` bits through the lane's swap select (``swap``, from the queue count), which steers the active and shadow
+slots and fans out in four buffer stages to 73 loads. Every
 combinational cell on it is already SLVT, the two flops are scan flops that the flow does not swap, and the routed
 wires of the last two stages take 87 and 82 ps with 263 and 251 ps of slew at their loads. The capture flop's clock,
 through the lane's gate, also arrives 50 ps before the launch flop's::
@@ -114,8 +115,8 @@ To see how much margin the global route repair can buy, its stage was run once m
 run, outside the project's stamps, with the flow settings of commit 0abd755 and ``SETUP_SLACK_MARGIN=40`` (ORFS
 target ``do-5_1_grt``, 6 threads). The repair reached +6.8 ps with 2,914 endpoints still inside the 40 ps margin,
 where it reaches +0.005 ps with no margin. A margin at that stage therefore buys at most about 7 ps here, well short
-of the 35.7 ps that routing costs on this path. The select in the lanes needs a change of structure, such as a copy of
-the select per shadow data bank placed with its loads, or an ECO that sizes, buffers and routes again.
+of the 35.7 ps that routing costs on this path. The swap select needs a change of structure, such as copies of it formed
+from registered terms and placed with their loads, or an ECO that sizes, buffers and routes again.
 
 What is open
 ------------

@@ -82,7 +82,7 @@ Closed on the present RTL, in simulation, proof, model and CI, without a signed-
 
 Open, each with its figure and cause:
 
-- The present RTL has no signed-off layout. Run rows-7 (`make signoff` in a clean checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at 0abd755 after the ECO fixes, reusing synthesis to routing) routed clean, but detailed routing took setup from +0.005 ps at global route to -49.1 ps at SS, and the ECO's Vt swaps closed only 14 ps of it (-35.7 ps after the rounds). The worst path, lane 1's `queue_count[3]` to its `shadow_data` bits through a select of 73 loads, is all SLVT already between two scan flops, with 80 ps routed wires and 50 ps of clock skew against it. A fix needs setup margin before routing, where the repair can still buffer and size, or an ECO round that sizes and routes again; neither is in the flow yet. The global route repair run once more on this run's tree database with a 40 ps setup margin reached only +6.8 ps, so a margin there buys about 7 ps, and the select needs a change of structure, such as a copy per shadow data bank placed with its loads (record rows-7).
+- The present RTL has no signed-off layout. Run rows-7 (`make signoff` in a clean checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at 0abd755 after the ECO fixes, reusing synthesis to routing) routed clean, but detailed routing took setup from +0.005 ps at global route to -49.1 ps at SS, and the ECO's Vt swaps closed only 14 ps of it (-35.7 ps after the rounds). The worst path, lane 1's `queue_count[3]` to its `shadow_data` bits through the lane's swap select (73 loads behind four buffer stages), is all SLVT already between two scan flops, with 80 ps routed wires and 50 ps of clock skew against it. A fix needs setup margin before routing, where the repair can still buffer and size, or an ECO round that sizes and routes again; neither is in the flow yet. The global route repair run once more on this run's tree database with a 40 ps setup margin reached only +6.8 ps, so a margin there buys about 7 ps, and the swap select needs a change of structure, such as copies of it formed from registered terms and placed with their loads (record rows-7).
 - The ECO's first session stopped on a port among the new slew violators, and the first round's split rule was corrected twice before its routing began, so rows-7 was not made by one uninterrupted `make signoff` (record rows-7).
 - The rows-5 layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
 - A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). A chip-level four-state simulation must deposit 0 or 1 on the 26 flops of the four handshake loops during the first reset, as the block's reset check does (S13), and power-up needs all three resets together, since a request that powers up high is otherwise carried out with the fields that powered up (S15).
