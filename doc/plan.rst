@@ -34,8 +34,9 @@ occ              each        clock controller: functional leg, scan leg, capture
 
 Wrappers hide every kit cell and macro: sram_64x256, sram_256x64, sram_256x128, fifo_ram_128x64, clock_gate, clock_mux
 and sync_2ff. No flop has an asynchronous reset. Each reset pin is sampled by a sync_2ff in one domain only and
-reaches the other domains that it acts on through a reset_handshake (the hclk views of the rx and core resets, and
-each FIFO side to the other). A second sync_2ff brings the rx and core domains' synchronised resets to hclk for STATUS. Either reset resets both FIFO sides, and each side leaves reset only once the other side
+reaches the other FIFO side through a reset_handshake. A second sync_2ff brings the rx and core domains' synchronised
+resets to hclk for STATUS and the refusal of new accesses. The register handshakes need no reset hand-over, since each
+far bridge refuses the requests that it answers in reset. Either reset resets both FIFO sides, and each side leaves reset only once the other side
 has acknowledged.
 
 Module boundaries
