@@ -86,7 +86,7 @@
       "+test=core_reset",
       "+test=ahb,hresetn_data",
       "+test=overflow",
-      "+test=realign",
+      "+test=realign,resync_gap",
       "+test=reset_pulses,hunt_mark,pad_fill,hresetn_last,hclk_stopped,stopped_far_clock,far_reset_slow,hresetn_abandon"
     ]
   },

@@ -3356,6 +3356,165 @@ module flagtail_tsd_tb;
              test_name, kept[1][0], CUT_EARLY, kept[1][1], CUT_LATE);
   endtask
 
+  // a resync written in the idle gap after a stream. with the pattern at byte 8 the stream's last packet is held
+  // without its partner, and the resync must drop it before the 32-cycle flush. the next stream has its pattern at
+  // byte 0 of the first word after the gap, with rx_sync high only where no resync was written
+  localparam int GAP_IDLE = 48;
+  localparam int GAP_WRITE_LIMIT = 12;
+  localparam logic [39:0] GAP_BASE = 40'h61_7A00_C0DE;
+  localparam logic [39:0] GAP_OTHER = 40'h61_7A33_0F00;
+
+  task automatic gap_counts(output int counts [6]);
+    read_counter(RX_WORDS, counts[0]);
+    read_counter(RX_DROPS, counts[1]);
+    read_counter(ALIGN_LOSS, counts[2]);
+    read_counter(PKTS_IN, counts[3]);
+    read_counter(RECORDS_OUT, counts[4]);
+    read_counter(BEATS_OUT, counts[5]);
+  endtask
+
+  function automatic string gap_count_name(input int index);
+    case (index)
+      0: return "RX_WORDS";
+      1: return "RX_DROPS";
+      2: return "ALIGN_LOSS";
+      3: return "PKTS_IN";
+      4: return "RECORDS_OUT";
+      default: return "BEATS_OUT";
+    endcase
+  endfunction
+
+  // the case's records in order, each one once
+  task automatic gap_records(input int first_beat, input int first_candidate, input string setting);
+    int next;
+    bit later;
+    logic [63:0] value;
+    next = first_candidate;
+    for (int b = first_beat; b < received; b++)
+      for (int k = 0; k < 4; k++) begin
+        value = record_of(received_data[b], k);
+        if (value == 64'h0)
+          continue;
+        if (next < expected_total && value == candidates[next][63:0]) begin
+          next++;
+          continue;
+        end
+        later = 1'b0;
+        for (int c = next; c < expected_total; c++)
+          later |= candidates[c][63:0] == value;
+        if (later)
+          fail($sformatf("%s: record %016h missing before %016h at egress beat %0d slot %0d", setting,
+                         candidates[next][63:0], value, b, k));
+        else
+          fail($sformatf("%s: extra record %016h at egress beat %0d slot %0d", setting, value, b, k));
+        return;
+      end
+    if (next < expected_total)
+      fail($sformatf("%s: record %016h never sent", setting, candidates[next][63:0]));
+  endtask
+
+  task automatic gap_case(input bit hold, input bit resync, input int words, input int lead, input int context_id);
+    string setting;
+    int first_beat;
+    int first_candidate;
+    int count;
+    int first_word;
+    int start_counts [6];
+    int end_counts [6];
+    int expected_counts [6];
+    realtime last_word;
+    realtime written;
+    setting = $sformatf("%s, %s, clk_rx %.2f ns", hold ? string'("packet held") : string'("no packet held"),
+                        resync ? string'("resync in the gap") : string'("no resync"), rx_period);
+    first_beat = received;
+    first_candidate = expected_total;
+    first_word = words_sent;
+    gap_counts(start_counts);
+
+    // first stream
+    sync_next = 1'b1;
+    if (hold)
+      put(64'h0);
+    put(SYNC_PACKET);
+    states_unsync();
+    count = hold ? 2 * words : 2 * words + 1;
+    put(make_packet(context_id, 4'd2, {4'd0, GAP_BASE, 8'(context_id)}));
+    for (int p = 1; p < count - 1; p++)
+      if (p % 2)
+        put(make_packet(context_id, 4'd6, {20'd0, 32'(p * 4099)}));
+      else
+        put(make_packet(context_id, 4'd5, {14'd0, 6'(p + 7), 32'hC3A5_96E1 ^ 32'(p)}));
+    put(make_packet(context_id, 4'd6, {20'd0, 32'h0100_0000 + 32'(context_id)}), (hold && resync) ? NEVER : REQUIRED);
+
+    // gap, with the resync written lead cycles after the last word
+    last_word = word_time;
+    written = 0.0;
+    fork
+      send_idle(GAP_IDLE);
+      if (resync) begin
+        repeat (lead) @(posedge clk_rx);
+        reg_write(RX_CTRL, 32'h3);
+        written = $realtime;
+      end
+    join
+    if (resync) begin
+      $display("%s: %s: resync write ended %.1f clk_rx cycles after the last word", test_name, setting,
+               (written - last_word) / rx_period);
+      if (rx_period > RX_PERIOD && written - last_word > GAP_WRITE_LIMIT * rx_period)
+        fail($sformatf("%s: resync write ended %.1f clk_rx cycles after the last word, limit %0d", setting,
+                       (written - last_word) / rx_period, GAP_WRITE_LIMIT));
+    end
+
+    // second stream
+    sync_next = !resync;
+    put(SYNC_PACKET);
+    states_unsync();
+    put(make_packet(context_id, 4'd6, {20'd0, 32'h0000_0300}));
+    put(make_packet(context_id, 4'd2, {4'd0, GAP_OTHER, 8'(context_id)}));
+    put(make_packet(context_id, 4'd4, 52'd1));
+    end_stream(GAP_IDLE);
+    wait_quiet(200);
+
+    gap_records(first_beat, first_candidate, setting);
+    gap_counts(end_counts);
+    expected_counts = '{words_sent - first_word, 0, 0, expected_total - first_candidate,
+                        expected_total - first_candidate, received - first_beat};
+    for (int i = 0; i < 6; i++)
+      if (end_counts[i] - start_counts[i] != expected_counts[i])
+        fail($sformatf("%s: %s rose by %0d, expected %0d", setting, gap_count_name(i),
+                       end_counts[i] - start_counts[i], expected_counts[i]));
+  endtask
+
+  // at rated clocks the write ends about 27 clk_rx cycles after the last word, so it is carried out inside the
+  // 32-cycle window, and one that came late would show as the held packet's record. with clk_rx at 20 ns it ends
+  // within six cycles, and the two idle cycles ahead of it keep the resync clear of the last word
+  task automatic run_resync_gap();
+    states_clear();
+    clear_received();
+    word_gap = 0;
+
+    // rated clocks
+    gap_case(1'b1, 1'b0, 1, 0, 8'h70);
+    gap_case(1'b1, 1'b1, 1, 0, 8'h71);
+    gap_case(1'b1, 1'b1, 3, 0, 8'h72);
+    gap_case(1'b0, 1'b1, 1, 0, 8'h73);
+    gap_case(1'b0, 1'b1, 3, 0, 8'h74);
+
+    // clk_rx slowed
+    far_clock_stop(1'b0);
+    rx_period = SLOW_RX_PERIOD;
+    far_clock_restart(1'b0);
+    far_edges(1'b0, 8);
+    gap_case(1'b1, 1'b1, 2, 2, 8'h75);
+    gap_case(1'b0, 1'b1, 2, 2, 8'h76);
+    far_clock_stop(1'b0);
+    rx_period = RX_PERIOD;
+    far_clock_restart(1'b0);
+    far_edges(1'b0, 8);
+
+    check_lossy(0, received, 1'b1, expected_total);
+  endtask
+
   // watchdog
   initial begin
     #400us;
@@ -3394,7 +3553,7 @@ module flagtail_tsd_tb;
       if (test_name != "reset_pulses" && test_name != "hunt_mark" && test_name != "pad_fill"
           && test_name != "hresetn_last" && test_name != "hclk_stopped" && test_name != "stopped_far_clock"
           && test_name != "far_reset_slow" && test_name != "hresetn_abandon"
-          && test_name != "hresetn_data") begin
+          && test_name != "hresetn_data" && test_name != "resync_gap") begin
         meta[15] = '0;
         $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta);
         $readmemh({"tests/cases/", case_name, "/ingress.hex"}, ingress);
@@ -3469,6 +3628,7 @@ module flagtail_tsd_tb;
       "far_reset_slow": run_far_reset_slow();
       "hresetn_abandon": run_hresetn_abandon();
       "hresetn_data": run_hresetn_data();
+      "resync_gap": run_resync_gap();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
