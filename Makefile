@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/flagtail_tsd.toml
 DOCS := $(wildcard doc/*.rst)
 
-.PHONY: ci ci-first ci-placed lock bench verify docs signoff slack-table clean
+.PHONY: ci ci-first ci-placed lock bench faults verify docs signoff slack-table clean
 
 # CI takes the flow through global placement, whose database the floorplan check, the
 # chain flush and the early sign-off run then read. Each half runs its targets side by side.
@@ -15,7 +15,7 @@ ci:
 	$(MAKE) -j 4 --output-sync=target PLACED=global ci-first
 	$(MAKE) -j 4 --output-sync=target PLACED=global ci-placed
 
-ci-first: lock bench reset-x reset-x-test verify mutant-proofs mutant-proofs-test docs occ-test gplace
+ci-first: lock bench faults reset-x reset-x-test verify mutant-proofs mutant-proofs-test docs occ-test gplace
 ci-placed: check check-test flush-test shift-proof shift-proof-test early
 
 lock:
@@ -23,6 +23,10 @@ lock:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+
+# each planted fault must fail the bench entry that it names
+faults:
+	signoff run $(SIGNOFF_CONFIG) --only faults --out build/signoff/faults
 
 verify:
 	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage --out build/signoff/mutants

@@ -168,3 +168,7 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["capture"]
 reason = "the tester strobes scan_out only in shift, so a capture pulse is read there after shift resumes"
+
+[[fault]]
+patch = "tests/cases/faults/rx_align_resync_held.patch"
+fails = "bench:run/test=realign,resync_gap"
