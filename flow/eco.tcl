@@ -150,6 +150,12 @@ if {[env_var_equals ECO_APPLY 1]} {
         exit
     }
 
+    # the choosing session's extraction, for the setup repair ahead of the routing
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    est::set_parasitics_src placement
+
     # Each split net keeps the loads nearer its driver, and a copy of the driver's cell
     # takes the others from their centre. Each delayed input gets a buffer of its own
     # beside it. Only the new buffers may move in legalization.
@@ -238,6 +244,44 @@ if {[env_var_equals ECO_APPLY 1]} {
         lappend touched $net $new_net
         utl::info FLW 981 "$mode: $pin_name delayed by $buffer"
     }
+
+    # A round that routes the block again may also size and buffer on setup paths, since
+    # every wire is laid anew. The resizer reads the routed parasitics and estimates the nets
+    # that it changes from placement, so it aims above the margin for the loss that routing
+    # brings to them (rows-7: Vt swaps alone left -35.7 ps on a select tree whose routed
+    # stages took 80 ps of wire each). Cells that it resizes or adds are legalized, the
+    # others stay where they are, and the buffers of this round's edits are kept.
+    set setup_aim 15
+    set kept [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set kept $name [[$inst getMaster] getName]
+        if {![dict exists $status $name]} {
+            set_dont_touch [get_cells $name]
+        } elseif {[dict get $status $name] eq "PLACED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    report_slack "before sizing"
+    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_last_gasp -verbose
+    set resized 0
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $kept $name]} {
+            incr added
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set old [dict get $kept $name]
+        if {$master ne $old && [vt_base $master] ne [vt_base $old]} {
+            incr resized
+        } elseif {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    report_slack "sized"
+    utl::info FLW 987 "$mode: setup repair resized $resized cells and added $added"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[dict exists $status [$inst getName]]} {

@@ -62,6 +62,17 @@ proc setup_slack {name} {
     return $worst
 }
 
+proc worst_setup {} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+set setup_before [worst_setup]
+
 set swaps [dict create]
 for {set pass 1} {$pass <= 3} {incr pass} {
     set misses [hold_misses $hold_margin]
@@ -122,15 +133,16 @@ foreach miss [hold_misses 0] {
     }
 }
 
-set worst_setup 1e9
-foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1] {
-        set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
-    }
+# The swaps must not take setup below the 3 ps margin of the rounds, or below what the rounds
+# left where that is less. A miss that the rounds left is judged by sign-off.
+set worst_setup [worst_setup]
+utl::info FLW 992 [format "%d Vt swaps chosen for hold, worst setup %.1f ps (%.1f ps before them)" \
+    [dict size $swaps] $worst_setup $setup_before]
+if {$worst_setup < min(3.0, $setup_before - 0.05)} {
+    error [format "setup %.1f ps after the hold swaps, %.1f ps before them" $worst_setup $setup_before]
 }
-utl::info FLW 992 [format "%d Vt swaps chosen for hold, worst setup %.1f ps" [dict size $swaps] $worst_setup]
 if {$worst_setup < 3} {
-    error [format "setup %.1f ps after the hold swaps" $worst_setup]
+    utl::warn FLW 995 [format "setup %.1f ps, left by the ECO rounds and not changed by the hold swaps" $worst_setup]
 }
 
 # the ECO's apply session reads these files
