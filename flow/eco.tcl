@@ -250,7 +250,8 @@ if {[env_var_equals ECO_APPLY 1]} {
     # that it changes from placement, so it aims above the margin for the loss that routing
     # brings to them (rows-7: Vt swaps alone left -35.7 ps on a select tree whose routed
     # stages took 80 ps of wire each). Cells that it resizes or adds are legalized, the
-    # others stay where they are, and the buffers of this round's edits are kept.
+    # others stay where they are, and the buffers of this round's edits are kept (dont_touch
+    # only for the repair, since later rounds may swap them).
     set setup_aim 15
     set kept [dict create]
     foreach inst [$block getInsts] {
@@ -282,6 +283,11 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
     report_slack "sized"
     utl::info FLW 987 "$mode: setup repair resized $resized cells and added $added"
+    foreach name [dict keys $kept] {
+        if {![dict exists $status $name]} {
+            unset_dont_touch [get_cells $name]
+        }
+    }
     detailed_placement
     foreach inst [$block getInsts] {
         if {[dict exists $status [$inst getName]]} {
