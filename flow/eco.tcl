@@ -249,18 +249,21 @@ if {[env_var_equals ECO_APPLY 1]} {
     # every wire is laid anew. The resizer reads the routed parasitics and estimates the nets
     # that it changes from placement, so it aims above the margin for the loss that routing
     # brings to them (rows-7: Vt swaps alone left -35.7 ps on a select tree whose routed
-    # stages took 80 ps of wire each). Cells that it resizes or adds are legalized, the
+    # stages took 80 ps of wire each). Cells that it resizes or adds are legalized with those
+    # that the edits above left movable (the count registers' scan twins among them), the
     # others stay where they are, and the buffers of this round's edits are kept (dont_touch
     # only for the repair, since later rounds may swap them).
     set setup_aim 15
     set kept [dict create]
+    set unlocked [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         dict set kept $name [[$inst getMaster] getName]
         if {![dict exists $status $name]} {
             set_dont_touch [get_cells $name]
-        } elseif {[dict get $status $name] eq "PLACED"} {
+        } elseif {[dict get $status $name] eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
+            dict set unlocked $name 1
         }
     }
     report_slack "before sizing"
@@ -277,7 +280,7 @@ if {[env_var_equals ECO_APPLY 1]} {
         set old [dict get $kept $name]
         if {$master ne $old && [vt_base $master] ne [vt_base $old]} {
             incr resized
-        } elseif {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+        } elseif {[dict exists $unlocked $name]} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -289,6 +292,9 @@ if {[env_var_equals ECO_APPLY 1]} {
         }
     }
     detailed_placement
+
+    # a cell left locked on top of another is caught here, not by sign-off after routing
+    check_placement -verbose
     foreach inst [$block getInsts] {
         if {[dict exists $status [$inst getName]]} {
             $inst setPlacementStatus [dict get $status [$inst getName]]
