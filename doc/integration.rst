@@ -393,8 +393,9 @@ and 1 into bit 1, each through the polarity that its position gives.
 Release run
 ~~~~~~~~~~~
 
-The RTL of this revision has no signed-off layout. Its run rows-7 routed clean but ends the ECO stage 35.7 ps short
-of setup at SS, on a lane's shadow data select, so it stops before the sign-off command. The views of the last
+The RTL of this revision has no signed-off layout. Its run rows-8 meets setup (+3.8 ps at SS) and hold (+7.2 ps) in
+every mode and corner, but sign-off fails on five controller count registers that overlap their neighbours, with
+shorts on M1 beside them, a fault of the ECO script that is mended and not yet laid out again. The views of the last
 hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit b6cee35 (run rows-5, the
 RTL two changes back, before each far domain had its own command fields and before the handshakes answered once),
 which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on

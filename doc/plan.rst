@@ -371,6 +371,11 @@ A routed detour of half again (180 um) would then reach 241 ps, three quarters o
 repair reads the routed lengths again and holds 20% of the slew and capacitance limits in reserve for detailed
 routing.
 
+The flow's constraints also hold every net to 16 loads, so that a select which steers a whole context slot (a lane's
+swap select reaches about 1,000 flops) is buffered in local stages. With stages of up to 73 loads, the routed wire of
+one stage took 80 ps (run rows-7). The global route estimate still reads the worst paths about 50 ps better than
+extraction after detailed routing, so the first ECO round sizes and buffers on setup with the routed parasitics.
+
 South pins
 ~~~~~~~~~~
 

@@ -55,6 +55,10 @@ rows-6       52309d0   ECO, stopped in the shift round    -43.6     --        -6
 rows-7       61b4782   global route with repair           +0.005    0.0       +15.0   0           --      96,105 cells synth., 23.5% used
 rows-7       61b4782   detailed route                     -49.1     --        +6.3    0           0       822,959 um of wire
 rows-7       0abd755   ECO, setup not closed              -35.7     --        +2.7    0           0       4 nets split, 594 Vt swaps
+rows-8       834aa8b   global route with repair           +0.037    0.0       +15.0   0           --      96,105 cells synth., 24.2% used
+rows-8       834aa8b   detailed route                     -55.8     --        -1.9    0           0       845,419 um of wire
+rows-8       1207ca6   ECO with setup sizing              +3.8      --        +1.6    0           0       1,140 resized, 39 buffers, 16 swaps
+rows-8       d237176   hold stage and sign-off, FAIL      +3.8      --        +7.2    0           10      5 overlaps, 10 shorts, 2 LVS
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -75,4 +79,8 @@ SS and FF), and the ECO row capture's reading after the third round and the shif
 rows-6). The rows-7 rows were built by ``make signoff`` in a clean
 checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at commit 0abd755
 after the ECO fixes, reusing synthesis to routing; the detailed-route row gives the first ECO round's reading before
-its edits, and the ECO row the capture round's reading after the rounds (record rows-7).
+its edits, and the ECO row the capture round's reading after the rounds (record rows-7). The rows-8 rows were built in one clean checkout from an
+empty build folder with the flow inputs of commit 834aa8b up to detailed routing; the first ECO round ran at commit
+dc37ef2 and the later rounds by hand at commit 1207ca6 after the second round's script fault, and ``make signoff``
+then reused the stage. The detailed-route row gives the first round's reading before its edits, and the ECO row the
+last func round's reading (record rows-8).

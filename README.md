@@ -8,13 +8,13 @@ The picture is the routed block of run rows-5 (`make final` in a clean checkout 
 
 ## Status
 
-The RTL of this commit is **not signed off**. It mends the register and reset handshakes (design review S3 and S8 to S12): each far bridge answers every request exactly once and refuses it in reset, no acknowledge has a reset, and a write whose data hresetn cut is never started. The bench with its new test, mutants, coverage, the mutant proofs, the protocol models, the four-state reset check and CI pass on it. Its layout, run rows-7 (record runs/rows-7.rst), routed clean with no overflow, but setup after routing is -35.7 ps at SS in func and capture, on lane 1's shadow data select, and the ECO stage's Vt swaps have no move left on that path. The run therefore stops in the hold stage's setup check, before the sign-off command (section Closed and open).
+The RTL of this commit is **not signed off**. Its layout run rows-8 (record runs/rows-8.rst) closed the setup that rows-7 missed: the flow now holds each stage of a buffer tree to 16 loads, and an ECO round that routes the block again also sizes and buffers on setup paths with the routed parasitics, which took the routed setup at SS from -55.8 ps to +3.8 ps. `make signoff` then reached the sign-off command, which gave SIGNOFF FAIL on placement, routing and LVS (setup +3.8 ps and hold +7.2 ps passed in every mode and corner): the new repair step had locked the five count registers, whose wider scan twins the same round had just swapped in, on top of their neighbours, so they overlap them in the routed layout, with 10 shorts on M1 beside them. Commit d237176 mends the step and stops such a round on a placement check, but the layout has not been run again with it. The bench has a new test for a resync in an idle gap (`resync_gap`), and sign-off's faults check plants the aligner fault that it catches.
 
-The last signed-off database is run rows-5 (record runs/rows-5.rst), of the RTL two changes back (commit b6cee35): `make signoff` gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check that it runs after the command passed on the same database. The release run (`signoff run --release`, record runs/release-3.rst) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5.
+The last signed-off database is run rows-5 (record runs/rows-5.rst), of the RTL two changes back (commit b6cee35): `make signoff` gave SIGNOFF PASS with 28 checks passed, and every own check that it runs after the command passed on the same database. The release run (`signoff run --release`, record runs/release-3.rst) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0 (record runs/release-2.rst, commit 679d929) is the design before the mends of rows-4 and rows-5. runs/signoff.csv holds the figures that `signoff run --record` wrote on rows-8 (setup +3.8 ps, hold +7.2 ps, 120.5 mW), whose sign-off failed.
 
 ## Targets
 
-Layout figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-5.rst), the RTL two changes back, unless the row names rows-7 or another command. No layout of the present RTL has reached sign-off. Simulation, mutant, coverage and reset-check figures are of the present RTL. runs/runs.rst gives every run's commit.
+Layout figures are from `make signoff` on commit b6cee35 (run rows-5, record runs/rows-5.rst), the RTL two changes back, unless the row names rows-8 or another command. No layout of the present RTL has passed sign-off. Simulation, mutant, coverage and reset-check figures are of the present RTL. runs/runs.rst gives every run's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,15 +27,16 @@ Layout figures are from `make signoff` on commit b6cee35 (run rows-5, record run
 | slew and capacitance at every pin | within the limits | pass, 19 of 19 items | rows-5, sign-off |
 | static IR drop per rail | 3% | 2.25% (15.8 mV), fed as the integration notes describe (estimate, the macros' power is estimated) | rows-5, sign-off |
 | routing, DRC and LVS | no violation | none (DRC on 107 of 532 windows; 52,779 markers in 15 rules that stock blocks also break are not judged) | rows-5, sign-off |
-| global route overflow | none | none, 22.98% of the resources used (rows-7: none, 23.51%) | rows-5, `make grt` |
-| setup after routing and ECO, present RTL | no negative slack | -35.7 ps at SS (func and capture), shift +52.5 ps; hold +2.7 ps at FF, scan_out[12] +5.5 ps in shift | rows-7, ECO rounds |
+| global route overflow | none | none, 22.98% of the resources used (rows-8: none, 24.17%) | rows-5, `make grt` |
+| setup and hold, present RTL | no negative slack | sign-off's slack check passes in every mode and corner (54 of 54 items); after the hold stage the flow read setup +3.8 ps at SS and hold +4.6 ps at FF. Sign-off's own figures: setup +3.8 ps, hold +7.2 ps. Sign-off fails on placement (five overlapping count registers), routing and LVS | rows-8, `make signoff` |
 | SLVT share of cells | at most 35% | 9.98% of 104,517 cells | rows-5, `make vt-share` |
 | starting utilization | 56% | 56.85% (sign-off's utilisation of the final layout: 59.49%) | rows-5, `make check` and sign-off |
 | throughput, sustained workload | at least 100 Gb/s | 100.09 Gb/s, also on the present RTL | rows-5, sign-off's bench and goals; `make bench` |
 | power, func workload at TT | none set | 120.8 mW (estimate, 67.8 mW of it in the macros) | rows-5, sign-off |
-| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,422 at synthesis, 104,517 in the final layout (rows-7: 96,105 by synthesis's report) | rows-5, sign-off |
+| cells at synthesis | at most 102,000 (the requirements estimate about 51,000 placed; plan, section Size) | 96,422 at synthesis, 104,517 in the final layout (rows-8: 96,105 by synthesis's report) | rows-5, sign-off |
 | netlist checks: structure, crossings, equivalence, RTL, gate simulation | pass | all pass on the final netlist | rows-5, sign-off |
 | mutants and coverage, present RTL | 26 of 30, 14 of 20, 90% lines and branches | 28 of 30 (93.3%), 20 of 20 control mutants, 98.5% lines, 98.3% branches | `make verify`; `make mutant-proofs` for the two survivors |
+| planted faults, present RTL | each fails the bench entry that it names | 1 of 1: the aligner's resync fault (a held packet kept at a resync in a gap) fails `resync_gap` | `make faults` (also in CI), and rows-8 sign-off |
 | chain flush, every chain | pass | 16 of 16 on the final netlist, count registers included | rows-5, `make flush` on 6_final.odb |
 | capture bounds (second review, case 5) | no negative slack, every scan enable bounded | gate enables +673.9 ps setup (SS) and +58.4 ps hold (FF) at worst, scan_en to 14,366 of 14,366 enables (the count registers' among them) with 966.9 ps to spare | rows-5, `make capture-report` |
 | controller pulses on the final netlist with routed delays (exit criterion 2) | exactly two per capture, none under 45% | 18 of 18 captures with two pulses in each controller at SS and FF, the count shifted in from the chains, narrowest phase 47.0% (clk_core leaf, SS) | rows-5, `make occ-gate` |
@@ -70,7 +71,7 @@ Closed on the rows-5 database (RTL before the per-domain command fields):
 - CI takes the flow through global placement only and runs its targets four at a time.
 - Exit criteria 1 and 2 are shown on this one database (table above, and `make occ-gate`). `make handoff` last ran on the rows-4 database (commit 343224e, 4 minutes, the scan description tracing 16 chains and 14,362 flops) and has not been run on rows-5.
 
-Closed on the present RTL, in simulation, proof, model and CI, without a signed-off layout:
+Closed on the present RTL, in simulation, proof, model, CI and the rows-8 layout, without a passing sign-off:
 
 - Each far register domain answers every request exactly once, at the first edge at which it sees it, carrying the access out when it is out of reset and refusing it in reset, and its acknowledge has no reset. An access that ends with ERROR at a far reset has no effect, a read in flight at a far reset returns the value at the answer, and no reset of either side makes an acknowledge rise twice (design review S3, S11). The far resets' hand-overs to hclk and the ready flag are gone. `reset_pulses`, `hclk_stopped`, `stopped_far_clock` and `far_reset_slow` check the rule at the ports, and the hand-over's stale acknowledge is shown by the handshake model, whose 14 mutants (among them a bridge acknowledge cleared by its own reset) each report their error.
 - A write whose data phase hresetn cuts before its data is taken never starts, and one cut later is carried out with its own data (S8). The write data is taken at the first data-phase edge, and the handshake starts at the third edge while the synchronised hresetn is high. `hresetn_data` sweeps hresetn over a write to RX_CTRL and to CORE_CTRL with the master's reset value on hwdata, and 64 of its 96 cases fail on the RTL before the mend.
@@ -78,12 +79,15 @@ Closed on the present RTL, in simulation, proof, model and CI, without a signed-
 - No handshake starts in the time-out cycle (S10). No test reaches that cycle, and the handshake model lets the time-out fire at any edge, so this rests on the start condition alone.
 - The four-state reset check loads the four handshake loops, which have no reset by design, with four power-up patterns 20 ns into the first reset, every other flop starting unknown, and passes in 16 runs; each loop left unknown fails it (design review S13).
 - The ECO's slew repair aims at 288 ps of the 320 ps limit and splits every net over that aim in a round that routes anyway, so rows-7 routed the block again once, where rows-6 did three times. The shift hold stage's 15 ps margin on the scan_out ports left scan_out[12] at +5.5 ps at FF after routing, where rows-6 read -6.1 ps. The rounds and the hold stage slow the drivers of an output port that misses hold (not needed in rows-7).
-- A clean CI run of commit 0abd755 (the present RTL, tests, models, proofs and flow) with an empty HOME took 16 minutes (938 s) on this machine, beside the rows-7 ECO stage. Later commits change documents and run records only.
+- A resync written in an idle gap drops a packet held without its partner, and no record appears that the stream did not carry (`resync_gap`, six cases at rated clocks and with clk_rx at 20 ns). The test fails on a copy whose aligner keeps the held packet at such a resync, and sign-off's faults check plants that fault from tests/cases/faults in every run and in CI.
+- Setup after routing: each stage of a buffer tree is held to 16 loads, and an ECO round that routes the block again also sizes and buffers on setup with the routed parasitics. In rows-8 this took the first round's routed setup at SS from -55.8 ps to -0.0 ps after its routing and +3.8 ps after Vt swaps, and sign-off's slack check passes in every mode and corner. The hold stage now stops only when its own swaps lower setup, so a miss left by the rounds reaches sign-off.
+- A clean CI run of commit dc37ef2 with an empty HOME passed in 28 minutes (1,704 s) on this machine, beside the rows-8 ECO stage. Later commits change the ECO script, which CI does not run, and documents.
 
 Open, each with its figure and cause:
 
-- The present RTL has no signed-off layout. Run rows-7 (`make signoff` in a clean checkout from an empty build folder, started at commit 61b4782 and run again in the same checkout at 0abd755 after the ECO fixes, reusing synthesis to routing) routed clean, but detailed routing took setup from +0.005 ps at global route to -49.1 ps at SS, and the ECO's Vt swaps closed only 14 ps of it (-35.7 ps after the rounds). The worst path, lane 1's `queue_count[3]` to its `shadow_data` bits through the lane's swap select (73 loads behind four buffer stages), is all SLVT already between two scan flops, with 80 ps routed wires and 50 ps of clock skew against it. A fix needs setup margin before routing, where the repair can still buffer and size, or an ECO round that sizes and routes again; neither is in the flow yet. The global route repair run once more on this run's tree database with a 40 ps setup margin reached only +6.8 ps, so a margin there buys about 7 ps, and the swap select needs a change of structure, such as copies of it formed from registered terms and placed with their loads (record rows-7).
-- The ECO's first session stopped on a port among the new slew violators, and the first round's split rule was corrected twice before its routing began, so rows-7 was not made by one uninterrupted `make signoff` (record rows-7).
+- The present RTL has no signed-off layout. Run rows-8 (record rows-8) routed clean and met setup and hold, but sign-off fails on placement, routing (10 M1 shorts) and LVS (two merged nets): the ECO's new setup repair locked the five controller count registers, which the same round had swapped to their wider scan twins, so detailed placement left them overlapping their neighbours (DPL-0033), all at the same place. Commit d237176 locks again only the cells that the repair unlocked and adds a placement check to the round; the layout has not been run with it. The own checks after the command were not judged on rows-8.
+- The global route estimate reads the worst paths about 50 ps better than extraction after detailed routing (rows-7: +0.005 ps against -49.1 ps; rows-8: +0.037 ps against -55.8 ps), so the first ECO round carries the setup repair. The cause in the platform's layer resistance and capacitance has not been measured.
+- Rows-8 was not made by one uninterrupted `make signoff`: `make route` ran first, the ECO's second round stopped on a dont_touch flag that the first round had written (commit 1207ca6), the flag was cleared on the first round's database by a one-off session, and the later rounds ran by hand before `make signoff` went on (record rows-8). Rows-7 had stopped twice on ECO faults as well.
 - The rows-5 layout was not made by one `make signoff` from an empty folder: `make final` built it from empty at commit 5339984, the ECO stage ran again at cbd7122 and the hold stage at b6cee35, and `make signoff` reused those stages.
 - A reset that the last two hclk edges before a stop sampled can still show in STATUS, and refuse an access, at the first two edges after hclk runs again (S5, stated in the interface, not tested). A chip-level four-state simulation must deposit 0 or 1 on the 26 flops of the four handshake loops during the first reset, as the block's reset check does (S13), and power-up needs all three resets together, since a request that powers up high is otherwise carried out with the fields that powered up (S15).
 - The handshake model does not run two far domains with three or more reset pulses, does not model power-up, and lets the time-out fire at any edge from the third. hresetn falling inside the synchroniser's sampling window at the edge that takes the write data, where the data flop and the first synchroniser stage can resolve differently, is not simulated; the rule then rests on the master's reset-to-output delay exceeding that window.
