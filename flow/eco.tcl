@@ -250,24 +250,24 @@ if {[env_var_equals ECO_APPLY 1]} {
     # that it changes from placement, so it aims above the margin for the loss that routing
     # brings to them (rows-7: Vt swaps alone left -35.7 ps on a select tree whose routed
     # stages took 80 ps of wire each). Cells that it resizes or adds are legalized with those
-    # that the edits above left movable (the count registers' scan twins among them), the
-    # others stay where they are, and the buffers of this round's edits are kept (dont_touch
-    # only for the repair, since later rounds may swap them).
+    # that the edits above left movable (the count registers' scan twins and the edits'
+    # buffers among them), the others stay where they are. No buffer is removed, so the
+    # edits' buffers stay; none of them is locked or marked dont_touch, since the repair
+    # may size them and later rounds may swap them.
     set setup_aim 15
     set kept [dict create]
     set unlocked [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         dict set kept $name [[$inst getMaster] getName]
-        if {![dict exists $status $name]} {
-            set_dont_touch [get_cells $name]
-        } elseif {[dict get $status $name] eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+        if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"
+                && [$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
             dict set unlocked $name 1
         }
     }
     report_slack "before sizing"
-    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin $setup_aim -skip_pin_swap -skip_last_gasp -skip_buffer_removal -verbose
     set resized 0
     set added 0
     foreach inst [$block getInsts] {
@@ -286,11 +286,6 @@ if {[env_var_equals ECO_APPLY 1]} {
     }
     report_slack "sized"
     utl::info FLW 987 "$mode: setup repair resized $resized cells and added $added"
-    foreach name [dict keys $kept] {
-        if {![dict exists $status $name]} {
-            unset_dont_touch [get_cells $name]
-        }
-    }
     detailed_placement
 
     # a cell left locked on top of another is caught here, not by sign-off after routing
