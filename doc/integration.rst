@@ -304,9 +304,8 @@ resistance                        the ASAP7 kit's layer and via resistances
 
 The static IR-drop limit inside the block is 3% of the supply on each rail, from the M8 feed points down to the
 cells. The drop in the chip's grid above the feed points adds to it, so the chip must keep the drop of its grid down
-to the M8 straps within its total budget less the block's 3%. Sign-off of run rows-5 found 120.8 mW for the block,
-67.8 mW of it in the macros, about 173 mA on each rail (1.7 mA a feed point on average), and a drop of 2.25%
-(15.8 mV). The macro power is estimated, so both figures are estimates.
+to the M8 straps within its total budget less the block's 3%. Sign-off of run rows-9 found 120.5 mW for the block,
+67.6 mW of it in the macros, about 172 mA on each rail (1.7 mA a feed point on average), and a drop of 2.24% (15.7 mV) on VDD. The macro power is estimated, so both figures are estimates.
 
 Hand-off views
 --------------
@@ -393,29 +392,22 @@ and 1 into bit 1, each through the polarity that its position gives.
 Release run
 ~~~~~~~~~~~
 
-The RTL of this revision has no signed-off layout. Its run rows-8 meets setup (+3.8 ps at SS) and hold (+7.2 ps) in
-every mode and corner, but sign-off fails on five controller count registers that overlap their neighbours, with
-shorts on M1 beside them, a fault of the ECO script that is mended and not yet laid out again. The views of the last
-hand-off are built by ``make handoff`` from the final database of ``make signoff`` on commit b6cee35 (run rows-5, the
-RTL two changes back, before each far domain had its own command fields and before the handshakes answered once),
-which gave SIGNOFF PASS with 28 checks passed, and every own check that it runs passed on
-the same database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the
-count shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller, narrowest
-phase 47.0% of the period). ``make handoff`` has not yet been run on this database. The release run (``signoff run
---release``) at commit 028e9f8 on it gave SIGNOFF PASS with 29 checks. Release 1.0, on commit 679d929, is the design before the reset handshakes, the
-hunt mark, the burst end on numbered packets and STATUS from each domain's own reset.
+The hand-off rests on run rows-9: one ``make signoff`` in a clean checkout of commit 89f0f1b from an empty build
+folder, which gave SIGNOFF PASS with 29 checks passed, and every own check that it runs passed on the same
+database. Among them the clock controllers pass their testbench with routed delays at SS and FF, with the count
+shifted in from the chains (``make occ-gate``: 18 of 18 captures with two pulses in each controller at SS and FF, the count shifted in from the chains, narrowest phase 46.9% (clk_core, SS)). ``make handoff`` has not been run on this database, so its views are not yet built. The RTL of that commit is the RTL of this
+revision.
 
 Known weaknesses and open items
 -------------------------------
 
-- The worst setup slack is +3.3 ps at SS and the worst hold slack +1.3 ps at FF, the latter at the ingress input
-  ``rx_data[10]``. The margins are small, so a chip-level analysis with other
-  parasitics or derates may see misses inside the block.
+- The worst setup slack is +3.1 ps at SS, from ``u_core.u_rob.release_beat[1]`` to ``u_core.u_rob.pair_written[156]``, and the worst hold slack +7.3 ps at FF, from the input ``rx_data[56]`` to ``u_align.data_in[56]``, whose driver has no slower flavour within four cells. The margins are small, so a chip-level
+  analysis with other parasitics or derates may see misses inside the block.
 - The clock limits are 80 ps of skew in each fast domain and 350 ps of insertion delay from the pin to a flop. On
-  the routed database ``clk_core`` has 66.7 ps of skew and 332.9 ps of insertion in func, and ``clk_rx`` 23.5 ps and
-  242.8 ps. In shift, which has no insertion limit, the insertion is 422.4 ps on ``clk_core``.
+  the routed database ``clk_core`` has 52.1 ps of skew and 327.2 ps of insertion in func, and ``clk_rx`` 19.4 ps and
+  236.6 ps. In shift, which has no insertion limit, the insertion is 417.0 ps on ``clk_core``.
 - The port budgets count from the mean clock arrival at the port registers, and sign-off's clock checks, which bound
-  the port registers' spread about that mean, pass on rows-5.
+  the port registers' spread about that mean, pass on rows-9.
 - The ``clk_core`` trunk routes at the default width and spacing on M4 to M7, like the rest of the tree, and not with
   the planned rule of twice the width and spacing on M6 and M7. The global router puts all clock nets in one layer
   range, and it counted 200 tracks of use for any net with a non-default rule.

@@ -59,6 +59,10 @@ rows-8       834aa8b   global route with repair           +0.037    0.0       +1
 rows-8       834aa8b   detailed route                     -55.8     --        -1.9    0           0       845,419 um of wire
 rows-8       1207ca6   ECO with setup sizing              +3.8      --        +1.6    0           0       1,140 resized, 39 buffers, 16 swaps
 rows-8       d237176   hold stage and sign-off, FAIL      +3.8      --        +7.2    0           10      5 overlaps, 10 shorts, 2 LVS
+rows-9       89f0f1b   global route with repair           +0.037    0.0       +15.0   0           --      96,105 cells synth., 24.2% used
+rows-9       89f0f1b   detailed route                     -55.8     --        -1.9    0           0       845,419 um of wire
+rows-9       89f0f1b   ECO with setup sizing              +3.1      --        +1.9    0           0       1,142 resized, 39 buffers, 19 swaps
+rows-9       89f0f1b   hold stage and sign-off, PASS      +3.1      --        +7.3    0           0       108,894 cells in the layout
 ===========  ========  =================================  ========  ========  ======  ==========  ======  ===========================
 
 \* without the counter change of that commit. The figures of placement-2, placement-3, cts-1 and placement-5 come from
@@ -83,4 +87,6 @@ its edits, and the ECO row the capture round's reading after the rounds (record 
 empty build folder with the flow inputs of commit 834aa8b up to detailed routing; the first ECO round ran at commit
 dc37ef2 and the later rounds by hand at commit 1207ca6 after the second round's script fault, and ``make signoff``
 then reused the stage. The detailed-route row gives the first round's reading before its edits, and the ECO row the
-last func round's reading (record rows-8).
+last func round's reading (record rows-8). The rows-9 rows were built by one uninterrupted ``make signoff`` in a clean checkout of commit 89f0f1b from
+an empty build folder; the detailed-route row gives the first ECO round's reading before its edits, the ECO row the last
+func round's reading, and the last row sign-off's worst setup and hold (record rows-9).
